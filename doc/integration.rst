@@ -1,0 +1,201 @@
+Integration notes
+=================
+
+The tracking correlator is handed to chip integration as one hard block,
+``trk_top``, which contains four placed copies of the hardened partition
+``trk_part`` and 36 SRAMs. It has one supply pair, three asynchronous clocks
+and 274 pins besides the supplies. The outline is about 1.6:1, wider than tall
+(322 x 204 um at the first estimate, final from the layout). The block's function and ports are
+specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - View
+     - Contents
+     - Corners and modes
+   * - GDS
+     - full layout of ``trk_top`` with the four partitions and the standard
+       cells merged in
+     - one
+   * - LEF
+     - outline, signal pins with layer and position, power pins on M9,
+       obstructions on M1 to M7 except the free M7 tracks
+     - one
+   * - Liberty
+     - timing model of ``trk_top`` with its port arcs and clock latency
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+   * - netlist
+     - structural Verilog of ``trk_top`` and ``trk_part`` after routing, scan
+       chains included
+     - one
+   * - SPEF
+     - parasitics of both levels, the partition's read once for each instance
+     - maximum RC with SS, minimum RC with FF
+   * - SDC
+     - clocks, port budgets and crossings of ``trk_top``
+     - ``func``, ``shift``
+
+Each Liberty view is written in a timing session that has only its own corner
+loaded, from an SDC without the clock port's driving cell. With several corners
+loaded every view would get the slow clock-to-output, and with the driving cell
+every arc would include about 25 ps of driver delay.
+
+The kit ships no layout for the SRAMs (``fakeram7_256x32``,
+``fakeram7_64x256``, ``fakeram_256x128``), only abstracts and typical-only
+timing. The GDS refers to them by these names, and the chip supplies their
+layout. Timing figures that rest on their views are estimates.
+
+
+Clock latency
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Clock and sinks
+     - Planned
+     - Limit
+     - Measured
+   * - ``clk`` to flops
+     - 540 ps
+     - 590 ps
+     - *from the routed run*
+   * - ``clk`` skew over all flops
+     - 
+     - 100 ps
+     - *from the routed run*
+   * - ``clk`` to SRAM clock pins
+     - 490 to 510 ps
+     - 590 ps
+     - *from the routed run*
+   * - ``clk_adc``, ``clk_reg`` to flops
+     - 
+     - none
+     - *from the routed run*
+
+The 590 ps limit on ``clk`` lets the chip balance the block with the time-base
+and filter blocks on the same clock. Budgets at the ``clk`` ports
+(``obs_valid``, ``obs_data``, ``obs_ready``, ``epoch_strobe``) count from the
+mean clock arrival at the block's registers, and the Liberty arcs include the
+block's insertion delay. The block was timed with every input driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. A weaker driver or a
+larger load needs its own check at chip level.
+
+
+Port placement
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position
+   * - west
+     - ``clk_adc``, ``rst_adc_n``, ``adc_l1_i``, ``adc_l1_q``, ``adc_l2_i``,
+       ``adc_l2_q``, ``adc_l5_i``, ``adc_l5_q``
+     - 14
+     - in the span of the channel between the NW and SW partitions
+   * - north
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 85
+     - at the north end of the spine
+   * - east
+     - ``obs_valid``, ``obs_data``, ``obs_ready``
+     - 130
+     - in the span of the channel between the NE and SE partitions
+   * - south
+     - ``clk``, ``rst_n``, ``epoch_strobe``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``
+     - 45
+     - at the south end of the spine
+
+The channels are at most 12 um wide. Along 12 um of edge there are 250 M4 and
+187 M6 track positions, enough for the 130 observation pins. The spine is about
+50 um wide, with 1,041 M5 positions along its end for the 85 register pins.
+
+
+Reserved tracks
+---------------
+
+One M7 track in four stays free across the whole block for the chip's routing.
+M7 runs vertically at a 64 nm pitch, so one free track comes every 256 nm, about
+3.9 per um of block width and about 1,258 at the first-estimate width of
+322 um. The LEF leaves these tracks without obstruction, and neither the
+block's signals nor its power straps use them. The chip may route north-south
+signals over the block on them. M1 to M7 are otherwise obstructed, and M8 and
+M9 carry the block's power mesh.
+
+
+Power hook-up
+-------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
+switches, and the SRAMs are on the same supply. Its top grid is an M8 and M9
+mesh over the whole die, above M7 straps, and the four partitions hang on it
+through their M6 power pins. The chip connects its bumps to the block's M9
+straps at the bump positions used in the block's IR analysis, which are given
+with the LEF's power pins.
+
+The block's static IR limit is 3% per rail from the M9 connection points to any
+cell, shared as 2% for the top level and 1% inside each partition. The chip's
+own drop ahead of those points is outside this budget. SRAM power is 72 mW in
+all (15 mW in each partition and 12 mW at the top). Cell power comes from the
+workload run and is *entered from the routed run*.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Ports
+     - Chains
+     - Clock and contents
+   * - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
+     - 4 per partition p
+     - ``clk``, the flops of partition p, passed straight from the top ports
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 4
+     - the top's own flops, two chains in ``clk``, one in ``clk_adc``, one in
+       ``clk_reg``
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all three clock ports
+run at 10 ns. ``scan_mode`` stays 1 for the whole test, and ``scan_en`` is 1
+while shifting and 0 for capture. The scan ports have 3 ns of input and output
+delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
+so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
+``scan_mode`` must be tied to 0. Chain lengths are *entered from the scan
+insertion report*.
+
+
+Reset requirements
+------------------
+
+The block has three reset pins, ``rst_n``, ``rst_adc_n`` and ``rst_reg_n``,
+asserted low. Each may be asserted and released asynchronously to its clock.
+No flop has an asynchronous reset. Each domain samples its pin as data in a
+two-flop synchronizer, so a reset takes effect only while its clock runs, and a
+pulse shorter than a cycle can be missed. Each reset pin must stay low for at
+least 8 cycles of its own clock with that clock running (7.5 ns for ``rst_n``,
+98 ns for ``rst_adc_n``, 80 ns for ``rst_reg_n``). The logic then stays in
+reset for as many cycles as the pin, two edges later (four for the partitions,
+which see the core reset through the spine register and their input register).
+
+After power-up all three resets are asserted. They may be released in any
+order, and each may later be asserted alone, with the outcomes given in
+``doc/interface.rst``. Reset does not clear the SRAMs.

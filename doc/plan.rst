@@ -1,0 +1,714 @@
+Design plan of the tracking correlator
+======================================
+
+The block is the carrier-phase tracking correlator of a triple-band RTK
+positioning chip, built in ASAP7 for a core clock of 1.06 GHz. It has two
+levels. The partition ``trk_part`` holds a sample ring, the state of 64
+time-multiplexed channels and the correlation datapath, and is placed four
+times. The top level ``trk_top`` holds the sample crossing and broadcast, the
+register bridge, the measurement unit and the observation buffer in a spine
+between the partitions. The block has about 111,000 placed cells (four
+partitions of about 24,000 and a top of about 15,000) and 36 SRAMs.
+
+The exact signal processing, the measurement algorithm, the record and entry
+layouts and the top register map are specified in ``doc/processing.rst``. What
+is seen at the ports and registers, including the outcome of requests that meet
+on one address or resource, is specified in ``doc/interface.rst``.
+
+
+Data flow
+---------
+
+The L1, L2 and L5 bands arrive on the west edge as 2-bit I and 2-bit Q samples
+at 81.84 MS/s in the ``clk_adc`` domain. The top packs eight samples of each
+band into a 32-bit word, so one word of all three bands (96 bits) is complete
+every 97.75 ns. The word crosses into ``clk`` as held data qualified by a
+synchronized toggle, is counted, and is broadcast to the four partitions. Each
+partition writes the three band words into the filling half of its sample
+ring. When 256 words (2,048 samples, 25.02 us) are in, the halves swap.
+
+While one half fills, the channel sequencer of each partition runs every
+enabled channel over the other half. A channel's turn loads its state from two
+SRAMs, takes one ring word of its band per cycle for 256 cycles, and stores the
+state again. In each cycle the channel's code NCO and carrier NCO advance by
+eight samples, and each of the eight lanes forms its own phases from them. A
+lane wipes off the carrier with the eight-phase table of values ±1 and ±2 ("The
+Design on FPGA-based Correlator in GPS Receiver Using ISE", section IV.A,
+Table I), multiplies by five code taps (very early, early, prompt, late, very
+late) and feeds ten adder trees, one for I and one for Q of each tap. The trees
+add into ten 24-bit accumulators.
+
+L5 replicas carry the Neuman-Hoffman secondary code (NH10 on I5, NH20 on Q5),
+stepped at each primary code period. An integration over the receiver epoch
+spans a code epoch, and without the secondary code it would cancel at every
+secondary-code transition.
+
+The chip's time base raises ``epoch_strobe`` every millisecond, and the top
+marks the next word it broadcasts as the epoch word. When a channel reaches the
+epoch word, its ten sums up to that word and a snapshot of its code phase,
+carrier phase and carrier cycle count at the word's first sample are dumped to
+the top, and its accumulators restart at zero. Integration follows the receiver
+epoch, not the code epoch. One epoch in 20 (C/A, L2 CM) or in 10 (L5 I5)
+therefore spans a data-symbol edge and has a weaker prompt, and lock detection
+rides through one such epoch.
+
+The measurement unit takes the dumps of the four partitions in turn. It applies
+threshold lock detection with an upper and a lower margin ("VLSI Design of
+Digital Correlators for GPS Receivers", section IV), resolves the half-cycle
+ambiguity from the data-bit sign, and runs carrier-aided (Hatch) code
+smoothing, the loss-of-lock indicator and the carrier-cycle continuity check.
+It writes one 128-bit observation record per channel and epoch. Records of one
+epoch go to one bank of a ping-pong pair and leave on the east edge over
+``obs_valid`` and ``obs_ready`` while the next epoch fills the other bank.
+
+Configuration arrives on the register port (``clk_reg``, 100 MHz, request and
+acknowledge), crosses into ``clk`` through a four-phase handshake, and reaches
+each partition over a configuration bus of its own.
+
+
+Sizing parameter
+----------------
+
+``LANES`` in the package ``trk_pkg`` sets the lanes of a partition and with them
+the channels (``CHANNELS``), 64 at eight lanes and 40 at four. A word carries
+eight samples, so only 4 and 8 are legal, and at four lanes a word takes two
+cycles. Eight is the plan. Four is the fallback if trial synthesis shows the
+partition too large. The partition is instantiated without parameter
+overrides, so the package value holds for all four copies.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.943 ns (1.0604 GHz)
+     - partitions and most of the top
+   * - ``clk_adc``
+     - 12.219 ns (81.84 MHz)
+     - sample packing at the top
+   * - ``clk_reg``
+     - 10.0 ns (100 MHz)
+     - register side of the register port
+
+The three clocks are mutually asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps in every mode. Setup and hold are signed off at SS (0.63 V,
+100 C) and hold also at FF (0.77 V, 0 C), with extracted parasitics, 5%
+on-chip variation, and a 10% derate on the SRAMs, whose views are typical only.
+
+Each clock has its own reset pin (``rst_n``, ``rst_adc_n``, ``rst_reg_n``),
+asserted low. The pin is asynchronous. Its domain samples it as data into a
+two-flop synchronizer (``rst_sync``) and uses the result synchronously, because
+no ASAP7 scan flop has an asynchronous reset. The partitions take the top's
+synchronized core reset, registered at the spine and again at their ``rst_n``
+input.
+
+Reset does not clear the SRAMs. Every bit that qualifies SRAM content is kept in
+flops: the channel enables, a fresh flag per channel, the measurement unit's
+per-entry initialized flags and the states of the two observation banks. A
+reset therefore invalidates SRAM content without writing it. A channel's fresh
+flag is set by reset and by every enable write. While it is set, the channel's
+load takes zero accumulators and a zero epoch count in place of SRAM B, and its
+next dump carries a first-dump bit, which restarts that channel's measurement
+entry.
+
+A reset of one domain alone is contained in that domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_adc_n``
+     - No samples are packed. The ADC domain's reset state is synchronized
+       into ``clk``, and while it is set the broadcast stage follows the
+       toggle without taking a word. The rings stop filling, and a pass that
+       is running completes.
+     - Packing starts with sample 0 of word 0. The first word taken carries a
+       sample-gap flag to the measurement unit, and at the next epoch every
+       record shows loss of lock and smoothing and the continuity check
+       restart.
+   * - ``rst_reg_n``
+     - ``reg_ack`` is low and no request is forwarded. The core completes an
+       operation whose request level falls, without raising its done level.
+     - The register side forwards a new request only after the returned done
+       level is low, so no request is answered by an older one's acknowledge.
+   * - ``rst_n``
+     - The core and the four partitions are in reset. ``reg_ack`` and
+       ``obs_valid`` stay low, and sample words are dropped.
+     - The word count starts at 0 and the first word is word 0 of half 0 in
+       every partition. Enables are clear, fresh flags are set and both banks
+       are free. SRAM A keeps its old contents.
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and all three clock ports run at 10 ns. Every flop is a scan
+flop and no chain mixes clock domains. The clock gates (``ICGx1_ASAP7_75t_R``
+behind ``clk_gate``) take ``scan_en`` on their test enable. In ``scan_mode`` the
+reset synchronizers pass their pins straight through, so the tester controls
+the resets. A partition has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top
+has ``TOP_CHAINS`` = 20: the 16 partition chains, passed straight to top ports,
+and four of its own (two in ``clk``, one in ``clk_adc``, one in ``clk_reg``).
+
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``ring``
+     - six 256x32 SRAMs (two halves of three bands), writes from the
+       broadcast, swap, reads of the active channel's band, one epoch index per
+       half
+   * - ``chan_seq``
+     - channel order, state load and store on the two 64x256 SRAMs,
+       configuration updates, dump hand-off
+   * - ``code_nco``
+     - 32-bit code NCO with a chip carry of 0 to 2 per cycle, LFSR generators
+       for C/A, L2C (CM or CL, the other's slots zero) and L5, secondary code,
+       code slew, six-chip window for the five taps
+   * - ``carr_nco``
+     - 32-bit carrier NCO, lane phases, carrier cycle count
+   * - ``lane``
+     - carrier wipe-off and the five tap products of one sample, ``LANES``
+       copies
+   * - ``acc``
+     - ten adder trees and ten 24-bit accumulators, dump capture
+   * - ``cfg_slave``, ``dump_port``
+     - partition ends of the configuration bus and the dump bus
+
+A pass visits channels 0 to ``CHANNELS`` − 1 in order. A disabled channel costs
+one cycle. An enabled channel costs 264 cycles at eight lanes, 8 for the state
+exchange and pipeline gap and 256 for the words. The pass has no stall in
+normal operation, with dumps and configuration writes in flight. Dumps are
+buffered in the partition (at least two whole dumps), and a configuration write
+is applied to SRAM A while SRAM A is idle within a turn, so it never delays a
+state exchange. A write to the active channel is held until that channel's
+store and then applied. It takes effect from the channel's next turn and is
+never overwritten by the store. If a pass is still running when the halves
+swap, a sticky overrun bit is set, which cannot happen at the real sample rate
+with 64 channels at eight lanes.
+
+The code NCO loop closes in one cycle. A 34-bit add gives the chip carry (0 to
+2), the LFSR advances by 0, 1 or 2 chips with all three next states
+precomputed, and the chip window shifts. One channel owns the datapath for 256
+consecutive cycles, so the loop never waits for another channel's state. It is
+the hardest path of the partition and is written and synthesized first.
+
+State SRAM A holds a channel's NCO and code state in 256 bits. State SRAM B
+holds its ten accumulators (240 bits) and its epoch count (16 bits).
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``adc_pack``
+     - packing of eight samples per band in ``clk_adc``, held word and toggle
+   * - ``smp_bcast``
+     - toggle synchronizer and word capture in ``clk``, word and block count,
+       epoch word marking, sample-gap flag, broadcast registers to the four
+       partitions
+   * - ``reg_bridge``
+     - register port in ``clk_reg``, four-phase crossing, decode to the top
+       registers, the measurement state and the four configuration buses
+   * - ``dump_arb``
+     - round-robin of the four dump buses into the measurement unit
+   * - ``meas``
+     - lock detection, half-cycle resolution, Hatch smoothing, loss of lock and
+       cycle continuity, with its state in two 256x128 SRAMs (one 256-bit
+       entry per channel)
+   * - ``obs_buf``
+     - ping-pong pair of 256x128 SRAMs, bank states, output valid and ready
+
+Register accesses to measurement state enter the measurement pipeline as
+requests of their own. A request is held at the pipeline entry while any
+request in flight has the same entry index, so a register write and a dump on
+one channel take effect in arrival order and neither is lost. Each observation
+bank has its state in flops (free, filling, full, reading). An epoch writes
+only into a free bank. If neither bank is free, its records are dropped and
+counted in a sticky status register while measurement state still updates, so
+the real-time path never waits for the output.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - partition
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 6
+     - sample ring
+   * - partition
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - channel state (SRAM A, SRAM B)
+   * - top
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - measurement state (two), observation banks (two)
+
+That is 32 macros in the partitions and 4 at the top, 36 in all. Each sits
+behind a wrapper (``sram_256x32``, ``sram_64x256``, ``sram_256x128``) whose
+macro instance is ``u_mem``. The wrapper registers the read data beside the
+macro's pins, so data is valid two cycles after the address cycle. The project
+writes its own Verilog models of the three macros, because the kit's model of
+``fakeram7_64x256`` is an empty black-box stub. All pins of a macro are on one
+edge, on M4, and the macros obstruct M1 to M4 only. Their Liberty views are
+typical only, with 50 ps of setup and hold at every input and 218 ps from clock
+to read data, so every figure that rests on them is an estimate.
+
+
+Sizes and margins
+-----------------
+
+Cycles per block
+~~~~~~~~~~~~~~~~
+
+A block of 2,048 samples at 81.84 MS/s lasts 25.02 us, which is 26,537 cycles
+of 0.943 ns. A pass at eight lanes takes at most 64 x (8 + 256) = 16,896 cycles
+(15.93 us), 63.7% of the block, leaving 9,641 cycles. At four lanes it would
+take 40 x (8 + 512) = 20,800 cycles (19.61 us, 78.4%). Words arrive every
+8 x 12.219 ns = 97.75 ns, or 103.7 cycles, and the broadcast never sends two
+words less than 8 cycles apart. The two halves of the ring are separate macros,
+so the write of an incoming word never shares a port with a read.
+
+The workload run of the top testbench prints ``FIGURE block_cycles N``, the
+cycles from the first ring read of a block to the end of its last channel's
+turn, with all channels enabled and an epoch and configuration writes inside
+the block. Its limit is 16,896 (20,800 at four lanes). The first read comes a
+few cycles into channel 0's turn, after its load, so the figure has only those
+few cycles of margin and any stall in the pass fails it.
+
+State per channel
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Store
+     - Bits
+     - Contents
+   * - SRAM A
+     - 254 of 256
+     - carrier phase 32, carrier rate 32, code phase 32, code rate 30,
+       carrier cycles 22, slew 10, generator registers 27, NH index 5, initial
+       register value 27, code type 3, band 2, generator chip count 21,
+       window 6, tap spacing 5
+   * - SRAM B
+     - 256 of 256
+     - ten accumulators of 24 bits (240) and the epoch count (16)
+   * - flops
+     - 2
+     - enable and fresh, 128 flops per partition
+
+The rate limits bound the carries. Software keeps the carrier rate below 2^29
+in magnitude, so eight samples advance the carrier phase by less than 2^32 and
+the cycle count changes by −1, 0 or +1 per cycle. The largest carrier is then
+10.23 MHz, or 10,230 cycles in an epoch, far inside the 22-bit count, so the
+count is unambiguous between epochs. The code rate register has 30 bits, so
+eight samples advance the code by less than three chips and the carry is 0, 1
+or 2. L5 at 10.23 Mchip/s needs 0.125 chip per sample, one chip per cycle. The
+epoch count wraps after 65,536 epochs (65.5 s).
+
+The six-chip window holds chips n − 2 to n + 3, and lane 7's very late tap
+lies up to 7 code-rate steps and two tap spacings past lane 0's prompt. Every
+tap stays in the window under the software bound of ``doc/processing.rst``
+(Taps). At the widest spacing (31/32 chip, so taps 1.94 chips either side of
+the prompt) that bound limits the code rate to 0.152 chip per sample
+(12.4 Mchip/s), which covers all three codes with Doppler, although the
+register accepts up to 0.25.
+
+Pipeline depth
+~~~~~~~~~~~~~~
+
+The path from the ring read address to the accumulator update is six cycles
+against the specification's limit of seven, which leaves one cycle spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - ring read address registered at the macro
+   * - 2
+     - macro read, data registered in the wrapper
+   * - 3
+     - lane phases and carrier table
+   * - 4
+     - tap products and first adder-tree level
+   * - 5
+     - remaining adder-tree levels
+   * - 6
+     - accumulate
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+A sample is ±1 or ±3 and a table entry ±1 or ±2, and in every octant the table
+pairs a magnitude of 2 with a magnitude of 1. A wiped-off value
+sI x cos + sQ x sin therefore lies within ±9, and a tap product (tap ±1 or 0)
+within ±9, a 5-bit signed value. Eight lanes add to at most ±72 per cycle, an
+8-bit signed value. A 24-bit accumulator holds ±8,388,607, which is 932,067
+samples of worst-case products (11.4 ms). One millisecond has 81,840 samples
+and at most ±736,560, which needs 21 bits, so an epoch uses at most 21 of the
+24 bits and the accumulators wrap only if epochs stop for more than 11 ms.
+
+
+Floorplan
+---------
+
+The die is about 1.6:1, wider than tall. The partitions stand in two columns,
+NW and SW on the west and NE and SE on the east, and the spine runs from the
+north edge to the south edge between the columns. The west copies are placed R0
+with their pins on their east edge. The east copies are mirrored (MY) so that
+their pins face the spine too. Between the two partitions of a column runs a
+plain channel at most 12 um wide. The west channel carries the ADC inputs to
+the spine and the east channel carries the observation bus to the east edge.
+
+Outline
+~~~~~~~
+
+A partition starts at 52% utilization of the row area outside macros and
+halos. Its core height is set by the two state SRAMs standing one above the
+other with their halos, 2 x 46.8 + 2 x 0.54 plus one M4 pitch at each edge,
+rounded up to 352 rows of 0.27 um (95.04 um). The width then follows from the
+area::
+
+   W_core = (A_cells / 0.52 + A_macros) / 95.04 um
+
+The macro outlines are 6 x 8.36 x 42.0 = 2,106.7 um² and
+2 x 33.25 x 46.8 = 3,112.2 um². The floorplan settings give each macro a halo
+of 1.08 um across the rows and 0.54 um along them, so with halos the SRAMs take
+6 x 10.52 x 43.08 = 2,719.2 um² and 2 x 35.41 x 47.88 = 3,390.8 um²,
+6,110.0 um² in all. The floorplan script counts the blocked row area exactly,
+clipped at the core edge, which comes out slightly smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area ``A_cells``, flops counted as scan flops
+     - *from the first synthesis*
+   * - core width ``W_core``
+     - *from the formula above*
+
+With a 0.54 um core margin a partition is W_core + 1.08 um wide and 96.12 um
+tall, and the die is 2 W + 50 um wide and 2 x 96.12 + 12 = 204.2 um tall for
+the 50 um spine and the 12 um channel. The die reaches 1.6:1 at a partition
+width of 138.4 um, which holds 0.52 x (137.3 x 95.04 − 6,110) = 3,608 um² of
+cells, 0.150 um² per cell at 24,000 cells. Every further 100 um² of cells
+widens each partition by 2.0 um and the die by 4.0 um. The first estimate of
+136 x 96 um gives a die of 322 x 204 um (1.58:1).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Inside a partition the macros stand in the outer half, away from the spine, and
+are placed MY in the partition's own coordinates so that their pin edges face
+the spine edge. The two state SRAMs stand one above the other next to the logic
+half, with their pins facing it, so their 1,040 data, address and control nets
+run straight on M4 into the channel state registers. The six ring SRAMs are 42
+um tall, so at most two fit one above the other and they form three columns of
+two at the outer edge, each with a channel of about 5.4 um in front of its pin
+edge. The ring's 444 nets are fewer and cross the state SRAMs
+on M5 and M6, which the macros leave free. No pin edge of a macro faces another
+macro. Each faces logic or a channel wide enough for its nets. The lanes,
+trees, accumulators and dump registers fill the half next to the spine-edge
+pins.
+
+A partition has 439 pins on its spine edge (153 inputs and 286 outputs, 249 of
+them for the dump bus), against 2,000 M4 tracks along a 96 um edge. Its 96 um
+height offers 1,500 M6 tracks, of which 300 are kept free for the top's buses
+and 1,200 carry the ring's nets and the partition's own routes.
+
+The spine is about 50 um wide. It holds its four 256x128 SRAMs in two columns
+of two (168 um tall), with their pin edges toward the logic between the
+columns. The measurement unit stands between the partitions' dump pins and the
+observation bus, the broadcast stage at the level of the west channel, the
+register bridge at the north end and the clock entry at the south end. Less
+the SRAMs, the spine has 50 x 204.2 − 5,618 = 4,592 um² for the top's cells.
+At 0.150 um² per cell the top's 15,000 cells take about 2,250 um², 49% of it
+before halos, so the spine width is checked against the first synthesis of the
+top too. Across the spine, M5 offers 1,041 vertical tracks and M7 offers
+586 after the reserved ones. The partitions on one side of the middle bring
+about 870 nets that run vertically in the spine (two dump buses, two
+configuration buses and two broadcast copies), about 54% of those 1,627
+tracks.
+
+Layers and rules
+~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M6 in the partitions and on M1 to M7 at the top. M8 and
+M9 carry power only. The flow's scripts apply three rules on the installed kit
+at build time, so the kit's own decks still apply:
+
+* clock nets above the leaf level run on M5 and M6 in the partitions and on M6
+  and M7 at the top;
+* every cell with five or more signal pins, and every clock gate, has one site
+  (0.054 um) of placement padding on each side;
+* one M7 track in four stays free across the whole block for the chip's
+  routing, and one M6 track in five stays free in each partition, where the
+  partition's abstract leaves those tracks open for the top's buses.
+
+Every routed level reports zero wires on reserved tracks, zero padding
+violations and zero clock trunk segments off their layers.
+
+
+Clock tree
+----------
+
+``clk`` enters at the south end of the spine. Its top-level trunk runs north on
+M6 and M7 and feeds the four partition clock pins, at the middle of each
+partition's spine edge, and the top's own sinks. The top's flops are balanced
+to the partition flops so that the skew over every flop of the block stays
+within 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - ``clk`` port to a partition clock pin
+     - 240
+   * - partition clock pin to any partition flop
+     - 300
+   * - port to any flop, planned
+     - 540
+   * - port to any flop, target
+     - 590
+   * - skew over all flops, target
+     - 100
+   * - SRAM clock pins, planned
+     - 490 to 510
+
+The SRAM clock pins are disconnected while the tree is built and are then hung
+on it 30 to 50 ps earlier than the flops around them. At FF the hold need at an
+SRAM input is the capture clock's lateness plus the macro's 50 ps hold plus
+10 ps of hold uncertainty. An SRAM clock 60 ps late would need
+60 + 50 + 10 = 120 ps against a launch clock-to-output of about 55 ps, so about
+65 ps of delay cells on each of the 3,672 SRAM inputs of the block (780 per
+partition and 552 at the top), and the SRAM pins would sit at 600 ps, past the
+target. Hung 30 to 50 ps early the need is 30 to 10 ps, which the
+clock-to-output covers with 25 to 45 ps left for on-chip variation. The
+registered read path gains the same 30 to 50 ps. The write and address paths
+keep 943 − 30 − 50 − 50 = 813 ps less the launch flop's clock-to-output (about
+100 ps at SS), so over 700 ps.
+
+``clk_adc`` and ``clk_reg`` reach only the packer and the register side at the
+top and have no insertion target.
+
+
+Power
+-----
+
+The partition grid has followpin rails on M1 and M2 and straps on M5 and M6.
+Its power pins are on M6, and the M5 straps cross the SRAMs' M4 rails. The top
+adds M7 straps over the whole die and an M8 and M9 mesh, fed at bump positions
+on M9. Power straps keep off the reserved tracks.
+
+A partition cell is fed through the partition's grid from the partition's power
+pins, and those pins sit on the top's grid, so a partition cell sees the top's
+drop at its pin plus the partition's own. The static IR limit of 3% per rail is
+therefore split as 2% for the top (bumps to partition pins and top cells) and
+1% for the partition (pins to cells), 14 mV and 7 mV at the nominal 0.70 V.
+The SRAM power for IR analysis is 3 mW for each 64x256 and 256x128 and 1.5 mW
+for each 256x32, which is 15 mW in each partition, 12 mW at the top and 72 mW
+in the block. Cell power comes from the workload run.
+
+
+Port budgets
+------------
+
+Every partition port is registered on both sides of the boundary, on the
+partition's spine edge and at the spine. A path across the boundary is a launch
+flop's clock-to-output (about 100 ps at SS for ``DFFHQNx1_ASAP7_75t_R`` at a few
+femtofarads), a wire across the spine, and the capture flop's setup (about
+25 ps). The longest wire is the broadcast from the west channel's level to the
+far end of a north or south partition's pins, about 130 um on M5 and M6, which
+takes about 100 ps buffered. The two flops' clock arrivals may differ by up to
+the block's skew limit of 100 ps. Budgets count from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Partition ports
+     - Top side of the path
+     - Budget
+     - Left inside
+   * - inputs (``smp_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``dump_ready``, ``rst_n``)
+     - 100 + 100 + 100 = 300 ps (32%)
+     - 37%, 350 ps
+     - 563 ps
+   * - outputs (``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``, ``dump_*``)
+     - 100 + 25 + 100 = 225 ps (24%)
+     - 37%, 350 ps
+     - 563 ps
+   * - scan ports, ``shift``
+     - as at the top's scan ports
+     - 30%, 3.0 ns
+     - 6.97 ns
+
+The column on the right is the period less the budget and the 30 ps setup
+uncertainty. The 350 ps budget leaves the top 50 ps over its worst input path
+and 125 ps over its worst output path. Inside, a path is a short wire and a
+setup or a clock-to-output and a short wire, about 150 ps, so the partition
+keeps about 400 ps. The minimum input and output delay is 0.
+
+The top's edge budgets are the specification's. Each is the delay outside the
+block, and the rest of the period less the 30 ps uncertainty is left for the
+path inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+     - Left inside
+   * - west
+     - ``adc_*`` in
+     - ``clk_adc``
+     - 5.5 ns
+     - 6.689 ns
+   * - north
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
+     - ``clk_reg``
+     - 5.0 ns
+     - 4.97 ns
+   * - north
+     - ``reg_ack``, ``reg_rdata`` out
+     - ``clk_reg``
+     - 5.0 ns
+     - 4.97 ns
+   * - east
+     - ``obs_valid``, ``obs_data`` out
+     - ``clk``
+     - 380 ps
+     - 533 ps
+   * - east
+     - ``obs_ready`` in
+     - ``clk``
+     - 420 ps
+     - 493 ps
+   * - south
+     - ``epoch_strobe`` in
+     - ``clk``
+     - 420 ps
+     - 493 ps
+   * - south
+     - ``scan_*``
+     - shift clocks
+     - 3.0 ns in and out
+     - 6.97 ns
+
+The east edge is about 160 um from the observation buffer in the spine.
+``obs_valid`` and ``obs_data`` are driven straight from flops, which leaves
+533 − 100 = 433 ps for that wire. ``obs_ready`` reaches its first flop through
+little logic, and ``epoch_strobe`` goes straight into the edge detector of the
+broadcast stage. In the sign-off limits every port is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+
+Sign-off levels and targets
+---------------------------
+
+Each level is signed off on its own configuration, which includes the locked
+limits of that level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Cells, planned
+     - Cells setting
+     - IR limit
+     - Signal layers
+   * - ``trk_part``
+     - ``signoff/trk_part.toml``
+     - 24,000
+     - 48,000
+     - 1%
+     - M1 to M6
+   * - ``trk_top``
+     - ``signoff/trk_top.toml``
+     - 15,000
+     - 30,000
+     - 2%
+     - M1 to M7
+
+The size check allows a synthesized netlist of up to 1.5 times the cells
+setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Target
+     - Limit
+     - Measured by
+   * - pass length, ``bench_block_cycles``
+     - 16,896 cycles
+     - workload run of the top testbench
+   * - core clock insertion delay to any flop
+     - 590 ps
+     - project script, flat timing of both levels
+   * - core clock skew over all flops
+     - 100 ps
+     - project script, flat timing of both levels
+   * - SLVT share of cells
+     - 35%
+     - project script, each level
+   * - static IR drop per rail
+     - 3% (2% top, 1% partition)
+     - sign-off ``ir`` per level, project script for the sum
+   * - hold buffer area
+     - under 10% of cell area
+     - project script, each level
+   * - wires on reserved tracks, padding violations, trunk segments off
+       their layers
+     - 0
+     - project script, each routed level
+   * - partition utilization at start
+     - 52%
+     - project script on the placed partition
+   * - scan shift through every chain
+     - every chain
+     - project script, simulation in ``shift``
+   * - control outputs after reset in a four-state simulation
+     - none unknown
+     - project script, simulation with SRAMs starting unknown
