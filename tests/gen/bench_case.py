@@ -1,0 +1,447 @@
+"""Testbench cases for tb/trk_tb.sv, built alongside the reference model."""
+
+import copy
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+if str(ROOT) not in sys.path:
+    sys.path.insert(0, str(ROOT))
+
+import model  # noqa: E402
+from model import codes  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+# sequencer opcodes, as in tb/trk_tb.sv
+OP_END = 0x00
+OP_AT = 0x01
+OP_DELAY = 0x02
+OP_NOTE = 0x03
+OP_DEADLINE = 0x04
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_WRITE_START = 0x13
+OP_READ_ALT = 0x14
+OP_ALT_VALUE = 0x15
+OP_FINISH = 0x16
+OP_RESET_CORE = 0x30
+OP_RESET_ADC = 0x31
+OP_RESET_REG = 0x32
+OP_ADC_HOLD = 0x33
+OP_ADC_RELEASE = 0x34
+OP_WAIT_RECORDS = 0x50
+OP_CHECK_RECORDS = 0x51
+OP_FIGURE_START = 0x60
+OP_FIGURE_STOP = 0x61
+
+FLAG_STRICT = 0x01
+FLAG_BASE = 0x01
+FLAG_MARKER = 0x01
+
+EVENT_EPOCH = 1
+EVENT_READY = 2
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+
+SETUP_MAGIC = 0x74726B5F63617365
+KEY_MASK = 0xFFFFFF
+
+WORDS_PER_BLOCK = 256
+TURN = 264
+LOCK_UPPER, LOCK_LOWER, LOCK_COUNT, SMOOTH, SLIP = 0x8004, 0x8005, 0x8006, 0x8007, 0x8008
+STATUS, OBS_DROPS, RECORD_DROPS, GAP_WORDS, COLLISIONS, DUMP_LOSSES = 0x8010, 0x8011, 0x8012, 0x8013, 0x8014, 0x8015
+WORDS, EPOCHS, DUMPS, RECORDS, OBS_STATE = 0x8018, 0x8019, 0x801A, 0x801B, 0x801C
+
+# port timing estimates, ns
+TAKE_NS = 8.0            # toggle edge to the word taken in clk
+PASS_START_CYCLES = 16   # word taken to the first load of the pass
+DRAIN_CYCLES = 200       # last store to its record written
+ACCESS_NS = 150.0        # one register access, request to acknowledge low (about 90 seen)
+MARGIN_NS = 400.0
+
+
+def cfg_address(partition, channel, register):
+    return (partition << 12) | (channel << 6) | register
+
+
+def entry_address(partition, channel, word):
+    return 0x4000 | ((64 * partition + channel) << 3) | word
+
+
+class Case:
+    def __init__(self, name, adc_ns=12.219, reg_ns=10.0, clk_ns=0.943, ready=READY_RANDOM, seed=1):
+        self.name = name
+        self.adc_ps = round(adc_ns * 1000)
+        self.reg_ps = round(reg_ns * 1000)
+        self.clk_ps = round(clk_ns * 1000)
+        self.seed = seed
+        self.script = []
+        self.events = []
+        self.notes = 0
+        self.now = None
+        self.tracker = model.Tracker()
+        self.trackers_done = []
+        self.segments = []
+        self.core_resets = []
+        self.epoch_words = set()
+        self.hold_blocks = set()
+        self.block_enabled = {}
+        self.pending = {}
+        self.words = None
+        self.stream = None
+        self.initial_ready = ready
+        self.watchdog_us = 0
+
+    # stream and word timeline
+
+    def plan_adc(self, segments):
+        """ADC segments as (first stream sample taken, last sample taken or None)."""
+        self.segments = segments
+
+    def plan_core_resets(self, resets):
+        """Core resets as (stream sample of the pin fall, length in clk_adc cycles)."""
+        self.core_resets = resets
+
+    # times are in ps from the rising clk_adc edge of stream sample 0, which is the first edge with
+    # rst_adc_n high after the first release. register accesses are placed where the model and the
+    # RTL agree on their effect, with the port timing estimated from the constants above.
+
+    def edge_ps(self, sample):
+        return sample * self.adc_ps
+
+    def sample_after(self, ps):
+        """First stream sample whose falling edge before it is at or after ps."""
+        return max(0, math.ceil((ps + (self.adc_ps - self.adc_ps // 2)) / self.adc_ps))
+
+    def build_words(self, samples):
+        """Core words as (first stream sample, take time ps, gap), split by core resets into runs."""
+        runs = [[]]
+        resets = sorted(self.core_resets)
+        candidates = []
+        for first, last in self.segments:
+            word = 0
+            while True:
+                start = first + 8 * word
+                if start + 8 > samples or (last is not None and start + 7 > last):
+                    break
+                candidates.append((start, self.edge_ps(start + 7) + TAKE_NS * 1000, word == 0))
+                word += 1
+        reset_index = 0
+        for start, take, gap in candidates:
+            while reset_index < len(resets):
+                fall = self.edge_ps(resets[reset_index][0]) - self.adc_ps // 2
+                rise = self.edge_ps(resets[reset_index][0] + resets[reset_index][1]) - self.adc_ps // 2
+                if take < fall:
+                    assert take < fall - 10000, f"word at sample {start} too close to a core reset"
+                    break
+                if take <= rise + 12000:
+                    assert take > fall + 10000, f"word at sample {start} too close to a core reset"
+                    gap = None
+                    break
+                assert take > rise + 12000
+                runs.append([])
+                reset_index += 1
+            if gap is None:
+                continue
+            runs[-1].append((start, take, gap))
+        self.words = runs
+        return runs
+
+    def word(self, index, run=None):
+        run = len(self.trackers_done) if run is None else run
+        return self.words[run][index]
+
+    def take_ps(self, index, run=None):
+        return self.word(index, run)[1]
+
+    # script
+
+    def emit(self, op, flags=0, argument=0, address=0, data=0, mask=0):
+        self.script.append((op, flags, argument & 0xFFFFFFFF, address & 0xFFFF, data & 0xFFFFFFFF,
+                            mask & 0xFFFFFFFF))
+
+    def note(self):
+        self.notes += 1
+        self.emit(OP_NOTE, argument=self.notes)
+
+    def at_ps(self, ps, strict=False):
+        sample = self.sample_after(ps)
+        self.emit(OP_AT, FLAG_STRICT if strict else 0, sample)
+        start = sample * self.adc_ps - (self.adc_ps - self.adc_ps // 2)
+        if strict:
+            assert self.now is None or self.now <= start, f"{self.name}: sequencer late for a timed step"
+        self.now = start if self.now is None else max(self.now, start)
+        return sample
+
+    def delay_ns(self, ns):
+        self.emit(OP_DELAY, argument=round(ns))
+        self.now += round(ns) * 1000
+
+    def deadline_ps(self, ps):
+        sample = self.sample_after(ps) - 1
+        self.emit(OP_DEADLINE, argument=sample)
+        assert self.now + ACCESS_NS * 1000 <= ps, f"{self.name}: accesses overrun their window"
+
+    def write(self, address, data, word=None, flags=0, argument=0):
+        """A register write; the model takes it now, or before the given core word."""
+        self.emit(OP_WRITE, flags, argument, address, data)
+        self.model_write(address, data, word)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+
+    def model_write(self, address, data, word=None):
+        if word is None or word == self.tracker.word_count:
+            self.tracker.write(address, data)
+        else:
+            assert word > self.tracker.word_count, "model write scheduled in the past"
+            self.pending.setdefault(word, []).append((address, data))
+
+    def read(self, address, mask=0xFFFFFFFF, expected=None):
+        value = self.tracker.read(address) if expected is None else expected
+        self.emit(OP_READ, 0, 0, address, value, mask)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+        return value
+
+    def write_start(self, address, data, word=None):
+        self.emit(OP_WRITE_START, 0, 0, address, data)
+        self.model_write(address, data, word)
+
+    def read_alt(self, address, group, mask=0xFFFFFFFF):
+        """A read whose value depends on an arrival order; merge_alternatives fills the second value."""
+        value = self.tracker.read(address)
+        self.emit(OP_READ_ALT, group, 0, address, value, mask)
+        self.emit(OP_ALT_VALUE, 0, 0, address, value, mask)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+
+    def at_exact_ps(self, ps):
+        """Sequencer to an exact time: the falling clk_adc edge before it, then a delay."""
+        high = self.adc_ps - self.adc_ps // 2
+        sample = (ps + high) // self.adc_ps
+        self.emit(OP_AT, 0, sample)
+        fall = sample * self.adc_ps - high
+        assert self.now is None or self.now <= fall, f"{self.name}: sequencer late for a timed step"
+        self.now = fall
+        self.delay_ns((ps - fall) / 1000)
+
+    def finish_request(self):
+        self.emit(OP_FINISH)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+
+    # model
+
+    def advance(self, word):
+        """Take core words into the model up to, not including, this index."""
+        run = self.words[len(self.trackers_done)]
+        while self.tracker.word_count < word:
+            index = self.tracker.word_count
+            for address, data in self.pending.pop(index, []):
+                self.tracker.write(address, data)
+            start, _, gap = run[index]
+            values = self.packed[start // 8] if start % 8 == 0 else self.word_value(start)
+            block = index // WORDS_PER_BLOCK
+            if index % WORDS_PER_BLOCK == WORDS_PER_BLOCK - 1:
+                self.block_enabled[(len(self.trackers_done), block)] = [
+                    list(partition.enable) for partition in self.tracker.partitions]
+            run_index = len(self.trackers_done)
+            self.tracker.take_word(values[0], values[1], values[2], (run_index, index) in self.epoch_words,
+                                   bool(gap))
+        for address, data in self.pending.pop(self.tracker.word_count, []):
+            self.tracker.write(address, data)
+
+    def word_value(self, start):
+        return [int(model.pack_words(self.stream[band][0][start:start + 8],
+                                     self.stream[band][1][start:start + 8])[0]) for band in range(3)]
+
+    def pass_start_ps(self, block):
+        return self.take_ps(WORDS_PER_BLOCK * block + 255) + PASS_START_CYCLES * self.clk_ps
+
+    def enables(self, block):
+        """Channel enables of each partition in the pass over block, the current ones if it is ahead."""
+        key = (len(self.trackers_done), block)
+        if key in self.block_enabled:
+            return self.block_enabled[key]
+        return [list(partition.enable) for partition in self.tracker.partitions]
+
+    def pass_end_ps(self, block):
+        enables = self.enables(block)
+        enabled = max(sum(flags) for flags in enables)
+        cycles = TURN * enabled + 64 - enabled + DRAIN_CYCLES
+        return self.pass_start_ps(block) + cycles * self.clk_ps
+
+    def turn_start_ps(self, block, partition, channel):
+        """Start of a channel's turn in the pass over block; the pass must have been reached by advance()."""
+        flags = self.enables(block)[partition]
+        cycles = sum(TURN if enabled else 1 for enabled in flags[:channel])
+        return self.pass_start_ps(block) + cycles * self.clk_ps
+
+    def held_write(self, block, partition, channel, register, value, start=False):
+        """A write to a channel in its turn of the pass over block, held until the channel's store."""
+        turn = self.turn_start_ps(block, partition, channel)
+        self.at_ps(turn + 30 * 1000, strict=True)
+        if start:
+            self.write_start(cfg_address(partition, channel, register), value)
+        else:
+            self.write(cfg_address(partition, channel, register), value)
+            self.now = max(self.now, turn + (TURN * self.clk_ps) + 100 * 1000)
+        return turn
+
+    def window(self, block, late_ok=False):
+        """Move the sequencer into the window of accesses that first act on the pass over block."""
+        self.advance(WORDS_PER_BLOCK * block)
+        start = self.take_ps(0) if block == 0 else self.pass_end_ps(block - 1) + MARGIN_NS * 1000
+        self.window_end = self.take_ps(WORDS_PER_BLOCK * block + 255) - MARGIN_NS * 1000
+        self.at_ps(start)
+        assert late_ok or self.now < self.window_end, f"{self.name}: no room in the window of block {block}"
+
+    def after_pass(self, block):
+        """Move the sequencer past the pass over block, with the model at the next block's first word."""
+        self.advance(WORDS_PER_BLOCK * (block + 1))
+        self.at_ps(self.pass_end_ps(block) + MARGIN_NS * 1000)
+
+    def close_window(self):
+        self.deadline_ps(self.window_end)
+
+    def new_core_run(self):
+        """Core reset: the model starts again from reset, records so far are kept."""
+        self.trackers_done.append(self.tracker)
+        self.tracker = model.Tracker()
+
+    # signals
+
+    def synthesize(self, satellites, samples, seed=None):
+        self.stream = model.synthesize(satellites, samples, seed=self.seed if seed is None else seed)
+        pad = (-samples) % 8
+        i_q = [(np.concatenate([i, np.zeros(pad, np.uint8)]), np.concatenate([q, np.zeros(pad, np.uint8)]))
+               for i, q in self.stream]
+        self.packed = np.stack([model.pack_words(i, q) for i, q in i_q], axis=1)
+        self.samples = samples
+
+    def block_sample(self, block, run=None):
+        """Stream sample of the first sample of a block's first word."""
+        return self.word(WORDS_PER_BLOCK * block, run)[0]
+
+    # epochs and obs_ready
+
+    def epoch(self, word, extra_strobes=0, offset=3, width=3):
+        """Strobe in the middle of the word that is to carry smp_epoch, the next one broadcast after it."""
+        start = self.word(word)[0]
+        self.epoch_words.add((len(self.trackers_done), word))
+        self.events.append((start + offset, EVENT_EPOCH, width))
+        for index in range(extra_strobes):
+            self.events.append((start + offset + 1 + index, EVENT_EPOCH, width))
+
+    def ready(self, ps, mode):
+        self.events.append((self.sample_after(ps), EVENT_READY, mode))
+
+    def hold_output(self, first_block, last_block):
+        """obs_ready low over whole blocks, as the model's obs_hold_blocks."""
+        for block in range(first_block, last_block + 1):
+            self.hold_blocks.add(block)
+        self.tracker.obs_hold = set(self.hold_blocks)
+        low = self.take_ps(WORDS_PER_BLOCK * first_block - 1) - 2000 * 1000
+        high = self.take_ps(WORDS_PER_BLOCK * (last_block + 1) - 1) + 1000 * 1000
+        self.ready(low, READY_LOW)
+        self.ready(high, self.initial_ready)
+
+    # writing
+
+    def expected_records(self):
+        records = []
+        order = 0
+        for tracker in self.trackers_done + [self.tracker]:
+            for _, bank in tracker.result.records:
+                for record in bank:
+                    records.append((order, 0, model.pack_record(record)))
+                order += 1
+        return records
+
+    def write_files(self, command, records=None, folder=None):
+        records = self.expected_records() if records is None else records
+        folder = (folder or CASES) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        banner = f"// generated by {command}, do not edit\n"
+        stream_words = len(self.packed)
+
+        setup = [0] * 16
+        setup[0] = self.adc_ps
+        setup[1] = self.reg_ps
+        setup[2] = self.watchdog_us * 1000
+        setup[3] = stream_words
+        setup[4] = len(self.script) + 1
+        setup[5] = KEY_MASK
+        setup[6] = len(self.events)
+        setup[7] = self.initial_ready
+        setup[15] = SETUP_MAGIC
+
+        with open(folder / "setup.hex", "w") as file:
+            file.write(banner)
+            file.writelines(f"{value:032x}\n" for value in setup)
+
+        with open(folder / "adc.hex", "w") as file:
+            file.write(banner)
+            for row in self.packed:
+                value = int(row[0]) | (int(row[1]) << 32) | (int(row[2]) << 64)
+                file.write(f"{value:024x}\n")
+
+        with open(folder / "script.hex", "w") as file:
+            file.write(banner)
+            for op, flags, argument, address, data, mask in self.script + [(OP_END, 0, 0, 0, 0, 0)]:
+                value = (op << 120) | (flags << 112) | (argument << 80) | (address << 64) | (data << 32) | mask
+                file.write(f"{value:032x}\n")
+
+        with open(folder / "events.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{len(self.events):016x}\n")
+            for sample, kind, argument in sorted(self.events):
+                file.write(f"{(kind << 56) | (argument << 32) | sample:016x}\n")
+
+        with open(folder / "records.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{len(records):038x}\n")
+            for order, tag, value in records:
+                file.write(f"{(order << 136) | (tag << 128) | value:038x}\n")
+        return records
+
+
+def merge_alternatives(first, second, groups):
+    """Records of two arrival orders; records that differ are tagged with their channel's group."""
+    def keyed(records):
+        table = {}
+        for order, _, value in records:
+            key = (order, value & 0xFF)
+            table.setdefault(key, []).append(value)
+        return table
+
+    table_first = keyed(first)
+    table_second = keyed(second)
+    assert table_first.keys() == table_second.keys(), "the two orders give different record keys"
+    merged = []
+    for key in sorted(table_first):
+        order, channel_key = key
+        group = groups.get(channel_key, 0)
+        values_first = sorted(table_first[key])
+        values_second = sorted(table_second[key])
+        if values_first == values_second:
+            merged.extend((order, 0, value) for value in values_first)
+        else:
+            assert group, f"record of channel key {channel_key:#x} differs but has no group"
+            merged.extend((order, (group << 2) | 1, value) for value in values_first)
+            merged.extend((order, (group << 2) | 2, value) for value in values_second)
+    return merged
+
+
+def channel_setup(satellite, code_type, sample, spacing=16, code_offset=0.0, doppler_error=0.0):
+    """cfg words of a channel on a satellite, with an optional code offset (chips) and Doppler error (Hz)."""
+    target = copy.copy(satellite)
+    target.code_phase = satellite.code_phase + code_offset
+    target.doppler = satellite.doppler + doppler_error
+    return model.channel_words(target, code_type, sample, spacing=spacing)

@@ -1,0 +1,648 @@
+#!/usr/bin/env python3
+"""Testbench cases in tests/cases/NAME/, written from the reference model."""
+
+import argparse
+import time
+from pathlib import Path
+
+import bench_case as bc
+from bench_case import Case, cfg_address, entry_address, model, codes
+
+L1, L2, L5 = 0, 1, 2
+BLOCK_SAMPLES = 2048
+# stream samples from the rst_adc_n release to the packer's first sample: two synchronizer edges,
+# then the first edge out of reset
+FIRST_SAMPLE = 2
+RESTART_SAMPLE = 2
+
+COMMAND = "python3 tests/gen/cases.py"
+
+
+# satellites and channels
+
+def satellites(cn0=70.0):
+    """Two satellites per band, with Doppler of both signs and code phases well apart."""
+    return [
+        model.Satellite(band=L1, prn=1, code_phase=101.3, doppler=1800.0, carrier_phase=0.10, cn0=cn0),
+        model.Satellite(band=L1, prn=3, code_phase=517.8, doppler=-2300.0, carrier_phase=0.62, cn0=cn0),
+        model.Satellite(band=L2, prn=1, code_phase=2012.4, doppler=1402.5, carrier_phase=0.33, cn0=cn0),
+        model.Satellite(band=L2, prn=2, code_phase=9001.7, doppler=-1790.0, carrier_phase=0.81, cn0=cn0),
+        model.Satellite(band=L5, prn=1, code_phase=3030.2, doppler=1345.0, carrier_phase=0.47, cn0=cn0),
+        model.Satellite(band=L5, prn=2, code_phase=7777.6, doppler=-1720.0, carrier_phase=0.05, cn0=cn0),
+    ]
+
+
+CODE_TYPES = {L1: (codes.CA,), L2: (codes.L2CM, codes.L2CL), L5: (codes.L5I, codes.L5Q)}
+
+
+def trackables(sats):
+    return [(sat, code_type) for sat in sats for code_type in CODE_TYPES[sat.band]]
+
+
+def channel_plan(sats, count, seed=0):
+    """count channel settings cycling over the trackable codes with varied spacing and offsets."""
+    items = trackables(sats)
+    plan = []
+    for index in range(count):
+        sat, code_type = items[(index + seed) % len(items)]
+        round_number = (index + seed) // len(items)
+        spacing = 8 + (3 * index + seed) % 12
+        code_offset = ((round_number * 7) % 5 - 2) * 0.1
+        doppler_error = ((round_number * 3) % 5 - 2) * 40.0
+        plan.append((sat, code_type, spacing, code_offset, doppler_error))
+    return plan
+
+
+def channel_words(case, entry, block=0, run=None):
+    sat, code_type, spacing, code_offset, doppler_error = entry
+    return bc.channel_setup(sat, code_type, case.block_sample(block, run), spacing, code_offset, doppler_error)
+
+
+def load_channel(case, partition, channel, words, enable=True):
+    for register, value in enumerate(words):
+        case.write(cfg_address(partition, channel, register), value)
+    if enable:
+        case.write(cfg_address(partition, channel, 8), 1)
+
+
+def measurement_settings(case, lock_count=1, smooth=3, slip=200, upper=0x000400, lower=0xFFFC00):
+    case.write(bc.LOCK_UPPER, upper)
+    case.write(bc.LOCK_LOWER, lower)
+    case.write(bc.LOCK_COUNT, lock_count)
+    case.write(bc.SMOOTH, smooth)
+    case.write(bc.SLIP, slip)
+
+
+def power_up(case, configure):
+    """Release the register and core resets, configure with the ADC domain held, then start the stream."""
+    case.emit(bc.OP_RESET_REG, argument=10)
+    case.emit(bc.OP_RESET_CORE, argument=4)
+    case.read(0x8000, expected=model.top.TOP_ID)
+    case.note()
+    configure()
+    case.note()
+    case.emit(bc.OP_RESET_ADC, bc.FLAG_BASE, argument=8)
+    case.now = 0
+
+
+def finish(case, last_block, checks=()):
+    """Wait for the last bank to leave, compare the records and read the end state."""
+    case.after_pass(last_block + 1)
+    expected = case.expected_records()
+    case.emit(bc.OP_WAIT_RECORDS, argument=len(expected), mask=200)
+    case.emit(bc.OP_CHECK_RECORDS)
+    for address in checks:
+        case.read(address)
+
+
+def status_checks(partitions=range(4)):
+    checks = [bc.STATUS, bc.OBS_DROPS, bc.RECORD_DROPS, bc.GAP_WORDS, bc.COLLISIONS, bc.DUMP_LOSSES,
+              bc.EPOCHS, bc.DUMPS, bc.RECORDS, bc.OBS_STATE]
+    for partition in partitions:
+        checks += [cfg_address(partition, 0, 16), cfg_address(partition, 0, 17)]
+    return checks
+
+
+def stream_samples(blocks):
+    """Stream length for the blocks, the block whose boundary releases the last bank, and a tail."""
+    return FIRST_SAMPLE + BLOCK_SAMPLES * (blocks + 2) + 64
+
+
+# cases
+
+def small_case(name, channels_per_partition=4, blocks=7, adc_ns=4.0, seed=1, ready=bc.READY_RANDOM,
+               segments=None):
+    case = Case(name, adc_ns=adc_ns, ready=ready, seed=seed)
+    sats = satellites()
+    case.synthesize(sats, stream_samples(blocks))
+    case.plan_adc(segments or [(FIRST_SAMPLE, None)])
+    case.build_words(case.samples)
+    case.watchdog_us = 400
+    case.sats = sats
+    case.plan = channel_plan(sats, 4 * channels_per_partition, seed=seed)
+    return case
+
+
+def spread_channels(case, placements, block, run=None):
+    """Load channels over the windows from block on, each with the words for the block it starts in."""
+    case.window(block)
+    for partition, channel, entry in placements:
+        if case.now + 10 * bc.ACCESS_NS * 1000 > case.window_end:
+            case.close_window()
+            block += 1
+            case.window(block)
+        load_channel(case, partition, channel, channel_words(case, entry, block, run))
+    case.close_window()
+    return block
+
+
+def word_sample(word):
+    return FIRST_SAMPLE + 8 * word
+
+
+def case_epochs():
+    """Epoch words at both block edges, two epochs in one block and strobes merged into one word."""
+    case = small_case("epochs", seed=3)
+    case.epoch(100)
+    case.epoch(256 + 0)
+    case.epoch(512 + 255)
+    case.epoch(768 + 60)
+    case.epoch(768 + 190)
+    case.epoch(1024 + 128, extra_strobes=2)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, 8 * (index // 4) + index % 3, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(2)
+    case.read(cfg_address(0, 0, 16))
+    case.read(bc.STATUS)
+    case.write(bc.STATUS, 0x2)
+    case.close_window()
+    case.window(4)
+    for partition in range(4):
+        case.read(cfg_address(partition, 0, 16))
+    case.read(bc.STATUS)
+    case.read(bc.COLLISIONS)
+    case.read(bc.EPOCHS)
+    case.write(cfg_address(1, 0, 16), 0x4)
+    case.write(bc.STATUS, 0x4)
+    case.read(cfg_address(1, 0, 16))
+    case.read(cfg_address(2, 0, 16))
+    case.read(bc.STATUS)
+    case.close_window()
+    finish(case, 6, status_checks())
+    return case
+
+
+def case_workload():
+    """All 256 channels at the real clock periods, an epoch in every block and carrier rate updates
+    written to each channel while it is active, which also time the turns of the measured pass."""
+    case = Case("workload", ready=bc.READY_HIGH)
+    sats = satellites()
+    blocks = 4
+    measured = 2
+    case.synthesize(sats, stream_samples(blocks))
+    case.plan_adc([(FIRST_SAMPLE, None)])
+    case.build_words(case.samples)
+    case.watchdog_us = 600
+
+    plan = channel_plan(sats, 256)
+    for block in range(blocks):
+        case.epoch(256 * block + 100)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(plan):
+            load_channel(case, index // 64, index % 64, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(measured)
+    case.read(cfg_address(0, 0, 17))
+    case.close_window()
+
+    case.advance(256 * (measured + 1))
+    case.emit(bc.OP_FIGURE_START)
+    for channel in range(64):
+        partition = channel % 4
+        address = cfg_address(partition, channel, 1)
+        rate = case.tracker.read(address)
+        case.at_ps(case.turn_start_ps(measured, partition, channel) + 60 * 1000)
+        case.write(address, rate + (channel % 7 - 3) * 1000, flags=bc.FLAG_MARKER, argument=channel)
+    case.emit(bc.OP_FIGURE_STOP, argument=64)
+    case.note()
+
+    finish(case, blocks - 1, status_checks())
+    return case
+
+
+def case_cfg_active():
+    """Register map, and configuration writes to the active channel, to channels already visited
+    and to channels still ahead in the pass, each with the read that follows."""
+    case = small_case("cfg_active", seed=5)
+    for block in range(6):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        top = case.tracker
+        case.read(0x8001)
+        for address in (bc.LOCK_UPPER, bc.LOCK_LOWER, bc.LOCK_COUNT, bc.SMOOTH, bc.SLIP, bc.STATUS):
+            case.read(address)
+        for address in (0x8002, 0x80FF, 0x4800, 0x47FF, 0x5000, 0x9000, 0xC123, 0xFFFF):
+            case.write(address, 0xFFFFFFFF)
+            case.read(address)
+        for address in (bc.LOCK_COUNT, bc.SMOOTH, bc.SLIP, bc.LOCK_UPPER):
+            case.write(address, 0xFFFFFFFF)
+            case.read(address)
+        for partition in range(4):
+            case.read(cfg_address(partition, 0, 18))
+            case.read(cfg_address(partition, 63, 20))
+            case.write(cfg_address(partition, 5, 63), 0x12345678)
+            case.read(cfg_address(partition, 5, 63))
+        case.write(cfg_address(3, 63, 3), 0xFFFFFFFF)
+        case.read(cfg_address(3, 63, 3))
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, 3 * (index // 4), channel_words(case, entry))
+        assert top is case.tracker
+    power_up(case, configure)
+
+    # held writes in the pass over block 2: a live field and a rate, each read back at once
+    case.advance(256 * 3)
+    phase = case.tracker.read(cfg_address(0, 3, 0))
+    case.held_write(2, 0, 3, 0, (phase + 0x08000000) & 0xFFFFFFFF)
+    case.read(cfg_address(0, 3, 0))
+    rate = case.tracker.read(cfg_address(2, 9, 1))
+    case.held_write(2, 2, 9, 1, rate - 2500)
+    case.read(cfg_address(2, 9, 1))
+
+    # a channel already visited, then one still ahead of the pass
+    case.advance(256 * 4 - 1)
+    partition = 1
+    case.at_ps(case.turn_start_ps(3, partition, 6) + 60 * 1000, strict=True)
+    rate = case.tracker.read(cfg_address(partition, 0, 1))
+    case.write(cfg_address(partition, 0, 1), rate + 1700, word=256 * 4)
+    rate = case.tracker.read(cfg_address(partition, 9, 1))
+    case.write(cfg_address(partition, 9, 1), rate - 1700)
+
+    case.window(4)
+    for partition, channel in ((0, 3), (2, 9), (1, 0), (1, 9)):
+        for register in range(8):
+            case.read(cfg_address(partition, channel, register))
+        case.read(cfg_address(partition, channel, 8))
+    case.close_window()
+    finish(case, 5, status_checks())
+    return case
+
+
+def case_rst_adc():
+    """rst_adc_n alone just after a block boundary, with records leaving and the last pass running.
+    Checks: no extra word (WORDS while held), the gap bit, restart of every record at the next epoch,
+    and the first sample after the release as sample 0 of a new word."""
+    hold_at = word_sample(768) + 3
+    hold_cycles = 200
+    case = small_case("rst_adc", seed=7, segments=[(FIRST_SAMPLE, hold_at + 1),
+                                                   (hold_at + hold_cycles + RESTART_SAMPLE, None)])
+    for block in range(7):
+        case.epoch(256 * block + 128)
+    case.ready(case.take_ps(767) - 3000 * 1000, 3)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, 2 * (index // 4) + 1, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(1)
+    case.read(bc.GAP_WORDS)
+    case.write(bc.STATUS, 0x2)
+    case.read(bc.STATUS)
+    case.close_window()
+
+    case.advance(768)
+    case.at_ps(case.edge_ps(hold_at) - case.adc_ps // 2, strict=True)
+    case.emit(bc.OP_ADC_HOLD)
+    case.note()
+    case.read(bc.WORDS)
+    case.read(bc.GAP_WORDS)
+    case.read(bc.STATUS)
+    case.read(bc.EPOCHS)
+    case.at_ps(case.edge_ps(hold_at + hold_cycles) - case.adc_ps // 2, strict=True)
+    case.emit(bc.OP_ADC_RELEASE)
+    case.note()
+    case.ready(case.take_ps(1023), bc.READY_RANDOM)
+
+    case.window(4)
+    case.read(bc.GAP_WORDS)
+    case.read(bc.STATUS)
+    case.read(bc.EPOCHS)
+    case.read(bc.WORDS, mask=0xFFFFFF00)
+    case.close_window()
+    finish(case, 6, status_checks())
+    return case
+
+
+def case_rst_reg():
+    """rst_reg_n alone while a write is held on the active channel, with an access in the first
+    clk_reg cycle after the release: a read of the held word, then a write to the same channel."""
+    case = small_case("rst_reg", seed=9)
+    for block in range(7):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, index // 4, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(1)
+    case.read(bc.EPOCHS)
+    case.close_window()
+
+    # W1 held on channel 2 of partition 0 in the pass over block 2, read in place of W2
+    case.advance(256 * 3)
+    address = cfg_address(0, 2, 1)
+    held = (case.tracker.read(address) + 2000) & 0xFFFFFFFF
+    case.held_write(2, 0, 2, 1, held, start=True)
+    case.delay_ns(70)
+    case.emit(bc.OP_RESET_REG, argument=8)
+    case.read(address, expected=held)
+    case.note()
+
+    # W1 held on channel 3 of partition 1 in the pass over block 4, then W2 writes the same channel
+    case.window(4)
+    case.read(bc.EPOCHS)
+    case.close_window()
+    case.advance(256 * 5)
+    rate_address = cfg_address(1, 3, 1)
+    phase_address = cfg_address(1, 3, 0)
+    case.held_write(4, 1, 3, 1, (case.tracker.read(rate_address) - 3000) & 0xFFFFFFFF, start=True)
+    case.delay_ns(70)
+    case.emit(bc.OP_RESET_REG, argument=8)
+    case.write(phase_address, 0x40000000)
+    case.note()
+
+    # a reset with nothing in flight, and a read at once
+    case.window(5)
+    case.emit(bc.OP_RESET_REG, argument=8)
+    case.read(0x8000)
+    case.read(rate_address)
+    case.read(phase_address)
+    case.read(address)
+    case.close_window()
+    finish(case, 6, status_checks())
+    return case
+
+
+def case_rst_core():
+    """rst_n alone twice in mid-traffic: once with a write held across it and a record offered but
+    not taken, once with an access raised in the first clk_reg cycle after it."""
+    first_reset = (word_sample(768 + 16) + 3, 3)
+    second_reset_word = 3 * 256 + 40
+    case = Case("rst_core", adc_ns=6.0, seed=11)
+    sats = satellites()
+    case.synthesize(sats, FIRST_SAMPLE + 2048 * 15)
+    case.plan_adc([(FIRST_SAMPLE, None)])
+    case.plan_core_resets([first_reset])
+    runs = case.build_words(case.samples)
+    second_start = runs[1][second_reset_word][0] + 3
+    case.plan_core_resets([first_reset, (second_start, 3)])
+    case.build_words(case.samples)
+    case.watchdog_us = 500
+    plan = channel_plan(sats, 12, seed=11)
+    placements = [(index % 4, 4 * (index // 4) + 1, entry) for index, entry in enumerate(plan)]
+
+    for block in range(3):
+        case.epoch(256 * block + 128)
+    case.ready(case.take_ps(767) - 3000 * 1000, bc.READY_LOW)
+    case.tracker.obs_hold = {3}
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(2)
+    case.read(bc.SMOOTH)
+    case.close_window()
+
+    # first reset, with a write to SMOOTH held across it
+    case.advance(768 + 16)
+    fall = case.edge_ps(first_reset[0]) - case.adc_ps // 2
+    case.at_ps(fall - 3 * case.adc_ps, strict=True)
+    case.write_start(bc.SMOOTH, 5)
+    case.emit(bc.OP_AT, bc.FLAG_STRICT, first_reset[0])
+    case.emit(bc.OP_RESET_CORE, argument=first_reset[1])
+    case.new_core_run()
+    case.ready(case.take_ps(0) + 2000 * 1000, bc.READY_RANDOM)
+    case.finish_request()
+    case.model_write(bc.SMOOTH, 5)
+    case.read(bc.SMOOTH)
+    case.read(bc.EPOCHS)
+    case.read(bc.STATUS)
+    case.read(cfg_address(0, 1, 8))
+    case.read(cfg_address(0, 0, 17))
+    for block in range(1, 3):
+        case.epoch(256 * block + 128)
+    case.write(bc.LOCK_COUNT, 1)
+    spread_channels(case, placements[:6], 0, run=1)
+
+    # second reset, with a read and a write in the first clk_reg cycle after it
+    case.advance(second_reset_word)
+    case.at_ps(case.edge_ps(second_start) - case.adc_ps // 2, strict=True)
+    case.emit(bc.OP_RESET_CORE, argument=3)
+    case.new_core_run()
+    case.read(cfg_address(2, 0, 18))
+    case.write(bc.LOCK_COUNT, 2)
+    case.read(bc.LOCK_COUNT)
+    case.read(bc.SMOOTH)
+    case.read(bc.EPOCHS)
+    case.read(cfg_address(1, 1, 8))
+    for block in range(2, 5):
+        case.epoch(256 * block + 128)
+    spread_channels(case, placements[6:], 1, run=2)
+    finish(case, 4, status_checks())
+    return case
+
+
+def case_reassign():
+    """A channel moved to another satellite in mid-epoch with and without the enable write, a channel
+    disabled and enabled again, all on SRAMs that nothing has written (run with random start)."""
+    case = small_case("reassign", seed=13, blocks=8)
+    for block in range(0, 8, 2):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, 5 * (index // 4) + 2, channel_words(case, entry))
+    power_up(case, configure)
+
+    items = trackables(case.sats)
+    case.window(1)
+    load_channel(case, 0, 2, channel_words(case, (items[8][0], items[8][1], 12, 0.0, 0.0), 1))
+    for register, value in enumerate(channel_words(case, (items[2][0], items[2][1], 14, 0.1, 0.0), 1)):
+        case.write(cfg_address(1, 7, register), value)
+    case.write(cfg_address(3, 12, 8), 0)
+    case.read(cfg_address(0, 2, 8))
+    case.read(cfg_address(1, 7, 8))
+    case.close_window()
+
+    case.window(3)
+    load_channel(case, 2, 40, channel_words(case, (items[5][0], items[5][1], 10, 0.0, 20.0), 3))
+    case.read(cfg_address(3, 12, 8))
+    case.close_window()
+
+    case.window(5)
+    for register, value in enumerate(channel_words(case, (items[0][0], items[0][1], 9, -0.1, 0.0), 5)):
+        case.write(cfg_address(3, 12, register), value)
+    case.write(cfg_address(3, 12, 8), 1)
+    case.close_window()
+    finish(case, 7, status_checks())
+    return case
+
+
+def meas_order_case(order):
+    """Build the measurement-order case for one arrival order: 1 writes before the dumps, 2 after."""
+    case = small_case("meas_order", channels_per_partition=6, blocks=6, adc_ns=6.0, seed=15)
+    channels = 24
+    plan = channel_plan(case.sats, channels, seed=15)
+    for block in range(6):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for channel, entry in enumerate(plan):
+            load_channel(case, 0, channel, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(2)
+    case.read(bc.DUMPS)
+    case.close_window()
+
+    # sweep the write across each channel's dump in the pass over block 2
+    word = 256 * 2 + 255 if order == 1 else 256 * 3
+    dump_cycles = 8 + 128 + 6 + 12
+    for channel in range(channels):
+        value = 6 | (9 << 16) | (1 << 20) | ((channel & 1) << 22)
+        target = case.turn_start_ps(2, 0, channel) + dump_cycles * case.clk_ps - 55 * 1000
+        case.at_exact_ps(int(target + round((channel - channels / 2) * 3.5 * 1000)))
+        case.write(entry_address(0, channel, 4), value, word=word)
+
+    case.window(3)
+    for channel in range(channels):
+        case.read_alt(entry_address(0, channel, 4), channel + 1)
+    case.close_window()
+    finish(case, 5, status_checks([0]))
+    return case
+
+
+def case_meas_order():
+    """A register write to a channel's measurement entry swept across its dump, both orders."""
+    first = meas_order_case(1)
+    second = meas_order_case(2)
+    assert len(first.script) == len(second.script)
+    for index, (line_first, line_second) in enumerate(zip(first.script, second.script)):
+        if line_first[0] == bc.OP_ALT_VALUE:
+            first.script[index] = line_second
+        elif line_first[0] != bc.OP_READ_ALT:
+            assert line_first == line_second, f"the two orders differ at script line {index}"
+    groups = {channel: channel + 1 for channel in range(24)}
+    first.merged = bc.merge_alternatives(first.expected_records(), second.expected_records(), groups)
+    return first
+
+
+def case_l5_mid():
+    """L5 channels whose 1 ms code period ends in the middle of an integration, where both secondary
+    codes change sign, so the prompt stays whole only if NH10 and NH20 are wiped off."""
+    case = small_case("l5_mid", seed=17)
+    scale = 10.23e6 / 81.84e6
+    wrap_sample = case.block_sample(4)
+    code_phase = 6 * 10230 - scale * (1 + 500.0 / 1176.45e6) * wrap_sample
+    crossing = model.Satellite(band=L5, prn=1, code_phase=code_phase, doppler=500.0, carrier_phase=0.2, cn0=72.0)
+    steady = model.Satellite(band=L5, prn=2, code_phase=2500.5, doppler=-800.0, carrier_phase=0.7, cn0=72.0)
+    others = [sat for sat in satellites() if sat.band != L5]
+    case.synthesize([crossing, steady] + others, case.samples)
+    case.sats = [crossing, steady] + others
+    placements = [(0, 0, (crossing, codes.L5I, 12, 0.0, 0.0)), (0, 1, (crossing, codes.L5Q, 12, 0.0, 0.0)),
+                  (1, 0, (crossing, codes.L5I, 16, 0.0, 0.0)), (1, 1, (crossing, codes.L5Q, 16, 0.0, 0.0)),
+                  (2, 0, (steady, codes.L5I, 12, 0.0, 0.0)), (2, 1, (steady, codes.L5Q, 12, 0.0, 0.0)),
+                  (3, 0, (others[0], codes.CA, 16, 0.0, 0.0)), (3, 1, (others[2], codes.L2CL, 16, 0.0, 0.0))]
+    for block in range(6):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+    finish(case, 5, status_checks())
+
+    prompts = {}
+    for _, bank in case.tracker.result.records:
+        for record in bank:
+            value = record["prompt"] - (1 << 16) if record["prompt"] >> 15 else record["prompt"]
+            prompts.setdefault((record["partition"], record["channel"]), []).append(abs(value))
+    for partition in (0, 1):
+        for channel in (0, 1):
+            series = prompts[(partition, channel)]
+            crossing_epoch = series[4]
+            others_full = [value for index, value in enumerate(series) if index in (2, 3, 5)]
+            assert crossing_epoch >= 0.8 * min(others_full), f"L5 prompt lost at the code period end: {series}"
+    return case
+
+
+def case_obs_stall():
+    """obs_ready low over four blocks: two epochs are kept in the banks, the later ones are dropped and
+    counted, and the kept ones leave in epoch order once obs_ready rises."""
+    case = small_case("obs_stall", seed=19, blocks=8)
+    for block in range(8):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for index, entry in enumerate(case.plan):
+            load_channel(case, index % 4, 16 * (index % 4) + index // 4, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.hold_output(2, 5)
+    case.window(4)
+    for address in (bc.OBS_STATE, bc.OBS_DROPS, bc.RECORD_DROPS, bc.STATUS, bc.RECORDS):
+        case.read(address)
+    case.close_window()
+    case.window(6)
+    for address in (bc.OBS_STATE, bc.OBS_DROPS, bc.RECORD_DROPS, bc.STATUS, bc.RECORDS):
+        case.read(address)
+    case.write(bc.STATUS, 0x1)
+    case.read(bc.STATUS)
+    case.close_window()
+    finish(case, 7, status_checks())
+    return case
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "epochs": case_epochs,
+    "cfg_active": case_cfg_active,
+    "rst_core": case_rst_core,
+    "rst_adc": case_rst_adc,
+    "rst_reg": case_rst_reg,
+    "reassign": case_reassign,
+    "meas_order": case_meas_order,
+    "l5_mid": case_l5_mid,
+    "obs_stall": case_obs_stall,
+}
+
+
+def main():
+    global FIRST_SAMPLE, RESTART_SAMPLE
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--first-sample", type=int, default=FIRST_SAMPLE,
+                        help="edges from the power-up rst_adc_n release to the first sample (diagnosis)")
+    parser.add_argument("--restart-sample", type=int, default=RESTART_SAMPLE,
+                        help="the same after a release in mid-traffic (diagnosis)")
+    parser.add_argument("--out", type=Path, help="folder for a variant, outside tests/cases")
+    arguments = parser.parse_args()
+    variant = (arguments.first_sample, arguments.restart_sample) != (FIRST_SAMPLE, RESTART_SAMPLE)
+    if variant and arguments.out is None:
+        parser.error("a variant goes to --out, never into tests/cases")
+    FIRST_SAMPLE = arguments.first_sample
+    RESTART_SAMPLE = arguments.restart_sample
+
+    for name in arguments.names or list(CASE_BUILDERS):
+        start = time.time()
+        case = CASE_BUILDERS[name]()
+        command = f"{COMMAND} {name}"
+        if variant:
+            command += f" --first-sample {FIRST_SAMPLE} --restart-sample {RESTART_SAMPLE}"
+        records = case.write_files(command, records=getattr(case, "merged", None), folder=arguments.out)
+        print(f"{name}: {len(case.script)} script lines, {len(case.events)} events, {len(records)} records, "
+              f"{time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
