@@ -225,18 +225,24 @@ module trk_tb;
   always @(negedge clk_reg) reg_fall_time = $realtime;
 
   task automatic clk_fall();
+    // let the edge-time process of this time step run first, to avoid a race with it
+    #0;
     if ($realtime != clk_fall_time) begin
       @(negedge clk);
     end
   endtask
 
   task automatic adc_fall();
+    // let the edge-time process of this time step run first, to avoid a race with it
+    #0;
     if ($realtime != adc_fall_time) begin
       @(negedge clk_adc);
     end
   endtask
 
   task automatic reg_fall();
+    // let the edge-time process of this time step run first, to avoid a race with it
+    #0;
     if ($realtime != reg_fall_time) begin
       @(negedge clk_reg);
     end
