@@ -1,7 +1,6 @@
 module rst_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_mode,
   output logic rst_out_n
 );
 
@@ -14,6 +13,6 @@ module rst_sync (
     stage2_q <= stage1_q;
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  assign rst_out_n = stage2_q;
 
 endmodule

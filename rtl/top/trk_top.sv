@@ -105,21 +105,18 @@ module trk_top (
   rst_sync u_core_rst_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
     .rst_out_n (core_rst_n)
   );
 
   rst_sync u_adc_rst_sync (
     .clk       (clk_adc),
     .rst_in_n  (rst_adc_n),
-    .scan_mode (scan_mode),
     .rst_out_n (adc_rst_n)
   );
 
   rst_sync u_reg_rst_sync (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
-    .scan_mode (scan_mode),
     .rst_out_n (reg_rst_n)
   );
 
