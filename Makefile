@@ -1,0 +1,214 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := part-place
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include mk/kit.mk
+include tools/tools.mk
+include mk/checks.mk
+
+PART := $(BUILD)/trk_part
+TOP := $(BUILD)/trk_top
+
+RTL_COMMON := rtl/trk_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_PART := $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv))
+RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+PART_SDC := constraints/trk_part.func.sdc
+TOP_SDC := constraints/trk_top.func.sdc
+
+FLOW_COMMON := flow/common.tcl flow/rules.tcl
+FLOW_PART := $(FLOW_COMMON) $(wildcard flow/trk_part/*.tcl)
+FLOW_TOP := $(FLOW_COMMON) $(wildcard flow/trk_top/*.tcl)
+
+LIBS_SS := $(call kit_libs,SS,$(VT_TAGS))
+LIBS_FF := $(call kit_libs,FF,$(VT_TAGS))
+LIBS_TT := $(call kit_libs,TT,$(VT_TAGS))
+
+# a stage reruns when the sums of its inputs change, not their dates: its key is rewritten
+# only then, and the stage's product depends on the key
+# $(1) key file, $(2) input files, $(3) settings that count
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# environment of a layout stage
+# $(1) level, $(2) netlist, $(3) constraints, $(4) macro LEFs, $(5) macro liberty
+layout_env = FLOW_DIR=flow FLOW_LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) \
+  TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(4)" \
+  LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_TT="$(LIBS_TT)" MACRO_LIBS="$(5)" \
+  NETLIST=$(2) SDC=$(3)
+
+PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_lefs,$(SRAMS_PART)),$(call sram_libs,$(SRAMS_PART)))
+TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$(SRAMS_TOP)),$(call sram_libs,$(SRAMS_TOP))) \
+  BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
+  BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib
+
+# kit copy with the block's rules
+
+$(KIT_DIR)/kit.key: FORCE
+	$(call update_key,$@,$(KIT_SOURCES) flow/kit.tcl flow/rules.tcl)
+
+$(KIT_DIR)/padding.tcl: $(KIT_DIR)/kit.key
+	@echo '$(PNR) $@'
+	@KIT_DIR=$(KIT_DIR) FLOW_DIR=flow KIT_SOURCES="$(KIT_SOURCES)" KIT_TECH_LEF=$(KIT_TECH_LEF) \
+	  KIT_CELL_LEFS="$(KIT_CELL_LEFS)" $(call run_pnr,flow/kit.tcl,$(KIT_DIR)/kit.log)
+
+.PHONY: kit
+kit: $(KIT_DIR)/padding.tcl
+
+# partition
+
+$(PART)/synth.key: FORCE
+	$(call update_key,$@,$(RTL_PART) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk mk/kit.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(PART)/synth.v: $(PART)/synth.key
+	@echo '$(SYNTH) $@'
+	@$(call run_synth,trk_part,$@,$(PART)/stages,$(call sram_libs,$(SRAMS_PART)),$(RTL_PART),$(PART_SDC),$(PART)/synth.log)
+	@grep -E '^(cells|registers|area)' $(PART)/reports/synth_results.rpt
+
+$(PART)/floorplan.key: $(PART)/synth.v $(KIT_DIR)/padding.tcl FORCE
+	$(call update_key,$@,$(PART)/synth.v $(PART_SDC) $(KIT_DIR)/kit.key flow/floorplan.tcl $(FLOW_PART))
+
+$(PART)/floorplan.odb: $(PART)/floorplan.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/floorplan.tcl,$(PART)/floorplan.log)
+	@cat $(PART)/reports/floorplan_outline.rpt
+
+$(PART)/global_place.key: $(PART)/floorplan.odb FORCE
+	$(call update_key,$@,$(PART)/floorplan.odb flow/global_place.tcl flow/scan.tcl $(FLOW_PART))
+
+$(PART)/global_place.odb: $(PART)/global_place.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/global_place.tcl,$(PART)/global_place.log)
+
+$(PART)/place.key: $(PART)/global_place.odb FORCE
+	$(call update_key,$@,$(PART)/global_place.odb flow/place.tcl $(FLOW_PART))
+
+$(PART)/place.odb: $(PART)/place.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/place.tcl,$(PART)/place.log)
+	@cat $(PART)/reports/place_summary.rpt
+
+$(PART)/abstract.key: $(PART)/place.odb FORCE
+	$(call update_key,$@,$(PART)/place.odb flow/abstract.tcl flow/timing_model.tcl $(PART_SDC) $(FLOW_PART))
+
+$(PART)/abstract/trk_part.lef: $(PART)/abstract.key
+	@mkdir -p $(PART)/abstract
+	@grep -v '^ *set_driving_cell' $(PART_SDC) > $(PART)/abstract/trk_part.sdc
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/abstract.tcl,$(PART)/abstract.log)
+	@for corner in ss tt ff; do \
+	  $(PART_ENV) VIEW_CORNER=$$corner SDC=$(PART)/abstract/trk_part.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
+	done
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-abstract
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/floorplan.odb
+part-global-place: $(PART)/global_place.odb
+part-place: $(PART)/place.odb
+part-abstract: $(PART)/abstract/trk_part.lef
+
+# top level, with the placed partition as an abstract
+
+$(TOP)/synth.key: $(PART)/abstract/trk_part.lef FORCE
+	$(call update_key,$@,$(RTL_TOP) $(TOP_SDC) $(PART)/abstract/trk_part_ss.lib $(SYNTH_SCRIPT) tools/tools.mk mk/kit.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	@echo '$(SYNTH) $@'
+	@$(call run_synth,trk_top,$@,$(TOP)/stages,$(call sram_libs,$(SRAMS_TOP)) $(PART)/abstract/trk_part_ss.lib,$(RTL_TOP),$(TOP_SDC),$(TOP)/synth.log)
+	@grep -E '^(cells|registers|area)' $(TOP)/reports/synth_results.rpt
+
+$(TOP)/floorplan.key: $(TOP)/synth.v $(KIT_DIR)/padding.tcl FORCE
+	$(call update_key,$@,$(TOP)/synth.v $(TOP_SDC) $(KIT_DIR)/kit.key $(PART)/abstract/trk_part.lef flow/floorplan.tcl $(FLOW_TOP))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/floorplan.tcl,$(TOP)/floorplan.log)
+	@cat $(TOP)/reports/floorplan_outline.rpt
+
+$(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
+	$(call update_key,$@,$(TOP)/floorplan.odb flow/global_place.tcl flow/scan.tcl $(FLOW_TOP))
+
+$(TOP)/global_place.odb: $(TOP)/global_place.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/global_place.tcl,$(TOP)/global_place.log)
+
+$(TOP)/place.key: $(TOP)/global_place.odb FORCE
+	$(call update_key,$@,$(TOP)/global_place.odb $(PART)/abstract/trk_part_ss.lib flow/place.tcl $(FLOW_TOP))
+
+$(TOP)/place.odb: $(TOP)/place.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/place.tcl,$(TOP)/place.log)
+	@cat $(TOP)/reports/place_summary.rpt
+
+.PHONY: top-synth top-floorplan top-global-place top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-global-place: $(TOP)/global_place.odb
+top-place: $(TOP)/place.odb
+
+# pictures, drawn by OpenROAD from the DEF
+
+%/place.png: %/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$* KIT_DIR=$(KIT_DIR) TECH_LEF=$(KIT_TECH_LEF) \
+	  CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP))" \
+	  BLOCK_LEFS="$(if $(findstring trk_top,$*),$(PART)/abstract/trk_part.lef)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $*/picture.log 2>&1
+
+.PHONY: part-picture top-picture
+part-picture: $(PART)/place.png
+top-picture: $(TOP)/place.png
+
+# equivalence of the last netlist of the CI flow with the RTL
+
+EQ_DIR = $(realpath $(BUILD))/trk_part/eq
+EQ_LIBS := $(call kit_libs,SS,$(VT_TAGS)) $(call sram_libs,$(SRAMS_PART))
+
+.PHONY: part-eq
+part-eq: $(PART)/global_place.odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@echo '$(SYNTH) ref, $(EQUIV) $(EQ_DIR)'
+	@$(call run_eq_ref,trk_part,$(EQ_DIR)/in/ref.v,$(EQ_LIBS),$(RTL_PART)) > $(EQ_DIR)/ref.log 2>&1
+	@tclsh tools/eq_netlist.tcl $(PART)/global_place.v $(EQ_DIR)/in/net.v scan_out
+	@cp -r $(PART)/stages $(EQ_DIR)/in/stages
+	$(file > $(PART)/eq_job.yaml,$(call eq_job,trk_part,$(EQ_LIBS),clk))
+	@cp $(PART)/eq_job.yaml $(EQ_DIR)/job.yaml
+	@$(call run_eq,$(EQ_DIR),eq.log)
+
+# four-state reset check of the RTL
+
+.PHONY: xcheck
+xcheck:
+	sh tools/sim/xcheck.sh
+
+# continuous integration: the partition through global placement and its checks
+
+.PHONY: ci-flow
+ci-flow: $(PART)/global_place.odb
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/checks.tcl,$(PART)/checks.log)
+	@cat $(PART)/reports/checks.rpt
+	@! grep -Ev ' 0$$' $(PART)/reports/checks.rpt | grep -q .
+	@! grep -E $(PNR_LOG_FAILURES) $(PART)/floorplan.log $(PART)/global_place.log $(PART)/checks.log
+
+.PHONY: equiv
+equiv: part-eq
+
+.PHONY: clean
+clean:
+	rm -rf $(PART) $(TOP) $(KIT_DIR)

@@ -1,0 +1,20 @@
+set level_dir $::env(LEVEL_DIR)
+set kit $::env(KIT_DIR)
+
+read_lef $kit/[file tail $::env(TECH_LEF)]
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $kit/[file tail $lef]
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $level_dir/place.def
+
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/*" visible true
+save_image -resolution 0.05 $level_dir/place.png

@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage global_place
+
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/place_legality.rpt
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded > $reports/place_paths.rpt
+report_checks -path_delay max -format end -group_path_count 50 > $reports/place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_stage place
+write_summary place
+save_stage place
+
+# congestion after placement, for the record only
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,38 @@
+# floorplan
+set utilization 0.52
+set site asap7sc7p5t
+set core_margin 0.54
+set macro_halo {1.08 0.54}
+set ring_channel 5.4
+set pin_layer M4
+
+# pins on the east edge from south to north, as shares of its length; clk takes the middle
+set pin_regions {
+  {scan_* cfg_*}   {0.04 0.30}
+  {smp_*}          {0.31 0.48}
+  {rst_n}          {0.48 0.50}
+  {dump_*}         {0.52 0.96}
+}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap_pitch 2.56
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set slew_margin 10
+set cap_margin 10
+set setup_margin 15
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* ASYNC_DFF*
+  DHLx* DLLx* SDFL* SDFHx4_* ICGx*DC_*
+}
+
+# scan: every flop is on clk, four chains on scan ports 0 to 3
+set scan_plan {clk 4 0}
+set scan_band 10.8

@@ -1,0 +1,45 @@
+# floorplan
+set utilization 0.52
+set site asap7sc7p5t
+set core_margin 2.16
+set macro_halo {1.08 0.54}
+set spine_least 50.0
+set channel_least 8.0
+set channel_most 12.0
+set partition_step 0.96
+
+# pin edges; those on the west and east edges stand in the channel between the partitions
+set pin_edges {
+  west  {clk_adc rst_adc_n adc_*}
+  north {clk_reg rst_reg_n reg_*}
+  east  {obs_*}
+  south {clk rst_n epoch_strobe scan_*}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap_pitch 2.56
+set mesh_strap {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.60
+set slew_margin 10
+set cap_margin 10
+set setup_margin 15
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* ASYNC_DFF*
+  DHLx* DLLx* SDFL* SDFHx4_* ICGx*DC_*
+}
+
+# the top's own chains: two on clk and one on each of the other clocks, on scan ports 16 to 19;
+# ports 0 to 15 pass to the partitions in the netlist
+set scan_plan {clk 2 16 clk_adc 1 18 clk_reg 1 19}
+set scan_band 10.8
