@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case, checked against the plan
-and the kit, and fixed in the plan. The last column names the testbench run
-(``+test=NAME``) or the flow stage that shows the fix holds. Testbench run names
-are the planned ones and are confirmed when the testbench lands.
+and the kit, and fixed in the plan. The last column names the run of the top
+testbench (``+test=NAME``, listed in ``tb/runs.txt``) or the flow stage that
+shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +23,13 @@ are the planned ones and are confirmed when the testbench lands.
        the ring slips about four samples against real time with no flag, so
        the float filter sees a silent slip.
      - The ADC domain's reset state is synchronized into ``clk``. While it is
-       set, the broadcast stage ignores the toggle and follows it. The next
-       word carries a sample-gap flag, and at the next epoch every record
-       shows loss of lock and smoothing and continuity restart.
-     - ``+test=reset_adc``: no extra word, the gap flag, loss of lock in the
-       records, and a sample taken in the first cycle after release.
+       set, and for three cycles after it clears, the broadcast stage follows
+       the toggle without taking a word. The next word carries a sample-gap
+       flag, and at the next epoch every record shows loss of lock and
+       smoothing and continuity restart.
+     - ``rst_adc``: no extra word, the word count held, the gap bit, loss of
+       lock in the records at the next epoch, and the first sample after the
+       release.
    * - R2
      - serious
      - ``rst_reg_n`` is pulsed alone while a write W1 to the active channel is
@@ -36,9 +38,11 @@ are the planned ones and are confirmed when the testbench lands.
        in its place returns W1's data.
      - The core notes a fall of the request level during an operation and
        completes it without raising done. After its reset the register side
-       waits for done to be low before it forwards a request.
-     - ``+test=reset_reg``: reset during a held write, then a write and a read
-       in the first cycle after release, each with its stated outcome.
+       waits for done to be low before it starts a request.
+     - ``rst_reg``: reset during a write held on the active channel, then a
+       write or a read in the first ``clk_reg`` cycle after release, each with
+       its stated outcome. ``rst_core`` holds a write across a core reset and
+       makes accesses in the first ``clk_reg`` cycle after it.
    * - R3
      - serious
      - A channel enabled after reset loads SRAM B, which nothing has written
@@ -48,19 +52,23 @@ are the planned ones and are confirmed when the testbench lands.
        enable write. The load then takes zero accumulators and epoch count,
        and the first dump carries a first-dump bit that restarts the
        channel's measurement entry.
-     - Four-state reset simulation with the SRAMs starting unknown, and
-       ``+test=reassign``, which moves a channel in mid-epoch and checks its
-       first dump against the model.
+     - ``reassign``, which moves a channel in mid-epoch with and without the
+       enable write on unwritten SRAMs and checks the records against the
+       model, and the four-state reset simulation with every flop and SRAM
+       starting unknown. An enable write that lands in the channel's own turn
+       before its epoch word is an open point of Interface of the tracking
+       correlator.
    * - R4
      - serious
      - A register write to measurement entry c enters the pipeline one cycle
        after channel c's dump, reads the entry before the dump's write-back,
        and erases that epoch's Hatch, lock and cycle-count update.
-     - A request is held at the pipeline entry while one in flight has the
-       same entry index. The outcomes of both orders are stated in
-       ``doc/interface.rst``.
-     - ``+test=meas_order``: a register write in the cycle after a channel's
-       dump, and the reverse order.
+     - A request is held at the pipeline entry while one in flight on the
+       same entry still has its write ahead of it. The outcomes of both orders
+       are stated in Interface of the tracking correlator (Requests that
+       meet).
+     - ``meas_order``: a write to each channel's measurement entry swept
+       across its dump, which must show both orders.
    * - R5
      - serious
      - SRAM clock pins hung 60 ps after their flops. At FF the hold need at an
@@ -69,8 +77,9 @@ are the planned ones and are confirmed when the testbench lands.
        sit past the 590 ps insertion target.
      - SRAM clock pins are hung 30 to 50 ps earlier than their flops. The read
        path gains that time and the write path keeps over 700 ps.
-     - Clock tree stage of both levels (hold at FF on SRAM inputs), sign-off
-       timing, and the hold-buffer area script at both levels.
+     - Hold at FF on the SRAM inputs after the clock tree of both levels, and
+       the hold-buffer area script. Not yet run, because the flow has not yet
+       reached the clock tree.
    * - R6
      - serious
      - An L5 Q5 channel whose code epoch falls halfway between receiver
@@ -80,8 +89,9 @@ are the planned ones and are confirmed when the testbench lands.
      - The code generator wipes off NH10 (I5) and NH20 (Q5) with a
        per-channel index in SRAM A, stepped at each L5 primary code period
        and set by software.
-     - A model case with an L5 channel whose code epoch lies mid-integration,
-       run as ``+test=l5_secondary`` and checked for full prompt magnitude.
+     - ``l5_mid``: I5 and Q5 channels whose code period ends inside an
+       integration where both secondary codes change sign, checked against the
+       model's records.
    * - R7
      - serious
      - State SRAMs at the outer edge with the ring SRAMs in front of their pin
@@ -89,8 +99,8 @@ are the planned ones and are confirmed when the testbench lands.
        blocked, against about 1,200 free M6 tracks.
      - Ring SRAMs at the outer edge, state SRAMs next to the logic with their
        pins facing it. No macro's pin edge faces another macro.
-     - Global route stage of ``trk_part`` with no overflow, with its
-       congestion map and layout picture kept in the run record.
+     - Global route of ``trk_part`` after placement, with no overflow, kept
+       as a run record in ``runs/``.
    * - R8
      - minor
      - ``obs_ready`` is held low for 5 ms. Epoch 3 overwrites bank 1, which
@@ -98,8 +108,9 @@ are the planned ones and are confirmed when the testbench lands.
      - Bank states in flops (free, filling, full, reading). An epoch writes
        only into a free bank, and otherwise its records are dropped and
        counted.
-     - ``+test=obs_overrun``: ``obs_ready`` low over several epochs, checking
-       the drop count and the records that do leave.
+     - ``obs_stall``: ``obs_ready`` low over four blocks, with two epochs
+       kept, later ones dropped and counted, and the kept ones released in
+       epoch order.
    * - R9
      - minor
      - At four lanes a pass takes 40 x 520 = 20,800 cycles against the fixed
@@ -108,9 +119,11 @@ are the planned ones and are confirmed when the testbench lands.
        26,530.
      - The pass has no stall in normal operation, dumps are buffered in the
        partition, and configuration writes never delay a state exchange. The
-       limit becomes 20,800 at four lanes.
-     - ``+test=workload``: the ``block_cycles`` figure with an epoch and
-       configuration writes inside the block.
+       first synthesis of ``trk_part`` fixed eight lanes, so the limit stays
+       16,896.
+     - ``workload``: the ``block_cycles`` figure with an epoch and a write to
+       each active channel inside the measured pass. ``cfg_active`` checks the
+       writes to the active channel and their reads.
 
 One point was not taken. The kit's Verilog for ``fakeram7_64x256`` was read as a
 model of that SRAM, but it is an empty black-box stub with ports only, so the

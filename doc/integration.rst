@@ -4,9 +4,11 @@ Integration notes
 The tracking correlator is handed to chip integration as one hard block,
 ``trk_top``, which contains four placed copies of the hardened partition
 ``trk_part`` and 36 SRAMs. It has one supply pair, three asynchronous clocks
-and 274 pins besides the supplies. The outline is about 1.6:1, wider than tall
-(322 x 204 um at the first estimate, final from the layout). The block's function and ports are
-specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+and 274 pins besides the supplies. The outline is to be about 1.6:1, wider
+than tall. The first floorplan of ``trk_top`` is 273.078 x 206.010 um (1.33:1),
+and the width that meets the outline is an open point of the design plan
+(Outline). The block's function and ports are specified in the design plan and
+in Interface of the tracking correlator.
 
 
 Hand-off views
@@ -122,9 +124,10 @@ Port placement
      - 45
      - at the south end of the spine
 
-The channels are at most 12 um wide. Along 12 um of edge there are 250 M4 and
-187 M6 track positions, enough for the 130 observation pins. The spine is about
-50 um wide, with 1,041 M5 positions along its end for the 85 register pins.
+The channels are 8.52 um wide in the first floorplan of ``trk_top``. Along that
+span there are 177 M4 and 133 M6 track positions, enough for the 130
+observation pins. The spine is 52.11 um wide, with 1,085 M5 positions along its
+end for the 85 register pins.
 
 
 Reserved tracks
@@ -132,8 +135,8 @@ Reserved tracks
 
 One M7 track in four stays free across the whole block for the chip's routing.
 M7 runs vertically at a 64 nm pitch, so one free track comes every 256 nm, about
-3.9 per um of block width and about 1,258 at the first-estimate width of
-322 um. The LEF leaves these tracks without obstruction, and neither the
+3.9 per um of block width and about 1,066 at the width of 273.078 um of the
+first floorplan. The LEF leaves these tracks without obstruction, and neither the
 block's signals nor its power straps use them. The chip may route north-south
 signals over the block on them. M1 to M7 are otherwise obstructed, and M8 and
 M9 carry the block's power mesh.
@@ -169,18 +172,37 @@ Scan
    * - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
      - 4 per partition p
      - ``clk``, the flops of partition p, passed straight from the top ports
-   * - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 4
-     - the top's own flops, two chains in ``clk``, one in ``clk_adc``, one in
-       ``clk_reg``
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - 2
+     - ``clk``, the top's own flops in that domain
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - 1
+     - ``clk_adc``, the packer and its reset synchronizer
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - 1
+     - ``clk_reg``, the register side of the register port
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all three clock ports
 run at 10 ns. ``scan_mode`` stays 1 for the whole test, and ``scan_en`` is 1
 while shifting and 0 for capture. The scan ports have 3 ns of input and output
 delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
 so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
-``scan_mode`` must be tied to 0. Chain lengths are *entered from the scan
-insertion report*.
+``scan_mode`` must be tied to 0. The chains are stitched at global placement,
+and the first global placement of each level gave the lengths below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+   * - partition, ``scan_in[4p+3:4p]``
+     - 820, 821, 821, 821 (3,283 per partition)
+   * - top, 16 and 17 (``clk``)
+     - 2,309 each
+   * - top, 18 (``clk_adc``)
+     - 186
+   * - top, 19 (``clk_reg``)
+     - 92
 
 
 Reset requirements
@@ -193,9 +215,12 @@ two-flop synchronizer, so a reset takes effect only while its clock runs, and a
 pulse shorter than a cycle can be missed. Each reset pin must stay low for at
 least 8 cycles of its own clock with that clock running (7.5 ns for ``rst_n``,
 98 ns for ``rst_adc_n``, 80 ns for ``rst_reg_n``). The logic then stays in
-reset for as many cycles as the pin, two edges later (four for the partitions,
-which see the core reset through the spine register and their input register).
+reset for as many cycles as the pin, two edges later in ``clk_adc`` and
+``clk_reg``, three ``clk`` edges later at the top's core logic and four in the
+partitions, which see the core reset through a spine register and their own
+input register.
 
 After power-up all three resets are asserted. They may be released in any
 order, and each may later be asserted alone, with the outcomes given in
-``doc/interface.rst``. Reset does not clear the SRAMs.
+Interface of the tracking correlator (Resets). Reset does not clear the
+SRAMs.

@@ -4,12 +4,11 @@ Interface of the tracking correlator
 The block ``trk_top`` exchanges samples, configuration, epochs and observation
 records with the chip through four groups of ports, one on each die edge.
 Inside, each of the four ``trk_part`` copies is joined to the spine by a sample
-broadcast, a configuration bus and a dump bus. Every port of both levels is
-listed below with its protocol, followed by the outcome of every case in which
-two requests meet on one address or resource, and by the behaviour of each
-reset. The signal processing behind the registers and records is specified in
-``doc/processing.rst``, and the floorplan, clocking and budgets in
-``doc/plan.rst``.
+broadcast, a configuration bus and a dump bus. The copies are ``u_part_nw``,
+``u_part_sw``, ``u_part_ne`` and ``u_part_se``, and the register map, the
+measurement entries, the records and the scan ports number them 0 to 3 in that
+order. The signal processing behind the registers and records is specified in
+Signal processing, and the floorplan, clocking and budgets in the design plan.
 
 
 Ports of trk_top
@@ -103,7 +102,7 @@ Ports of trk_top
      - 32
      - out
      - ``clk_reg``
-     - read data, valid while ``reg_ack`` is high
+     - read data, valid while ``reg_ack`` is high, 0 for a write
    * - ``obs_valid``
      - 1
      - out
@@ -141,14 +140,14 @@ Ports of trk_top
      - chain outputs
 
 Port placement by edge and the clock latency that the ports see are given in
-``doc/integration.rst``, and the port budgets in ``doc/plan.rst``.
+Integration notes (Port placement, Clock latency), and the port budgets in the
+design plan (Port budgets).
 
 
 Ports of trk_part
 -----------------
 
-Every partition port is registered inside the partition, and every signal port
-is in ``clk``.
+Every signal port of the partition is in ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +196,7 @@ is in ``clk``.
    * - ``cfg_ready``
      - 1
      - out
-     - the partition takes the request
+     - the partition can take a request
    * - ``cfg_rvalid``
      - 1
      - out
@@ -243,44 +242,63 @@ is in ``clk``.
      - out
      - chain outputs
 
-In the RTL both levels tie ``scan_out`` low. Scan insertion connects the chains.
-Partition p uses top chains ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, and
-the top's own four chains are bits 19 to 16.
+Every output is driven by a flop. Every input is taken by a flop at the
+partition's edge, except for three that pass through a little logic first.
+``smp_valid`` and ``cfg_valid`` drive clock-gate enables, ``dump_ready`` drives
+the enable of the output clock gate and the next state of five control flops,
+and ``rst_n`` also qualifies the sample-valid flop, so that a word in the first
+cycle after reset is kept. In ``scan_mode``, ``rst_n`` drives the partition's
+reset directly.
+
+In the RTL both levels tie ``scan_out`` low, and scan insertion connects the
+chains. Partition p uses top chains ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]``. The top's own chains are 16 and 17 in ``clk``, 18 in
+``clk_adc`` and 19 in ``clk_reg``.
 
 
 Samples
 -------
 
-On every rising edge of ``clk_adc`` the packer takes one I and one Q code of
-each band. Eight consecutive samples of a band form a 32-bit word. The values
-of the codes and the place of each sample in the word are given in
-``doc/processing.rst`` (Samples). With the eighth sample the word is copied
-into a held register, which stays stable for eight ``clk_adc`` cycles, and a
-toggle flips. The core takes the held word when it sees the
-synchronized toggle change.
+On every rising edge of ``clk_adc`` at which the packer is out of reset, it
+takes one I and one Q code of each band. Eight consecutive samples of a band
+form a 32-bit word, laid out as in Signal processing (Samples). With the eighth
+sample the word is copied into a held register, which stays stable for eight
+``clk_adc`` cycles, and a toggle flips. The core takes the held word at the
+third ``clk`` edge after the ``clk_adc`` edge that completed it, or the fourth
+if the toggle's synchronizer resolves late.
 
-The words are broadcast to the partitions in ``clk``. ``smp_valid`` is a
-one-cycle pulse carrying ``smp_data`` and ``smp_epoch``, registered at the spine
-and again at the partition inputs. Two pulses are always at least 8 cycles
-apart, and about 104 at the real sample rate. The broadcast has no
-back-pressure. Words are counted from core reset, and a word's position in its
-block is the count modulo 256. A partition writes words into the filling half
-of its ring at positions 0 to 255 and swaps the halves after position 255.
+Each word taken is broadcast to the four partitions on ``smp_valid``,
+``smp_data`` and ``smp_epoch``, registered at the spine and again at the
+partition inputs. ``smp_valid`` is a one-cycle pulse, and two pulses are always
+at least 8 cycles apart (about 104 at the real sample rate). The broadcast has
+no back-pressure. Words are counted from core reset, and a word's position in
+its block is the count modulo 256. A partition writes each word into the
+filling half of its ring at that position and swaps the halves after
+position 255.
 
 
 Epoch strobe
 ------------
 
-``epoch_strobe`` is sampled on ``clk``. A rising edge (low at one sample, high at
-the next) arms an epoch. The next word broadcast after the arming carries
-``smp_epoch`` = 1 and disarms it. Several rising edges before that word merge
-into one epoch. A level held high has no further effect.
+``epoch_strobe`` is sampled by a flop at the port on every ``clk`` edge. A
+rising edge (low at one sample, high at the next) arms an epoch. Let E be the
+``clk`` edge that first samples the strobe high. The first word that the core
+takes at edge E + 2 or later carries ``smp_epoch`` = 1 and disarms the epoch,
+and a word taken at edge E + 1 does not. Several rising edges before one word
+merge into one epoch, and a level held high has no further effect. No epoch is
+armed while the top's core logic is in reset, and reset clears an armed one.
+
+Against the samples, a strobe first sampled high no later than the first
+``clk`` edge after the ``clk_adc`` edge that completes a word marks that word
+(or an earlier one). A strobe first sampled at the third ``clk`` edge after
+that ``clk_adc`` edge or later marks a later word. Between the two, either
+word may be marked.
 
 Each half of a partition's ring keeps one epoch index (a valid bit and an 8-bit
 position), and the top keeps the same epoch word of each block. When a channel
 reaches the epoch word of the half it processes, it dumps, and the epoch word
 becomes the first word of its new integration. What a dump holds is specified
-in ``doc/processing.rst`` (Accumulation and dump).
+in Signal processing (Accumulation and dump).
 
 
 Register port
@@ -290,25 +308,59 @@ The register port is a four-phase handshake in ``clk_reg``.
 
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` stable, and holds them stable while ``reg_req`` is high.
-2. The block performs the access and raises ``reg_ack``. ``reg_rdata`` is valid
-   at every ``clk_reg`` edge at which ``reg_ack`` and ``reg_req`` are both high.
-   For a write it carries no meaning.
+2. The block performs the access and raises ``reg_ack``.
 3. The host takes ``reg_rdata`` and drops ``reg_req``.
-4. The block drops ``reg_ack``. The host waits for ``reg_ack`` to be low before
-   it raises the next request.
+4. The block drops ``reg_ack`` at the first ``clk_reg`` edge that samples
+   ``reg_req`` low. The host waits for ``reg_ack`` to be low before it raises
+   the next request.
 
-The inputs have 5 ns of input delay and the outputs 5 ns of output delay
-against ``clk_reg``. The register side registers the request and passes a
-request level into ``clk`` through a two-stage synchronizer. The core performs
-the access and raises a done level, which returns through a two-stage
-synchronizer and drives ``reg_ack`` from a ``clk_reg`` flop. The core holds
-``reg_rdata`` stable while done is high.
+``reg_ack`` falls before ``reg_req`` only when the core or the register side is
+reset (Resets).
+``reg_rdata`` comes from a ``clk_reg`` flop loaded as ``reg_ack`` rises, so it
+is stable while ``reg_ack`` is high and holds until the next access. It is 0
+for a write. The inputs have 5 ns of input delay and the outputs 5 ns of output
+delay against ``clk_reg``.
 
-The port sets no upper bound on the time to ``reg_ack``. A write to the active
-channel of a partition waits for that channel's store, up to one turn (264
-cycles at eight lanes, 520 at four). A measurement access waits while a request
-on the same entry is in flight. The exact cycle counts of each path are fixed
-with the RTL.
+The register side loads the request fields as a request starts and raises a
+request level one ``clk_reg`` cycle later, which crosses into ``clk`` through a
+two-stage synchronizer. The core performs the access and raises a done level,
+which returns through a two-stage synchronizer. The register side then drops
+the request level and raises ``reg_ack``, and the core drops done once it sees
+the request level low. A new request starts only when the returned done level
+is low and the core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Access
+     - Core cycles
+     - ``reg_ack`` at edge
+   * - top register or unmapped address
+     - 3
+     - 5
+   * - partition register 8 to 63
+     - 7
+     - 5 or 6
+   * - measurement state, no wait
+     - 8
+     - 5 or 6
+   * - partition register 0 to 7, no pass running
+     - 11
+     - 6
+
+Core cycles count from the ``clk`` cycle in which the core first sees the
+request level to the one in which done rises. The last column counts
+``clk_reg`` edges from the one that first samples ``reg_req`` high (edge 1),
+with the previous access fully released, and is derived from the synchronizer
+delays at the real clock periods. A synchronizer that resolves late adds one
+edge, and a
+request raised as soon as ``reg_ack`` falls can wait two more edges for the
+previous done level to return low. The port sets no upper bound on the time to
+``reg_ack``. A partition access to words 0 to 7 during a pass waits for a
+quiet cycle and a write to the active channel waits for its store (Channel
+turns), and a measurement access can wait behind a dump (Measurement
+pipeline).
 
 
 Register map
@@ -329,7 +381,7 @@ Addresses are 32-bit word addresses on ``reg_addr``.
        passed to partition p as ``cfg_addr`` = addr[11:0]
    * - 0x4000 to 0x47FF
      - measurement state
-     - entry e = p x 64 + c in [10:3], 32-bit word of the 256-bit entry in
+     - entry e = 64p + c in [10:3], 32-bit word of the 256-bit entry in
        [2:0], read-modify-write through the measurement pipeline
    * - 0x8000 to 0x80FF
      - top registers
@@ -339,7 +391,7 @@ Addresses are 32-bit word addresses on ``reg_addr``.
      - reads return 0, writes are ignored, both are acknowledged
 
 The top registers, the layout of a measurement entry and the observation
-record are specified in ``doc/processing.rst`` (Top registers, Entry layout,
+record are specified in Signal processing (Top registers, Entry layout,
 Record).
 
 Partition registers
@@ -365,20 +417,20 @@ Partition registers
        [1] overrun, [2] epoch_collision, [3] dump_overflow, each sticky.
    * - 17
      - read
-     - pass count, blocks processed since core reset (32 bits)
+     - pass count, passes completed since core reset (32 bits, wraps)
    * - 18
      - read
-     - sizes. ``LANES`` in [3:0], ``CHANNELS`` in [15:8] (0x00004008 at
-       eight lanes, 0x00002804 at four)
+     - sizes, ``LANES`` in [3:0] and ``CHANNELS`` in [15:8] (0x00004008)
    * - other
      - none
      - reads return 0, writes are ignored, both are answered
 
-A read of words 0 to 7 returns the stored word, which is the channel's state at
-the start of its current turn if it is active and at the start of its next turn
-otherwise. Fields marked live change as the channel runs. The RTL may pack the
-256 SRAM bits in any order, and only this view is seen at the port. The fields'
-meaning is specified in ``doc/processing.rst``.
+A read of words 0 to 7 returns the word as stored in SRAM A when the read
+takes place. That is the channel's state at the start of its current turn if
+the read falls within the turn, and at the start of its next turn otherwise.
+Fields marked live change as the channel runs. The SRAM word holds word w of
+this view at bits [32w+31:32w]. The fields' meaning is specified in Signal
+processing.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +455,7 @@ meaning is specified in ``doc/processing.rst``.
    * - 3
      - 29:0
      - ``code_rate``
-     - chips per sample x 2^32, unsigned; bits 31:30 read 0
+     - chips per sample x 2^32, unsigned. Bits 31:30 are stored as 0.
    * - 4
      - 21:0
      - ``carr_cycles``
@@ -446,23 +498,99 @@ meaning is specified in ``doc/processing.rst``.
      - tap spacing in 1/32 chip
 
 
+Channel turns
+-------------
+
+A pass starts when the ring's halves swap. At the partition's ports, channel
+0's turn starts three cycles after the ``smp_valid`` pulse of word 255, and
+each later channel's turn starts in the cycle after the previous one ends. A
+disabled channel takes one cycle and an enabled channel 264. With every channel
+enabled the pass takes 16,896 cycles, of which the 16,893 from the first ring
+read to the end of the last turn are the figure of the design plan (Cycles per
+block). When no pass is running, the start of a pass can wait up to two cycles
+for a configuration access to SRAM A to finish.
+
+The cycles of an enabled channel's turn are numbered from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Turn cycle
+     - Event
+   * - 0
+     - SRAM A read of the channel's NCO and code state
+   * - 2
+     - NCO and code state loaded
+   * - 3
+     - priming step of the lane offsets
+   * - 4
+     - SRAM B read of the accumulators and epoch count
+   * - 6
+     - accumulators loaded, or zero while the channel is fresh
+   * - 3 + n
+     - ring read of word n (n = 0 to 255)
+   * - 5 + e
+     - snapshot for an epoch word at position e
+   * - 8 + e
+     - sums up to word e − 1 leave as the dump, new integration from word e
+   * - 10 + e
+     - ``dump_valid`` rises, if the dump buffer and output were empty
+   * - 261
+     - SRAM A store
+   * - 264
+     - SRAM B store, in the first cycle after the turn
+
+A configuration access uses SRAM A only in quiet cycles, which are turn cycles
+4 to 256 of every enabled channel and every cycle in which no pass is running
+or about to start. If a pass is still running when the halves swap, the sticky
+overrun bit is set and the next pass starts when the running one ends.
+
+
 Configuration bus
 -----------------
 
-Each partition has its own configuration bus from the register bridge. A
-request is taken in a ``clk`` cycle in which ``cfg_valid`` and ``cfg_ready`` are
-both high. The top holds ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` stable until the request is taken. Every request gets exactly one
-``cfg_rvalid`` pulse. For a read it carries ``cfg_rdata``, and for a write it
-comes once the write has been applied, with ``cfg_rdata`` = 0. The top keeps at
-most one request outstanding on the four buses together, so it offers the next
-request only after the previous one's ``cfg_rvalid``.
+Each partition has its own ``cfg_valid``, ``cfg_ready``, ``cfg_rvalid`` and
+``cfg_rdata``, and the four share ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``. A request is taken in a ``clk`` cycle in which ``cfg_valid`` and
+``cfg_ready`` are both high. ``cfg_ready`` comes from a flop. It is high from
+the second cycle after the partition's ``rst_n`` rises, low from the cycle after
+a transfer, and high again two cycles after that request's ``cfg_rvalid``. Every
+request gets exactly one ``cfg_rvalid`` pulse of one cycle. For a read it
+carries ``cfg_rdata``, and for a write it comes once the write has been
+applied, with ``cfg_rdata`` = 0.
 
-A write to words 0 to 7 of a channel that is not active is applied to SRAM A by
-a read-modify-write while SRAM A is idle within a turn. A write to the active
-channel (loaded and not yet stored) is held until that channel's store and is
-then applied, so it acts from the channel's next turn and the store never
-overwrites it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - ``cfg_rvalid``
+   * - 8 to 63
+     - 2 cycles after the transfer
+   * - 0 to 7
+     - 4 cycles after the SRAM A access starts, which is the first quiet cycle
+       at least 2 cycles after the transfer (6 cycles after the transfer when
+       no pass is running)
+   * - 0 to 7, write to the active channel
+     - 4 cycles after the SRAM A access starts, which is the first quiet cycle
+       after the channel's turn ends
+
+The top keeps at most one request outstanding on the four buses together. It
+raises ``cfg_valid`` for single cycles and learns whether the request was taken
+from ``cfg_ready`` as registered at the spine a cycle later, so it repeats the
+pulse every second cycle until the partition takes it. ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` stay stable from the first pulse to the
+``cfg_rvalid``.
+
+A write to words 0 to 7 of a channel that is not in its turn is a
+read-modify-write of SRAM A in a quiet cycle. A write to the active channel
+(loaded and not yet stored) is held until that channel's store and applied in
+the next quiet cycle, so it acts from the channel's next turn and the store
+never overwrites it. A write of register 8 takes effect two cycles after the
+transfer, whether or not the channel is active. A channel enabled before its
+place in a running pass takes its turn in that pass, and a channel disabled
+during its turn completes the turn and stores its state.
 
 
 Dump bus
@@ -471,38 +599,58 @@ Dump bus
 A dump is two beats, each taken in a cycle in which ``dump_valid`` and
 ``dump_ready`` are both high. Beat 0 (``dump_last`` = 0) carries the ten
 accumulators and comes first. Beat 1 (``dump_last`` = 1) carries the snapshot
-and comes next, with no beat of another dump between them. ``dump_chan`` is the
-channel on both beats. ``dump_valid``, ``dump_last``, ``dump_chan`` and
-``dump_data`` stay stable while ``dump_valid`` is high and ``dump_ready`` is low.
-The bit layout of both beats is given in ``doc/processing.rst`` (Accumulation
-and dump).
+and is offered in the cycle after beat 0 is taken, with no beat of another
+dump between them. ``dump_chan`` is the channel on both beats. ``dump_valid``,
+``dump_last``, ``dump_chan`` and ``dump_data`` stay stable while ``dump_valid``
+is high and ``dump_ready`` is low. The bit layout of both beats is given in
+Signal processing (Accumulation and dump).
 
-The partition buffers at least two whole dumps, so ``dump_ready`` may stay low
-for any time without stalling the pass. A channel dumps at most once a
-turn, so dumps leave a partition at least 264 cycles apart and the buffer fills
-only if ``dump_ready`` stays low for more than about two turns. A dump that
-finds the buffer full is dropped whole and sets the sticky ``dump_overflow``
-bit, and the top counts a dump loss at that channel's next dump.
+The partition buffers two whole dumps, so ``dump_ready`` may stay low for any
+time without stalling the pass. A channel dumps at most once a turn, so dumps
+leave a partition at least 264 cycles apart. A dump that finds both buffer
+entries full is dropped whole, sets the sticky ``dump_overflow`` bit and still
+clears the channel's fresh flag. The top counts the loss at that channel's next
+dump.
+
+The top raises ``dump_ready`` for single cycles at least two cycles apart. It
+serves the partitions round robin, starting from the one after the partition
+it served last, and takes a whole dump from one partition before it turns to
+the next, in about 6 cycles. The buffers therefore never fill in ``trk_top``.
+
+
+Measurement pipeline
+--------------------
+
+Dumps and register accesses to measurement state enter one pipeline as
+requests. A request taken in cycle t reads its entry in cycle t + 1. A register
+access writes the changed 128-bit half back in cycle t + 3 and answers in
+t + 4. A dump writes its entry and offers its record in cycle t + 9. A request
+waits at the entry of the pipeline while a request in flight on the same entry
+still has its write ahead of it, so every request starts from the entry as the
+one before it left it. A register request that arrives in the same cycle as a
+dump goes first. The initialized flags are set only by a dump's write-back.
 
 
 Observation port
 ----------------
 
-A record is taken in a ``clk`` cycle in which ``obs_valid`` and ``obs_ready`` are
-both high. Once ``obs_valid`` is high, it stays high and ``obs_data`` stays
+A record is taken in a ``clk`` cycle in which ``obs_valid`` and ``obs_ready``
+are both high. Once ``obs_valid`` is high, it stays high and ``obs_data`` stays
 stable until the record is taken, unless the core is reset. ``obs_ready`` may
-be held low for any time, and ``obs_valid`` never waits for it.
+be held low for any time, and the measurement unit never waits for it. With
+``obs_ready`` held high, records leave one every four cycles.
 
 One record is written for each dump. Records of one epoch go into one bank,
 and each bank has a state held in flops (free, filling, full, reading). At each
 block boundary (position 255 to 0 of the top's word count) a filling bank
-becomes full. If the block that just ended held the epoch word, a free bank
-becomes filling. A full bank is read out, and it is free again once its last
-record has been taken. Records therefore leave epoch by epoch in epoch order,
-and no epoch is sent in part. The order of records within an epoch follows the
-order in which the dumps reached the measurement unit, which is not fixed, so
-records of one epoch are compared as a set, by their partition and channel
-fields. A full bank with no records is free at once.
+becomes full. If the block that just ended held a kept epoch word, a free bank
+becomes filling, bank 0 first. A full bank with no records is free in the next
+cycle. Full banks are read out oldest first, and a bank is free again once its
+last record has been taken. Records therefore leave epoch by epoch in epoch
+order, and no epoch is sent in part. The order of records within an epoch
+follows the order in which the dumps reached the measurement unit, which is
+not fixed, so records of one epoch are compared as a set by their partition and
+channel fields. A record that finds no filling bank is dropped and counted.
 
 
 Requests that meet
@@ -516,9 +664,9 @@ Configuration write to the active channel
    saved.
 
 Configuration write and the channel's load
-   For a channel that is not active, a load after the write's ``cfg_rvalid``
-   uses the written word and a load before it does not. Whether the channel's
-   next turn starts before or after the write is applied is free.
+   A load of the channel after the write's ``cfg_rvalid`` uses the written
+   word, and a load before it does not. Which turn is the first to use it
+   depends on when the request reaches the partition.
 
 Configuration write and read of one word
    The register port carries one access at a time and the top keeps one
@@ -527,10 +675,22 @@ Configuration write and read of one word
    For a live field it returns the written value until the channel's next
    store, and the advanced state after it.
 
+Enable write and the channel's turn
+   A write of register 8 that takes effect in turn cycle 6 or later, after the
+   channel's accumulators were loaded, sets fresh at once and leaves the turn
+   in progress unchanged. If the turn's epoch word comes after the write, that
+   turn's dump carries ``first_dump`` = 1 with the sums loaded from SRAM B
+   plus the words before the epoch word and the running epoch count, and it
+   clears fresh, so the next turn loads SRAM B again. Otherwise fresh stays
+   set and the next turn loads zeros. A write that takes effect earlier in the
+   turn acts as one between turns, and the turn loads zeros. To move a running
+   channel to another signal, software writes register 8 with 0, then words 0
+   to 7, then register 8 with 1. The first dump on the new signal then holds
+   only its own words and epoch count 0.
+
 Register access and a dump on one measurement entry
-   Requests enter the measurement pipeline in arrival order. A request waits at
-   the pipeline entry while any request in flight has the same entry index, so
-   each completes on the entry as the one before it left it and none is lost.
+   Requests go through the measurement pipeline in the order in which they
+   reach it, and none is lost.
 
    * A dump followed by a register write: the entry holds the dump's update
      with the written word replaced by the write data. The record of that dump
@@ -539,8 +699,10 @@ Register access and a dump on one measurement entry
      entry with the written word.
    * A register read returns the entry before the dump's update if it arrives
      first and after it otherwise.
-   * A register request and a dump that reach the pipeline entry in the same
-     cycle may go in either order, with one of the outcomes above.
+
+   A register request crosses from ``clk_reg``, so at the ports the order of a
+   register access and a dump that reach the pipeline within a few cycles of
+   each other is free, with one of the outcomes above.
 
 Two epochs within one block
    Strobes that arm before one word merge into one epoch. When two epoch words
@@ -570,17 +732,21 @@ Observation bank overrun
    stored epochs leave in epoch order.
 
 Sticky status bit set and cleared in one cycle
-   The order is free, so the bit may read 0 or 1 afterwards.
+   The event wins and the bit reads 1 afterwards. This holds for partition
+   register 16 and for the top's ``STATUS``.
 
 
 Resets
 ------
 
-Each domain's logic sees its reset pin through a two-flop synchronizer, so it
-enters and leaves reset two edges of its own clock after the pin changes. The
-partitions see the core reset two ``clk`` cycles later than the top, through the
-spine register and their input register. The minimum length of a reset is given
-in ``doc/integration.rst``.
+Each domain samples its reset pin with a two-flop synchronizer, and its logic
+enters and leaves reset two edges of its own clock after the pin changes. In
+``clk`` the synchronized reset is registered once more for the top's logic and,
+separately, for each partition's ``rst_n``, and the partition registers it
+again inside. The top's core logic therefore follows ``rst_n`` three ``clk``
+edges later and the partitions four. A word broadcast in the first cycle in
+which a partition's ``rst_n`` is high is kept. The minimum length of a reset is
+given in Integration notes (Reset requirements).
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -599,13 +765,13 @@ No port takes a transfer while the logic behind it is in reset.
      - no word is taken
    * - ``reg_req`` and fields
      - register side, ``clk_reg``
-     - ``reg_ack`` stays low and no request is forwarded
+     - ``reg_ack`` is low and no request is started
    * - ``reg_req`` in the core
      - core side, ``clk``
-     - no access is performed and ``reg_ack`` stays low
+     - no access is performed, no request is started and ``reg_ack`` is low
    * - ``epoch_strobe``
      - broadcast stage, ``clk``
-     - no epoch is armed
+     - no epoch is armed and an armed one is cleared
    * - ``obs_*``
      - observation buffer, ``clk``
      - ``obs_valid`` is low and ``obs_ready`` is ignored
@@ -619,23 +785,34 @@ No port takes a transfer while the logic behind it is in reset.
      - partition
      - ``dump_valid`` is low
 
+``reg_ack`` is low at the latest from the fourth ``clk_reg`` edge after
+``rst_reg_n`` falls and from the fifth after ``rst_n`` falls. ``obs_valid`` is
+low at the latest from the fifth ``clk`` edge after ``rst_n`` falls. These
+bounds include one edge for a synchronizer that resolves late.
+
+After power-up all three resets are asserted, and they may be released in any
+order. If the core leaves reset before the sample domain, the first word taken
+carries the gap bit, so ``STATUS[1]`` is set and ``GAP_WORDS`` reads 1.
+
 Sample domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_adc_n`` is asserted, no samples are packed. The ADC domain's
-synchronized reset state is synchronized again into ``clk``, and while it is set
-the broadcast stage ignores the toggle and follows it, so no word from logic in
-reset is taken. It also sets a gap flag. The word count stops, the rings stop
-filling, and a pass that is running completes. Register and observation traffic
-go on.
+While ``rst_adc_n`` is asserted, no samples are packed and the toggle is
+cleared. The packer's synchronized reset is synchronized again into ``clk``.
+While it is set, and for three ``clk`` cycles after it clears, the broadcast
+stage follows the toggle without taking a word, so no word from logic in reset
+is taken. The word count stops, the rings stop filling, and a pass that is
+running completes. Register and observation traffic go on.
 
-After release, the first sample taken, at the first ``clk_adc`` edge at which
-the packer is out of reset, is sample 0 of word 0. Eight samples later that
-word is taken, counted from where the word count stopped, and carries the gap
-flag to the measurement unit (not to the partitions). The top sets
-``STATUS[1]`` (``sample_gap``) and counts the word in ``GAP_WORDS``. At the next
-epoch every entry that dumps restarts, so its record shows loss of lock, and
-Hatch smoothing and the continuity check start again.
+After release, the packer's first sample is taken at the first ``clk_adc`` edge
+at which it is out of reset, which is the third rising edge after
+``rst_adc_n`` rises (the fourth if its synchronizer resolves late). That sample
+is sample 0 of the next word. The first word taken after the reset, counted
+from where the word count stopped, carries the gap bit to the measurement unit
+(not to the partitions). The top sets ``STATUS[1]`` (``sample_gap``) and counts
+the word in ``GAP_WORDS``. At the next epoch every entry that dumps restarts,
+so its record shows loss of lock, and Hatch smoothing and the continuity check
+start again.
 
 Register domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,13 +822,14 @@ core is low. Core traffic (samples, dumps, observation records) goes on.
 
 An access W1 that the core has already taken when the request level falls is
 completed without raising done. A held write to an active channel is still
-applied at that channel's store. An access that the core has not yet taken is
-not performed. The host can't tell the two apart, so it repeats W1 after the
-reset if needed.
+applied after that channel's store. An access that the core has not yet taken
+is not performed. The host can't tell the two apart, so it repeats W1 after the
+reset if needed. A request that the host holds across the reset is started
+again after it, so it may be performed twice.
 
-After release, the register side forwards a new request only once the returned
+After release, the register side starts a new request only once the returned
 done level is low. A request W2 raised in the first ``clk_reg`` cycle after
-``rst_reg_n`` rises is held by the host as usual and forwarded once the register
+``rst_reg_n`` rises is held by the host as usual and started once the register
 side is out of reset and done is low. The core performs it after W1 has
 completed and acknowledges it with its own result, so a read in place of W2
 returns its own data and never W1's.
@@ -660,7 +838,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While ``rst_n`` is asserted, the top's core logic and the four partitions are
-in reset. ``reg_ack`` stays low, ``obs_valid`` is low, no epoch is armed and
+in reset. ``reg_ack`` is low, ``obs_valid`` is low, no epoch is armed and
 sample words are dropped. A record that was offered on ``obs_data`` and not yet
 taken is withdrawn, and dumps and records in flight are lost. The ADC and
 register domains go on.
@@ -674,25 +852,26 @@ observation banks are free, and counters and sticky bits are 0. SRAM A keeps
 its old contents, so software writes all eight words of a channel before it
 enables the channel.
 
-A request that the host holds across a core reset is performed after the reset
-ends, on the reset state, and acknowledged. It may also have been performed
-before the reset, and a write performed twice leaves the same state as once,
-since every register write stores its data or clears sticky bits. A read whose
-``reg_ack`` the host sees while the core reset is reaching the register side
-may return reset data. A request raised in the first ``clk_reg`` cycle after
-``rst_n`` rises is performed once the core is out of reset, and a partition
-access waits for that partition's ``cfg_ready``.
+The register side drops its request level as soon as it sees done, so an
+access whose done it has seen is never repeated. A request that the host holds
+across a core reset and whose done the register side has not yet seen is
+performed after the reset ends, on the reset state, and acknowledged. It may
+also have been performed before the reset, and a write performed twice leaves
+the same state as once, since every register write stores its data or clears
+sticky bits. If the core is reset while ``reg_ack`` is high and the host still
+holds ``reg_req``, ``reg_ack`` falls within the bound above, and the data that
+the host took while it was high are the access's own. A request raised in the
+first ``clk_reg`` cycle after ``rst_n`` rises starts once the register side
+sees the core out of reset, and a partition access is offered until the
+partition takes it.
 
 
-Not fixed until the RTL lands
------------------------------
+Open point
+----------
 
-The following are decided by the RTL and added to this document then:
-
-* the exact cycle counts of the register port, the configuration bus, the
-  measurement pipeline and the record that follows a dump;
-* the effect of an enable write (register 8) to the active channel;
-* whether a strobe whose rising edge is seen in the cycle of a broadcast marks
-  that word or the next;
-* reads and writes of channels 40 to 63 at four lanes;
-* the domains of top chains 16 to 19.
+The outcome of an enable write during the active channel's turn, given above
+(Enable write and the channel's turn), differs from Signal processing
+(Accumulation and dump), which states that the first dump of a fresh channel
+holds only the words of its own block and epoch count 0. The reference model
+does not cover this order, and which of the two is specified is not yet
+decided.

@@ -7,13 +7,15 @@ levels. The partition ``trk_part`` holds a sample ring, the state of 64
 time-multiplexed channels and the correlation datapath, and is placed four
 times. The top level ``trk_top`` holds the sample crossing and broadcast, the
 register bridge, the measurement unit and the observation buffer in a spine
-between the partitions. The block has about 111,000 placed cells (four
-partitions of about 24,000 and a top of about 15,000) and 36 SRAMs.
+between the partitions. The block has 36 SRAMs and, after synthesis in the
+flow, about 69,000 cells (four partitions of 12,829 and a top of 17,559),
+against the 111,000 placed cells first estimated.
 
 The exact signal processing, the measurement algorithm, the record and entry
-layouts and the top register map are specified in ``doc/processing.rst``. What
-is seen at the ports and registers, including the outcome of requests that meet
-on one address or resource, is specified in ``doc/interface.rst``.
+layouts and the top register map are specified in Signal processing. What is
+seen at the ports and registers, including the outcome of requests that meet
+on one address or resource, is specified in Interface of the tracking
+correlator.
 
 
 Data flow
@@ -70,10 +72,12 @@ Sizing parameter
 ----------------
 
 ``LANES`` in the package ``trk_pkg`` sets the lanes of a partition and with them
-the channels (``CHANNELS``), 64 at eight lanes and 40 at four. A word carries
-eight samples, so only 4 and 8 are legal, and at four lanes a word takes two
-cycles. Eight is the plan. Four is the fallback if trial synthesis shows the
-partition too large. The partition is instantiated without parameter
+the channels (``CHANNELS``). Four lanes, at which a word takes two cycles and a
+partition carries 40 channels, were the fallback in case the partition came out
+too large. The first synthesis of the partition at eight lanes gave 12,149
+cells against the estimate of 24,000, so ``LANES`` is 8 and ``CHANNELS`` 64.
+The four-lane fallback is not implemented, and the partition RTL is correct
+only at eight lanes. The partition is instantiated without parameter
 overrides, so the package value holds for all four copies.
 
 
@@ -104,9 +108,11 @@ on-chip variation, and a 10% derate on the SRAMs, whose views are typical only.
 Each clock has its own reset pin (``rst_n``, ``rst_adc_n``, ``rst_reg_n``),
 asserted low. The pin is asynchronous. Its domain samples it as data into a
 two-flop synchronizer (``rst_sync``) and uses the result synchronously, because
-no ASAP7 scan flop has an asynchronous reset. The partitions take the top's
-synchronized core reset, registered at the spine and again at their ``rst_n``
-input.
+no ASAP7 scan flop has an asynchronous reset. In ``clk`` the synchronized
+reset is registered once more for the top's own logic (``top_rst_n``) and once
+for each partition (``part_rst_n``), and each partition registers its ``rst_n``
+again inside. The partition's sample-valid flop also takes ``rst_n`` directly,
+so a word in the first cycle after reset is kept.
 
 Reset does not clear the SRAMs. Every bit that qualifies SRAM content is kept in
 flops: the channel enables, a fresh flag per channel, the measurement unit's
@@ -128,17 +134,17 @@ A reset of one domain alone is contained in that domain.
      - After release
    * - ``rst_adc_n``
      - No samples are packed. The ADC domain's reset state is synchronized
-       into ``clk``, and while it is set the broadcast stage follows the
-       toggle without taking a word. The rings stop filling, and a pass that
-       is running completes.
+       into ``clk``, and while it is set, and for three cycles after it
+       clears, the broadcast stage follows the toggle without taking a word.
+       The rings stop filling, and a pass that is running completes.
      - Packing starts with sample 0 of word 0. The first word taken carries a
        sample-gap flag to the measurement unit, and at the next epoch every
        record shows loss of lock and smoothing and the continuity check
        restart.
    * - ``rst_reg_n``
-     - ``reg_ack`` is low and no request is forwarded. The core completes an
+     - ``reg_ack`` is low and no request is started. The core completes an
        operation whose request level falls, without raising its done level.
-     - The register side forwards a new request only after the returned done
+     - The register side starts a new request only after the returned done
        level is low, so no request is answered by an older one's acknowledge.
    * - ``rst_n``
      - The core and the four partitions are in reset. ``reg_ack`` and
@@ -149,12 +155,13 @@ A reset of one domain alone is contained in that domain.
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and all three clock ports run at 10 ns. Every flop is a scan
-flop and no chain mixes clock domains. The clock gates (``ICGx1_ASAP7_75t_R``
-behind ``clk_gate``) take ``scan_en`` on their test enable. In ``scan_mode`` the
-reset synchronizers pass their pins straight through, so the tester controls
-the resets. A partition has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top
-has ``TOP_CHAINS`` = 20: the 16 partition chains, passed straight to top ports,
-and four of its own (two in ``clk``, one in ``clk_adc``, one in ``clk_reg``).
+flop and no chain mixes clock domains. Each partition has 18 clock gates
+(``ICGx1_ASAP7_75t_R`` behind ``clk_gate``), which take ``scan_en`` on their test
+enable, and the top has none. In ``scan_mode`` the reset synchronizers pass
+their pins straight through, so the tester controls the resets. A partition
+has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top has ``TOP_CHAINS`` = 20,
+which are the 16 partition chains, passed straight to top ports, and four of
+its own (16 and 17 in ``clk``, 18 in ``clk_adc``, 19 in ``clk_reg``).
 
 
 Partition
@@ -178,26 +185,32 @@ Partition
        for C/A, L2C (CM or CL, the other's slots zero) and L5, secondary code,
        code slew, six-chip window for the five taps
    * - ``carr_nco``
-     - 32-bit carrier NCO, lane phases, carrier cycle count
+     - 32-bit carrier NCO, rate multiples for the lane phases, carrier cycle
+       count
    * - ``lane``
-     - carrier wipe-off and the five tap products of one sample, ``LANES``
-       copies
+     - lane phases, carrier wipe-off and the five tap selections of one
+       sample, ``LANES`` copies
    * - ``acc``
-     - ten adder trees and ten 24-bit accumulators, dump capture
+     - tap products, ten adder trees and ten 24-bit accumulators, dump
+       capture
    * - ``cfg_slave``, ``dump_port``
      - partition ends of the configuration bus and the dump bus
 
 A pass visits channels 0 to ``CHANNELS`` − 1 in order. A disabled channel costs
-one cycle. An enabled channel costs 264 cycles at eight lanes, 8 for the state
-exchange and pipeline gap and 256 for the words. The pass has no stall in
-normal operation, with dumps and configuration writes in flight. Dumps are
-buffered in the partition (at least two whole dumps), and a configuration write
-is applied to SRAM A while SRAM A is idle within a turn, so it never delays a
-state exchange. A write to the active channel is held until that channel's
-store and then applied. It takes effect from the channel's next turn and is
-never overwritten by the store. If a pass is still running when the halves
-swap, a sticky overrun bit is set, which cannot happen at the real sample rate
-with 64 channels at eight lanes.
+one cycle. An enabled channel costs 264 cycles, 8 for the state exchange and
+pipeline gap and 256 for the words. The turn's schedule of SRAM accesses,
+loads and ring reads is given in Interface of the tracking correlator (Channel
+turns).
+
+The pass has no stall in normal operation, with dumps and configuration writes
+in flight. Dumps are buffered in the partition (two whole dumps). A
+configuration access uses SRAM A only in turn cycles 4 to 256 or while no pass
+runs, so it never delays a state exchange, and a pass that would start during
+such an access waits at most two cycles for it. A write to the active channel
+is held until that channel's store and then applied. It takes effect from the
+channel's next turn and is never overwritten by the store. If a pass is still
+running when the halves swap, a sticky overrun bit is set, which cannot happen
+at the real sample rate with 64 channels.
 
 The code NCO loop closes in one cycle. A 34-bit add gives the chip carry (0 to
 2), the LFSR advances by 0, 1 or 2 chips with all three next states
@@ -228,7 +241,8 @@ Top level
      - register port in ``clk_reg``, four-phase crossing, decode to the top
        registers, the measurement state and the four configuration buses
    * - ``dump_arb``
-     - round-robin of the four dump buses into the measurement unit
+     - round robin of the four dump buses into the measurement unit, a whole
+       dump at a time, starting from the partition after the one served last
    * - ``meas``
      - lock detection, half-cycle resolution, Hatch smoothing, loss of lock and
        cycle continuity, with its state in two 256x128 SRAMs (one 256-bit
@@ -237,9 +251,10 @@ Top level
      - ping-pong pair of 256x128 SRAMs, bank states, output valid and ready
 
 Register accesses to measurement state enter the measurement pipeline as
-requests of their own. A request is held at the pipeline entry while any
-request in flight has the same entry index, so a register write and a dump on
-one channel take effect in arrival order and neither is lost. Each observation
+requests of their own. A request is held at the pipeline entry while a request
+in flight on the same entry still has its write ahead of it, so a register
+write and a dump on one channel take effect in arrival order, neither is lost
+and nothing is forwarded. Each observation
 bank has its state in flops (free, filling, full, reading). An epoch writes
 only into a free bank. If neither bank is free, its records are dropped and
 counted in a sticky status register while measurement state still updates, so
@@ -292,18 +307,21 @@ Cycles per block
 
 A block of 2,048 samples at 81.84 MS/s lasts 25.02 us, which is 26,537 cycles
 of 0.943 ns. A pass at eight lanes takes at most 64 x (8 + 256) = 16,896 cycles
-(15.93 us), 63.7% of the block, leaving 9,641 cycles. At four lanes it would
-take 40 x (8 + 512) = 20,800 cycles (19.61 us, 78.4%). Words arrive every
+(15.93 us), 63.7% of the block, leaving 9,641 cycles. Words arrive every
 8 x 12.219 ns = 97.75 ns, or 103.7 cycles, and the broadcast never sends two
 words less than 8 cycles apart. The two halves of the ring are separate macros,
 so the write of an incoming word never shares a port with a read.
 
-The workload run of the top testbench prints ``FIGURE block_cycles N``, the
-cycles from the first ring read of a block to the end of its last channel's
-turn, with all channels enabled and an epoch and configuration writes inside
-the block. Its limit is 16,896 (20,800 at four lanes). The first read comes a
-few cycles into channel 0's turn, after its load, so the figure has only those
-few cycles of margin and any stall in the pass fails it.
+The figure ``block_cycles`` is the cycles from the first ring read of a block
+to the end of its last channel's turn, with all channels enabled and an epoch
+and configuration writes inside the block, and its limit is 16,896. The first
+read comes in cycle 3 of channel 0's turn, so a pass without a stall gives
+16,893 and any stall of four cycles or more fails the limit. A simulation of
+the partition alone, with all 64 channels enabled and 400 register accesses
+during the pass, measured 16,893 cycles and no stall. The workload run of the top
+testbench fits a turn length to the acknowledges of writes held on the active
+channels and prints 64 times that length, which counts from the start of the
+pass. It printed ``FIGURE block_cycles 16896`` (a fitted turn of 264 cycles).
 
 State per channel
 ~~~~~~~~~~~~~~~~~
@@ -339,7 +357,7 @@ epoch count wraps after 65,536 epochs (65.5 s).
 
 The six-chip window holds chips n − 2 to n + 3, and lane 7's very late tap
 lies up to 7 code-rate steps and two tap spacings past lane 0's prompt. Every
-tap stays in the window under the software bound of ``doc/processing.rst``
+tap stays in the window under the software bound of Signal processing
 (Taps). At the widest spacing (31/32 chip, so taps 1.94 chips either side of
 the prompt) that bound limits the code rate to 0.152 chip per sample
 (12.4 Mchip/s), which covers all three codes with Doppler, although the
@@ -357,17 +375,18 @@ against the specification's limit of seven, which leaves one cycle spare.
 
    * - Stage
      - Work
-   * - 1
-     - ring read address registered at the macro
-   * - 2
-     - macro read, data registered in the wrapper
-   * - 3
-     - lane phases and carrier table
-   * - 4
-     - tap products and first adder-tree level
-   * - 5
-     - remaining adder-tree levels
-   * - 6
+   * - s0
+     - ring read address at the macro
+   * - s1
+     - macro read
+   * - s2
+     - wrapper read register, lane phase adds, NCO step and dump snapshot,
+       registered
+   * - s3
+     - tap selection and carrier wipe-off, registered
+   * - s4
+     - tap products and all ten lane trees, registered
+   * - s5
      - accumulate
 
 Accumulator width
@@ -386,9 +405,10 @@ and at most ±736,560, which needs 21 bits, so an epoch uses at most 21 of the
 Floorplan
 ---------
 
-The die is about 1.6:1, wider than tall. The partitions stand in two columns,
-NW and SW on the west and NE and SE on the east, and the spine runs from the
-north edge to the south edge between the columns. The west copies are placed R0
+The die is wider than tall, about 1.6:1 by the requirements (see Outline for
+the built figures). The partitions stand in two columns, NW and SW on the west
+and NE and SE on the east, and the spine runs from the north edge to the south
+edge between the columns. The west copies are placed R0
 with their pins on their east edge. The east copies are mirrored (MY) so that
 their pins face the spine too. Between the two partitions of a column runs a
 plain channel at most 12 um wide. The west channel carries the ADC inputs to
@@ -403,67 +423,81 @@ other with their halos, 2 x 46.8 + 2 x 0.54 plus one M4 pitch at each edge,
 rounded up to 352 rows of 0.27 um (95.04 um). The width then follows from the
 area::
 
-   W_core = (A_cells / 0.52 + A_macros) / 95.04 um
+   W_core = (A_cells / 0.52 + A_blocked) / 95.04 um
 
 The macro outlines are 6 x 8.36 x 42.0 = 2,106.7 um² and
 2 x 33.25 x 46.8 = 3,112.2 um². The floorplan settings give each macro a halo
 of 1.08 um across the rows and 0.54 um along them, so with halos the SRAMs take
 6 x 10.52 x 43.08 = 2,719.2 um² and 2 x 35.41 x 47.88 = 3,390.8 um²,
-6,110.0 um² in all. The floorplan script counts the blocked row area exactly,
-clipped at the core edge, which comes out slightly smaller.
+6,110.0 um² in all. The floorplan script counts the row area that they block
+exactly, clipped at the core edge, which gives ``A_blocked``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
+   * - Quantity, first floorplan of ``trk_part``
      - Value
+   * - cells after synthesis, flops
+     - 12,829, 3,283
    * - cell area ``A_cells``, flops counted as scan flops
-     - *from the first synthesis*
-   * - core width ``W_core``
-     - *from the formula above*
+     - 2,205.7 um²
+   * - row area blocked by macros and halos, ``A_blocked``
+     - 5,949.5 um²
+   * - core width ``W_core``, rounded up to a site
+     - 107.244 um
+   * - core, die
+     - 107.244 x 95.040 um, 108.324 x 96.120 um
+   * - utilization of the rows
+     - 52.0%
 
-With a 0.54 um core margin a partition is W_core + 1.08 um wide and 96.12 um
-tall, and the die is 2 W + 50 um wide and 2 x 96.12 + 12 = 204.2 um tall for
-the 50 um spine and the 12 um channel. The die reaches 1.6:1 at a partition
-width of 138.4 um, which holds 0.52 x (137.3 x 95.04 − 6,110) = 3,608 um² of
-cells, 0.150 um² per cell at 24,000 cells. Every further 100 um² of cells
-widens each partition by 2.0 um and the die by 4.0 um. The first estimate of
-136 x 96 um gives a die of 322 x 204 um (1.58:1).
+The cells come from the flow's synthesis of the partition, which keeps every
+register, and the stand-alone first synthesis of the partition gave 12,149
+cells with 3,262 flops. Both are about half of the estimate of 24,000 cells.
+
+At the top the partitions are placed on a 0.96 um step, which leaves a channel
+of 8.52 um between the two partitions of a column, and the spine is as wide as
+the top's cells need at 52% of its rows. The first floorplan of ``trk_top``,
+with 2,981.6 um² of top cells (17,559 cells after synthesis), has a spine of
+52.11 um and a die of 273.078 x 206.010 um, which is 1.33:1 and misses the
+outline of about 1.6:1. The partitions start at 52% and the channels are at
+most 12 um, so only the spine can make up the width. At the built partition
+size the die reaches 1.6:1 (329.6 um wide) with a spine of about 109 um, whose
+rows the top's cells would fill to under 20%. Whether the spine is widened to
+that, with the port budgets checked again against the longer wires across it,
+is not yet decided.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Inside a partition the macros stand in the outer half, away from the spine, and
-are placed MY in the partition's own coordinates so that their pin edges face
-the spine edge. The two state SRAMs stand one above the other next to the logic
-half, with their pins facing it, so their 1,040 data, address and control nets
-run straight on M4 into the channel state registers. The six ring SRAMs are 42
-um tall, so at most two fit one above the other and they form three columns of
-two at the outer edge, each with a channel of about 5.4 um in front of its pin
-edge. The ring's 444 nets are fewer and cross the state SRAMs
-on M5 and M6, which the macros leave free. No pin edge of a macro faces another
-macro. Each faces logic or a channel wide enough for its nets. The lanes,
-trees, accumulators and dump registers fill the half next to the spine-edge
-pins.
+Inside a partition the macros stand on the outer (west) side, away from the
+spine edge, and are placed MY in the partition's own coordinates so that their
+pin edges face the spine edge. The six ring SRAMs are 42 um tall, so at most
+two fit one above the other, and they form three columns of two at the outer
+edge on a pitch of 13.77 um, each with a channel of about 5.4 um in front of
+its pin edge. The two state SRAMs stand one above the other next to the ring
+columns, one flush with each edge of the core, with their pins facing the
+logic, so their 1,040 data, address and control nets run straight on M4 into
+the channel state registers. The ring's 444 nets are fewer and cross the state
+SRAMs on M5 and M6, which the macros leave free. No pin edge of a macro faces
+another macro. Each faces logic or a channel wide enough for its nets. The
+macros take the outer 75.1 um of the core width, and the lanes, trees,
+accumulators and dump registers fill the strip of about 31.6 um between the
+state SRAMs' halo and the spine edge.
 
 A partition has 439 pins on its spine edge (153 inputs and 286 outputs, 249 of
 them for the dump bus), against 2,000 M4 tracks along a 96 um edge. Its 96 um
 height offers 1,500 M6 tracks, of which 300 are kept free for the top's buses
 and 1,200 carry the ring's nets and the partition's own routes.
 
-The spine is about 50 um wide. It holds its four 256x128 SRAMs in two columns
-of two (168 um tall), with their pin edges toward the logic between the
-columns. The measurement unit stands between the partitions' dump pins and the
-observation bus, the broadcast stage at the level of the west channel, the
-register bridge at the north end and the clock entry at the south end. Less
-the SRAMs, the spine has 50 x 204.2 − 5,618 = 4,592 um² for the top's cells.
-At 0.150 um² per cell the top's 15,000 cells take about 2,250 um², 49% of it
-before halos, so the spine width is checked against the first synthesis of the
-top too. Across the spine, M5 offers 1,041 vertical tracks and M7 offers
-586 after the reserved ones. The partitions on one side of the middle bring
-about 870 nets that run vertically in the spine (two dump buses, two
-configuration buses and two broadcast copies), about 54% of those 1,627
-tracks.
+The spine holds its four 256x128 SRAMs back to back in its middle, in one
+column of two pairs (168 um tall). The measurement state SRAMs face west and
+the observation banks face east, so each faces a strip of logic and none faces
+another macro. The broadcast stage stands at the level of the west channel,
+the register bridge at the north end and the clock entry at the south end.
+Across the 52.11 um spine, M5 offers 1,085 vertical tracks and M7 offers 611
+after the reserved ones. The partitions on one side of the middle bring about
+870 nets that run vertically in the spine (two dump buses, two configuration
+buses and two broadcast copies), about 51% of those 1,696 tracks.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~
@@ -549,8 +583,9 @@ in the block. Cell power comes from the workload run.
 Port budgets
 ------------
 
-Every partition port is registered on both sides of the boundary, on the
-partition's spine edge and at the spine. A path across the boundary is a launch
+Every partition output is driven by a flop on the partition's spine edge, and
+the spine drives the broadcast, ``cfg_valid``, ``dump_ready`` and ``rst_n`` from
+flops. A path across the boundary is a launch
 flop's clock-to-output (about 100 ps at SS for ``DFFHQNx1_ASAP7_75t_R`` at a few
 femtofarads), a wire across the spine, and the capture flop's setup (about
 25 ps). The longest wire is the broadcast from the west channel's level to the
@@ -585,7 +620,15 @@ The column on the right is the period less the budget and the 30 ps setup
 uncertainty. The 350 ps budget leaves the top 50 ps over its worst input path
 and 125 ps over its worst output path. Inside, a path is a short wire and a
 setup or a clock-to-output and a short wire, about 150 ps, so the partition
-keeps about 400 ps. The minimum input and output delay is 0.
+keeps about 400 ps. Four inputs pass a little logic before their first flop.
+``smp_valid`` and ``cfg_valid`` drive clock-gate enables, ``dump_ready`` drives
+the output clock gate's enable and the next state of five control flops, and
+``rst_n`` also qualifies the sample-valid flop. A clock gate's clock arrives
+ahead of the flops that it feeds, so these paths have less of the 563 ps than
+the others, and the partition's timing checks them against the same budget.
+At the spine, ``cfg_rdata`` and the dump beats reach their flops through a
+select by partition, and the other returns go straight into flops. The minimum
+input and output delay is 0.
 
 The top's edge budgets are the specification's. Each is the delay outside the
 block, and the rest of the period less the 30 ps uncertainty is left for the
@@ -654,25 +697,29 @@ limits of that level.
 
    * - Level
      - Configuration
-     - Cells, planned
+     - Cells after synthesis
      - Cells setting
      - IR limit
      - Signal layers
    * - ``trk_part``
      - ``signoff/trk_part.toml``
-     - 24,000
+     - 12,829
      - 48,000
      - 1%
      - M1 to M6
    * - ``trk_top``
      - ``signoff/trk_top.toml``
-     - 15,000
+     - 17,559
      - 30,000
      - 2%
      - M1 to M7
 
-The size check allows a synthesized netlist of up to 1.5 times the cells
-setting.
+The cells after synthesis are those of the flow's synthesis of each level,
+with the partitions counted as macros at the top. The planned sizes are
+corrected from the estimates of 24,000 and 15,000 to these figures, and the
+design is neither padded nor cut to meet the estimates. The cells settings
+stay as locked. The size check allows a synthesized netlist of up to 1.5 times
+the cells setting.
 
 .. list-table::
    :header-rows: 1
