@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures at
+placement come from ideal clocks, and every timing figure rests on the SRAMs'
+typical-only Liberty views with the 10% derate, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `01 <01-code-nco-synthesis.rst>`__
+     - 0a03df2
+     - code_nco alone
+     - synthesis
+     - +7 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 190.3 um2, 1,545 cells
+   * - `02 <02-first-synthesis.rst>`__
+     - 0a03df2
+     - trk_part
+     - synthesis
+     - +2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,841 um2 with macros, 12,149 cells
+   * - `03 <03-top-synthesis-reset-bound.rst>`__
+     - b2a0a21
+     - trk_top
+     - synthesis
+     - -1,031 before, -78 after
+     - see record
+     - not run
+     - not run
+     - not run
+     - 18,200 cells
+   * - `04 <04-reset-crossing.rst>`__
+     - 698b8a0
+     - trk_top
+     - placement, crossing check
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 2 crossing items failed
+   * - `05 <05-trial-placement.rst>`__
+     - f1a6ace
+     - trk_part
+     - placement, global route
+     - +35.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,310.1 um2 of cells, 14,209 cells
+   * - `05 <05-trial-placement.rst>`__
+     - f1a6ace
+     - trk_top
+     - placement, global route
+     - +68.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,450.9 um2 of cells, 22,633 cells
