@@ -1,5 +1,6 @@
 package trk_pkg;
 
+  // trk_part accepts 8 only
   localparam int LANES = 8;
   localparam int CHANNELS = (LANES == 8) ? 64 : 40;
   localparam int PART_CHAINS = 4;

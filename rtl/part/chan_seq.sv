@@ -75,6 +75,7 @@ module chan_seq (
   logic         quiet;
   logic         rmw_start;
   logic         rmw_busy;
+  logic         refreshed;
 
   // pass order
   assign open_turn = running && !in_turn && enable[chan];
@@ -154,8 +155,12 @@ module chan_seq (
     end else begin
       word <= 8'd0;
     end
-    acc_fresh <= fresh[chan];
-    if (acc_load) begin
+  end
+
+  // fresh flag and channel of the turn, sampled the cycle before the load
+  always_ff @(posedge clk) begin
+    if (acc_read_q[0]) begin
+      acc_fresh <= fresh[chan];
       acc_chan <= chan;
     end
   end
@@ -185,13 +190,22 @@ module chan_seq (
   assign add_valid = stage_valid[5];
   assign add_epoch = stage_epoch[5];
 
-  // enables and fresh flags, an enable write wins over the dump that clears fresh
+  // enables and fresh flags
+  // An enable write wins over the dump that clears fresh. A write that lands after the load of the
+  // active channel also keeps fresh set through the dump of that turn, to make it act from the
+  // next turn like a write of words 0 to 7.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable <= '0;
       fresh <= '1;
+      refreshed <= 1'b0;
     end else begin
-      if (dump) begin
+      if (acc_read_q[0]) begin
+        refreshed <= control_write && (control_chan == chan);
+      end else if (control_write && (control_chan == acc_chan)) begin
+        refreshed <= 1'b1;
+      end
+      if (dump && !refreshed) begin
         fresh[acc_chan] <= 1'b0;
       end
       if (control_write) begin
@@ -203,7 +217,7 @@ module chan_seq (
 
   assign control_status = {fresh[control_chan], enable[control_chan]};
   assign dump_chan = acc_chan;
-  assign dump_first = fresh[acc_chan];
+  assign dump_first = acc_fresh;
 
   // register access to state SRAM A between the load and the store of a turn
   logic [2:1]   rmw_stage;

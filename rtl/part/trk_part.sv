@@ -28,6 +28,13 @@ module trk_part (
 
   import trk_pkg::*;
 
+  // Stop any build or simulation with LANES other than 8, because the two cycles per word that
+  // fewer lanes need are not built.
+  initial begin
+    assert (LANES == 8)
+    else $fatal(1, "trk_part supports LANES = 8 only");
+  end
+
   // reset and sample inputs
   logic        reset_q;
   logic        rst;
