@@ -527,7 +527,8 @@ The cycles of an enabled channel's turn are numbered from 0.
    * - 4
      - SRAM B read of the accumulators and epoch count
    * - 6
-     - accumulators loaded, or zero while the channel is fresh
+     - accumulators and epoch count loaded from SRAM B, or zero if the channel
+       was fresh in turn cycle 5
    * - 3 + n
      - ring read of word n (n = 0 to 255)
    * - 5 + e
@@ -587,8 +588,10 @@ A write to words 0 to 7 of a channel that is not in its turn is a
 read-modify-write of SRAM A in a quiet cycle. A write to the active channel
 (loaded and not yet stored) is held until that channel's store and applied in
 the next quiet cycle, so it acts from the channel's next turn and the store
-never overwrites it. A write of register 8 takes effect two cycles after the
-transfer, whether or not the channel is active. A channel enabled before its
+never overwrites it. A write of register 8 sets the enable and fresh flags two
+cycles after the transfer, whether or not the channel is active. Its effect on
+the accumulators of the active channel is given in Requests that meet (Enable
+write and the channel's turn). A channel enabled before its
 place in a running pass takes its turn in that pass, and a channel disabled
 during its turn completes the turn and stores its state.
 
@@ -609,7 +612,7 @@ The partition buffers two whole dumps, so ``dump_ready`` may stay low for any
 time without stalling the pass. A channel dumps at most once a turn, so dumps
 leave a partition at least 264 cycles apart. A dump that finds both buffer
 entries full is dropped whole, sets the sticky ``dump_overflow`` bit and still
-clears the channel's fresh flag. The top counts the loss at that channel's next
+acts on the channel's fresh flag as a dump that is sent does. The top counts the loss at that channel's next
 dump.
 
 The top raises ``dump_ready`` for single cycles at least two cycles apart. It
@@ -676,17 +679,38 @@ Configuration write and read of one word
    store, and the advanced state after it.
 
 Enable write and the channel's turn
-   A write of register 8 that takes effect in turn cycle 6 or later, after the
-   channel's accumulators were loaded, sets fresh at once and leaves the turn
-   in progress unchanged. If the turn's epoch word comes after the write, that
-   turn's dump carries ``first_dump`` = 1 with the sums loaded from SRAM B
-   plus the words before the epoch word and the running epoch count, and it
-   clears fresh, so the next turn loads SRAM B again. Otherwise fresh stays
-   set and the next turn loads zeros. A write that takes effect earlier in the
-   turn acts as one between turns, and the turn loads zeros. To move a running
-   channel to another signal, software writes register 8 with 0, then words 0
-   to 7, then register 8 with 1. The first dump on the new signal then holds
-   only its own words and epoch count 0.
+   A write of register 8 sets the channel's enable and fresh flags two cycles
+   after the transfer, and a read of register 8 returns the new values from
+   then on. The load in turn cycle 6 takes the fresh flag as it was in turn
+   cycle 5. The outcome depends on the cycle in which the write takes effect.
+
+   * Outside the channel's turn (no pass running, between turns, or during
+     another channel's turn). The pass reads the enable in the cycle in which
+     it reaches the channel, so a write that takes effect in that cycle (turn
+     cycle 0) counts as outside too. The channel's next turn loads zero
+     accumulators and a zero epoch count. Its first dump carries
+     ``first_dump`` = 1 and epoch count 0 and clears fresh.
+   * Turn cycles 1 to 5. The turn in progress loads zeros, as after a write
+     between turns. A write of 0 does not stop it. The turn runs to its end,
+     and a dump in it carries ``first_dump`` = 1 and epoch count 0 and clears
+     fresh.
+   * Turn cycles 6 to 263 (transfer in turn cycle 4 or later). The write acts
+     from the channel's next turn, as a write of words 0 to 7 does. The turn in
+     progress runs on what it loaded. A dump in it carries the sums and epoch
+     count that continue from the load, and ``first_dump`` equal to the fresh
+     flag as it was in turn cycle 5. It leaves fresh set. The next turn loads
+     zeros, and its first dump carries ``first_dump`` = 1 and epoch count 0 and
+     clears fresh.
+
+   Except for a write of 0 in turn cycles 1 to 5, each outcome equals that of
+   the reference model with the write applied between the channel's turns: the
+   model applies it before the turn in progress for turn cycles 0 to 5, and
+   after it from turn cycle 6.
+
+   To move a running channel to another signal, software writes register 8
+   with 0, then words 0 to 7, then register 8 with 1. The first dump on the new
+   signal then holds only its own words, with ``first_dump`` = 1 and epoch
+   count 0, in whichever cycles the writes arrive.
 
 Register access and a dump on one measurement entry
    Requests go through the measurement pipeline in the order in which they
@@ -864,14 +888,3 @@ the host took while it was high are the access's own. A request raised in the
 first ``clk_reg`` cycle after ``rst_n`` rises starts once the register side
 sees the core out of reset, and a partition access is offered until the
 partition takes it.
-
-
-Open point
-----------
-
-The outcome of an enable write during the active channel's turn, given above
-(Enable write and the channel's turn), differs from Signal processing
-(Accumulation and dump), which states that the first dump of a fresh channel
-holds only the words of its own block and epoch count 0. The reference model
-does not cover this order, and which of the two is specified is not yet
-decided.
