@@ -17,6 +17,10 @@ run_synth = $(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) > $(7) 2>&1 || (tail -20 $(7);
 run_pnr = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
   || (grep -E '^(\[ERROR|Error)' $(2) | tail -5; false)
 
+# options of the tree builder and the router that OpenROAD's commands lack
+CTS_HOOK := tools/cts_hook.tcl
+ROUTE_HOOK := tools/route_hook.tcl
+
 # simulation in four states: $(1) file list, $(2) top, $(3) seed, $(4) log
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
