@@ -4,8 +4,10 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 empty :=
 space := $(empty) $(empty)
@@ -23,6 +25,7 @@ RTL_PART := $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv))
 RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 
 PART_SDC := constraints/trk_part.func.sdc
+PART_FLOW_SDC := constraints/trk_part.flow.sdc
 TOP_SDC := constraints/trk_top.func.sdc
 
 FLOW_COMMON := flow/common.tcl flow/rules.tcl
@@ -50,9 +53,10 @@ FORCE:
 layout_env = FLOW_DIR=flow FLOW_LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) \
   TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(4)" \
   LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_TT="$(LIBS_TT)" MACRO_LIBS="$(5)" \
-  NETLIST=$(2) SDC=$(3)
+  NETLIST=$(2) SDC=$(3) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK)
 
-PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_lefs,$(SRAMS_PART)),$(call sram_libs,$(SRAMS_PART)))
+PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_lefs,$(SRAMS_PART)),$(call sram_libs,$(SRAMS_PART))) \
+  FLOW_SDC=$(PART_FLOW_SDC)
 TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$(SRAMS_TOP)),$(call sram_libs,$(SRAMS_TOP))) \
   BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
   BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib
@@ -60,12 +64,13 @@ TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$
 # kit copy with the block's rules
 
 $(KIT_DIR)/kit.key: FORCE
-	$(call update_key,$@,$(KIT_SOURCES) flow/kit.tcl flow/rules.tcl)
+	$(call update_key,$@,$(KIT_SOURCES) $(KIT_MACRO_LIBS) flow/kit.tcl flow/rules.tcl)
 
 $(KIT_DIR)/padding.tcl: $(KIT_DIR)/kit.key
 	@echo '$(PNR) $@'
 	@KIT_DIR=$(KIT_DIR) FLOW_DIR=flow KIT_SOURCES="$(KIT_SOURCES)" KIT_TECH_LEF=$(KIT_TECH_LEF) \
-	  KIT_CELL_LEFS="$(KIT_CELL_LEFS)" $(call run_pnr,flow/kit.tcl,$(KIT_DIR)/kit.log)
+	  KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
+	  $(call run_pnr,flow/kit.tcl,$(KIT_DIR)/kit.log)
 
 .PHONY: kit
 kit: $(KIT_DIR)/padding.tcl
@@ -103,8 +108,38 @@ $(PART)/place.odb: $(PART)/place.key
 	@$(PART_ENV) $(call run_pnr,flow/place.tcl,$(PART)/place.log)
 	@cat $(PART)/reports/place_summary.rpt
 
-$(PART)/abstract.key: $(PART)/place.odb FORCE
-	$(call update_key,$@,$(PART)/place.odb flow/abstract.tcl flow/timing_model.tcl $(PART_SDC) $(FLOW_PART))
+$(PART)/cts.key: $(PART)/place.odb FORCE
+	$(call update_key,$@,$(PART)/place.odb flow/cts.tcl $(CTS_HOOK) $(PART_FLOW_SDC) $(FLOW_PART))
+
+$(PART)/cts.odb: $(PART)/cts.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/cts.tcl,$(PART)/cts.log)
+	@cat $(PART)/reports/cts_summary.rpt $(PART)/reports/cts_clock_tree.rpt
+
+$(PART)/route.key: $(PART)/cts.odb FORCE
+	$(call update_key,$@,$(PART)/cts.odb flow/route.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(PART_FLOW_SDC) $(FLOW_PART))
+
+$(PART)/final.odb: THREADS = $(ROUTE_THREADS)
+$(PART)/final.odb: $(PART)/route.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/route.tcl,$(PART)/route.log)
+	@cat $(PART)/reports/route_summary.rpt $(PART)/reports/route_rules.rpt $(PART)/reports/route_clock_tree.rpt
+
+# the SRAMs have no layout in the kit, so they stay empty cells of their names, which sign-off
+# takes as black boxes drawn by their LEF pins
+$(PART)/final.gds: $(PART)/final.odb flow/gds.py
+	@echo 'klayout $@'
+	@FLOW_LEVEL=trk_part GDS_DEF=$(PART)/final.def GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) \
+	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
+	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART))))" \
+	  CELL_GDS="$(KIT_CELL_GDS)" GDS_NO_LAYOUT='fakeram.*' \
+	  $(PYTHON_EXE) flow/gds.py > $(PART)/gds.log 2>&1 || (tail -5 $(PART)/gds.log; false)
+
+# views for the level above: abstract, netlist, and the timing view and parasitics of each
+# corner, each written in a session of its own from constraints without a driving cell
+
+$(PART)/abstract.key: $(PART)/final.odb FORCE
+	$(call update_key,$@,$(PART)/final.odb flow/abstract.tcl flow/timing_model.tcl $(PART_SDC) $(FLOW_PART))
 
 $(PART)/abstract/trk_part.lef: $(PART)/abstract.key
 	@mkdir -p $(PART)/abstract
@@ -116,14 +151,22 @@ $(PART)/abstract/trk_part.lef: $(PART)/abstract.key
 	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
 	done
 
-.PHONY: part-synth part-floorplan part-global-place part-place part-abstract
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-gds part-abstract
 part-synth: $(PART)/synth.v
 part-floorplan: $(PART)/floorplan.odb
 part-global-place: $(PART)/global_place.odb
 part-place: $(PART)/place.odb
+part-cts: $(PART)/cts.odb
+part-route: $(PART)/final.odb
+part-gds: $(PART)/final.gds
 part-abstract: $(PART)/abstract/trk_part.lef
 
-# top level, with the placed partition as an abstract
+# whole sign-off of the routed partition
+.PHONY: part-signoff
+part-signoff: $(PART)/final.gds $(PART)/abstract/trk_part.lef
+	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_full -j $(ROUTE_THREADS)
+
+# top level, with the routed partition's views
 
 $(TOP)/synth.key: $(PART)/abstract/trk_part.lef FORCE
 	$(call update_key,$@,$(RTL_TOP) $(TOP_SDC) $(PART)/abstract/trk_part_ss.lib $(SYNTH_SCRIPT) tools/tools.mk mk/kit.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
@@ -164,14 +207,20 @@ top-place: $(TOP)/place.odb
 
 # pictures, drawn by OpenROAD from the DEF
 
-%/place.png: %/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$* KIT_DIR=$(KIT_DIR) TECH_LEF=$(KIT_TECH_LEF) \
-	  CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP))" \
-	  BLOCK_LEFS="$(if $(findstring trk_top,$*),$(PART)/abstract/trk_part.lef)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $*/picture.log 2>&1
+picture = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(1) STAGE=$(2) KIT_DIR=$(KIT_DIR) TECH_LEF=$(KIT_TECH_LEF) \
+  CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP))" \
+  BLOCK_LEFS="$(if $(findstring trk_top,$(1)),$(PART)/abstract/trk_part.lef)" \
+  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(1)/picture_$(2).log 2>&1
 
-.PHONY: part-picture top-picture
+%/place.png: %/place.odb flow/picture.tcl
+	$(call picture,$*,place)
+
+%/final.png: %/final.odb flow/picture.tcl
+	$(call picture,$*,final)
+
+.PHONY: part-picture part-final-picture top-picture
 part-picture: $(PART)/place.png
+part-final-picture: $(PART)/final.png
 top-picture: $(TOP)/place.png
 
 # equivalence of the last netlist of the CI flow with the RTL

@@ -1,9 +1,20 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $level_dir/place.odb
+read_db $level_dir/final.odb
 set abstract_dir $level_dir/abstract
 file mkdir $abstract_dir
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.full.lef
+
+# netlist for the level above, without fill and taps
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $abstract_dir/$level.v
 
 # the reserved layer is closed except along its reserved tracks, which the top may use. the
 # closed stripes count as wires one track wide, so the top keeps only the plain spacing to them.

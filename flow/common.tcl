@@ -29,13 +29,17 @@ proc env_list {name} {
   return {}
 }
 
-# the SRAM views are typical only, and one file can't serve two corners of a session, so a
-# session loads the corners it times: the slow one up to placement.
+# up to placement a session times the slow corner alone. the SRAM views are the kit's copies
+# of one typical file, renamed for each corner.
 proc read_timing {{corners {ss}}} {
   define_corners {*}$corners
   foreach corner $corners {
     set upper [string toupper $corner]
-    foreach lib [concat [env_list LIBS_$upper] [env_list MACRO_LIBS] [env_list BLOCK_LIBS_$upper]] {
+    set macro_libs {}
+    foreach lib [env_list MACRO_LIBS] {
+      lappend macro_libs $::kit/[file rootname [file tail $lib]]_$corner.lib
+    }
+    foreach lib [concat [env_list LIBS_$upper] $macro_libs [env_list BLOCK_LIBS_$upper]] {
       read_liberty -corner $corner $lib
     }
   }
@@ -47,15 +51,24 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
+# constraints that the layout reads behind the tree, where the level has them
+proc read_flow_constraints {} {
+  if {[env_list FLOW_SDC] ne ""} {
+    read_sdc $::env(FLOW_SDC)
+  }
+}
+
 # needs the tracks, so it follows the floorplan
 proc apply_layer_rules {} {
   source $::kit/layers_$::level.tcl
   source $::kit/padding.tcl
 }
 
-proc open_stage {stage} {
+# a stage behind the tree sets ::clock_tree_built first, so that the constraints propagate the
+# clock and budget the ports against its mean arrival
+proc open_stage {stage {corners {ss}}} {
   read_db $::level_dir/$stage.odb
-  read_timing
+  read_timing $corners
   read_constraints
   apply_layer_rules
 }
@@ -267,6 +280,9 @@ proc write_summary {stage} {
       incr taps
       continue
     }
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} {
@@ -330,4 +346,89 @@ proc block_halos {halo_x halo_y} {
       [expr {min($core_x1, [microns [$box xMax]] + $halo_x)}] \
       [expr {min($core_y1, [microns [$box yMax]] + $halo_y)}]]
   }
+}
+
+# mean late arrival at a set of clock pins, the slow corner's
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the registers that take an SRAM's read data stand beside its pins, in the same wrapper
+proc read_registers {sram} {
+  set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
+  set pins {}
+  foreach cell [get_cells -quiet $wrapper.*] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+# clock latency from the clock pin of the level to the registers and to the SRAM clock pins,
+# late at the slow corner and early at the fast one, derates included, and the lead of each
+# SRAM over its read registers
+proc report_tree {stage} {
+  set port [get_property [get_ports clk] arrival_max_rise]
+  set fast_port [get_property [get_ports clk] arrival_min_rise]
+  set pins(srams) {}
+  set sram_pins [dict create]
+  foreach sram [macros_of fakeram*] {
+    set pin [get_pins [$sram getName]/clk]
+    lappend pins(srams) $pin
+    dict set sram_pins [get_full_name $pin] 1
+  }
+  set pins(registers) {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $sram_pins [get_full_name $pin]]} {
+      lappend pins(registers) $pin
+    }
+  }
+  foreach kind {registers srams} {
+    set late($kind) {}
+    set early($kind) {}
+    foreach pin $pins($kind) {
+      lappend late($kind) [expr {[get_property $pin arrival_max_rise] - $port}]
+      lappend early($kind) [expr {[get_property $pin arrival_min_rise] - $fast_port}]
+    }
+  }
+  set out [open $::reports/${stage}_clock_tree.rpt w]
+  puts $out [format "%-10s %12s %12s %12s %12s" to ss_late_min ss_late_max ff_early_min ff_early_max]
+  foreach kind {registers srams} {
+    puts $out [format "%-10s %12.1f %12.1f %12.1f %12.1f" $kind \
+      [tcl::mathfunc::min {*}$late($kind)] [tcl::mathfunc::max {*}$late($kind)] \
+      [tcl::mathfunc::min {*}$early($kind)] [tcl::mathfunc::max {*}$early($kind)]]
+  }
+  puts $out ""
+  puts $out [format "%-44s %8s %8s %8s" sram sram_ps regs_ps lead_ps]
+  foreach sram [macros_of fakeram*] {
+    set name [$sram getName]
+    set at [get_property [get_pins $name/clk] arrival_max_rise]
+    set mean [mean_arrival [read_registers $sram]]
+    puts $out [format "%-44s %8.1f %8.1f %8.1f" $name [expr {$at - $port}] [expr {$mean - $port}] [expr {$mean - $at}]]
+  }
+  close $out
+  report_clock_skew -corner ss > $::reports/${stage}_clock_skew.rpt
+  report_clock_skew -corner ff >> $::reports/${stage}_clock_skew.rpt
+}
+
+# cells that hold repair put in
+proc report_hold_cells {path} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set out [open $path a]
+  puts $out [format "hold cells     %d, %.1f um2" $count $area]
+  close $out
 }

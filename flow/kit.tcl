@@ -8,6 +8,20 @@ foreach source $::env(KIT_SOURCES) {
   file copy -force $source $kit/[file tail $source]
 }
 
+# the SRAM views are typical only, and a session reads a library name once, so each corner
+# gets a copy under a name of its own
+foreach lib $::env(KIT_MACRO_LIBS) {
+  set name [file rootname [file tail $lib]]
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  foreach corner {ss tt ff} {
+    set out [open $kit/${name}_$corner.lib w]
+    puts -nonewline $out [regsub "library\\s*\\(\\s*\"?$name\"?\\s*\\)" $text "library (${name}_$corner)"]
+    close $out
+  }
+}
+
 # tracks of each level, with the reserved ones left out
 proc split_tracks {line layer period} {
   set words [lrange $line 2 end]

@@ -4,6 +4,13 @@ open_stage global_place
 
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports passes by inputs under case analysis, of which the scan inputs switch in shift
+foreach port [get_ports -quiet $case_inputs] {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name input_case -net_name input_case
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -43,13 +43,16 @@ set column_pitch [snap_up [expr {$ring_width + $ring_channel}] $site_width]
 set core_x0 $core_margin
 set state_x [expr {$core_x0 + 3 * $column_pitch}]
 
-# macro places, pins on M4 tracks
+# macro places, pins on M4 tracks. the two ring SRAMs of a column stand their halos apart,
+# since the lowest pin of the upper one lies 48 nm above its edge and can't be reached beside
+# the obstruction of an abutting one.
 set places {}
 set bottom [snap_up $core_y0 $m4_pitch]
+set ring_pitch [snap_up [expr {$ring_height + 2 * $halo_y}] $m4_pitch]
 for {set index 0} {$index < 6} {incr index} {
   set column [expr {$index / 2}]
   set x [expr {$core_x0 + $column * $column_pitch}]
-  set y [expr {$bottom + ($index % 2) * $ring_height}]
+  set y [expr {$bottom + ($index % 2) * $ring_pitch}]
   lappend places [lindex $ring $index] $x $y $ring_width $ring_height
 }
 lappend places [lindex $state 0] $state_x $bottom $state_width $state_height

@@ -24,6 +24,8 @@ set tap_distance 25
 
 # placement
 set place_density 0.62
+set case_inputs {scan_in*}
+set port_buffer BUFx2_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 15
@@ -36,3 +38,25 @@ set dont_use {
 # scan: every flop is on clk, four chains on scan ports 0 to 3
 set scan_plan {clk 4 0}
 set scan_band 10.8
+
+# clock tree
+# low-threshold buffers keep the insertion well inside its 300 ps, about 45 ps below regular ones
+set clock_buffers {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_L
+}
+set clock_max_skew 40
+set sram_clock_lead {30 50}
+set sram_clock_driver BUFx12f_ASAP7_75t_L
+set sram_clock_cells {}
+foreach size {2 3 4f 6f 8 12f} {
+  lappend sram_clock_cells BUFx${size}_ASAP7_75t_L
+}
+set hold_margin 10
+
+# routing
+# fill of every threshold flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

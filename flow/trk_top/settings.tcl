@@ -30,6 +30,8 @@ set tap_distance 25
 
 # placement
 set place_density 0.60
+set case_inputs {scan_in*}
+set port_buffer BUFx2_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 15
