@@ -78,3 +78,13 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0
      - not run
      - 3,450.9 um2 of cells, 22,633 cells
+   * - `06 <06-partition-route-signoff.rst>`__
+     - 0c026dd
+     - trk_part
+     - routed, whole sign-off (OPEN)
+     - +70.9
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 judged
+     - 2,446.4 um2 of cells, 15,674 cells
