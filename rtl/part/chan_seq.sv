@@ -244,9 +244,15 @@ module chan_seq (
   assign rmw_write = rmw_stage[2] && access_write;
   assign word_mask = (access_word == 3'd3) ? 32'h3fff_ffff : 32'hffff_ffff;
 
+  // a variable part-select write is spelled out as a loop, because some readers of the
+  // RTL give a negative base for it and then write zeros
   always_comb begin
     merged = state_rdata;
-    merged[32*access_word +: 32] = access_wdata & word_mask;
+    for (int i = 0; i < 8; i++) begin
+      if (access_word == 3'(i)) begin
+        merged[32*i +: 32] = access_wdata & word_mask;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

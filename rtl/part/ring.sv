@@ -57,7 +57,11 @@ module ring (
   // the index is qualified by its valid bit
   always_ff @(posedge clk) begin
     if (epoch_seen && !epoch_valid[fill_half]) begin
-      epoch_index[fill_half*8 +: 8] <= write_pointer;
+      if (fill_half) begin
+        epoch_index[15:8] <= write_pointer;
+      end else begin
+        epoch_index[7:0] <= write_pointer;
+      end
     end
   end
 

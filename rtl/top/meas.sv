@@ -820,7 +820,11 @@ module meas (
 
   always_comb begin
     merged = reg_word[2] ? state_high : state_low;
-    merged[32*reg_word[1:0] +: 32] = reg_wdata;
+    for (int i = 0; i < 4; i++) begin
+      if (reg_word[1:0] == 2'(i)) begin
+        merged[32*i +: 32] = reg_wdata;
+      end
+    end
   end
 
   sram_256x128 u_state_low (
