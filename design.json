@@ -27,7 +27,8 @@
       "+test=reassign +verilator+rand+reset+2 +verilator+seed+13",
       "+test=meas_order",
       "+test=l5_mid",
-      "+test=obs_stall"
+      "+test=obs_stall",
+      "+test=codes"
     ]
   },
   "spec": "doc/plan.rst",

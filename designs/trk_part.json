@@ -8,22 +8,21 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [],
   "bench": {
-    "top": "trk_tb",
-    "files": ["rtl/lib/rst_sync.sv", "rtl/lib/sync2.sv", "rtl/lib/sram_256x128.sv", "rtl/top/*.sv", "tb/trk_tb.sv"],
+    "top": "trk_part_tb",
+    "files": ["tb/trk_part_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "instance": "dut.u_part_nw",
     "plusargs": [
       "+test=workload",
       "+test=epochs",
       "+test=cfg_active",
-      "+test=rst_core",
       "+test=rst_adc",
       "+test=rst_reg",
       "+test=reassign +verilator+rand+reset+2 +verilator+seed+13",
       "+test=meas_order",
       "+test=l5_mid",
-      "+test=obs_stall"
+      "+test=obs_stall",
+      "+test=codes"
     ]
   },
   "spec": "doc/plan.rst",

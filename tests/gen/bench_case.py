@@ -45,6 +45,12 @@ FLAG_MARKER = 0x01
 EVENT_EPOCH = 1
 EVENT_READY = 2
 
+# partition bench steps, as in tb/trk_part_tb.sv
+PART_WRITE = 0x10
+PART_READ = 0x11
+PART_TIMED = 0x01
+PART_BEATS = 240
+
 READY_HIGH = 0
 READY_LOW = 1
 READY_RANDOM = 2
@@ -97,6 +103,7 @@ class Case:
         self.stream = None
         self.initial_ready = ready
         self.watchdog_us = 0
+        self.part_steps = []
 
     # stream and word timeline
 
@@ -188,9 +195,15 @@ class Case:
         self.emit(OP_DEADLINE, argument=sample)
         assert self.now + ACCESS_NS * 1000 <= ps, f"{self.name}: accesses overrun their window"
 
+    def part_step(self, op, address, data, mask=0xFFFFFFFF):
+        """Partition 0 accesses again for the partition bench, at the time the sequencer starts them."""
+        if address < 0x1000:
+            self.part_steps.append((self.now, op, address, data, mask))
+
     def write(self, address, data, word=None, flags=0, argument=0):
         """A register write; the model takes it now, or before the given core word."""
         self.emit(OP_WRITE, flags, argument, address, data)
+        self.part_step(PART_WRITE, address, data)
         self.model_write(address, data, word)
         if self.now is not None:
             self.now += ACCESS_NS * 1000
@@ -205,12 +218,14 @@ class Case:
     def read(self, address, mask=0xFFFFFFFF, expected=None):
         value = self.tracker.read(address) if expected is None else expected
         self.emit(OP_READ, 0, 0, address, value, mask)
+        self.part_step(PART_READ, address, value, mask)
         if self.now is not None:
             self.now += ACCESS_NS * 1000
         return value
 
     def write_start(self, address, data, word=None):
         self.emit(OP_WRITE_START, 0, 0, address, data)
+        self.part_step(PART_WRITE, address, data)
         self.model_write(address, data, word)
 
     def read_alt(self, address, group, mask=0xFFFFFFFF):
@@ -409,7 +424,41 @@ class Case:
             file.write(f"{len(records):038x}\n")
             for order, tag, value in records:
                 file.write(f"{(order << 136) | (tag << 128) | value:038x}\n")
+
+        if not self.core_resets:
+            self.write_partition_files(folder, banner)
         return records
+
+    def write_partition_files(self, folder, banner):
+        """Words, partition 0 accesses and its dumps for tb/trk_part_tb.sv, on the same timeline."""
+        words = self.tracker.word_count
+        with open(folder / "part_words.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{words:036x}\n")
+            for index in range(words):
+                start, take, _ = self.words[0][index]
+                values = self.packed[start // 8] if start % 8 == 0 else self.word_value(start)
+                data = int(values[0]) | (int(values[1]) << 32) | (int(values[2]) << 64)
+                epoch = int((0, index) in self.epoch_words)
+                file.write(f"{(round(take) << 104) | (epoch << 96) | data:036x}\n")
+
+        with open(folder / "part_script.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{(self.watchdog_us * 1000) << 64 | len(self.part_steps):036x}\n")
+            for now, op, address, data, mask in self.part_steps:
+                flags = 0 if now is None else PART_TIMED
+                value = ((flags << 136) | (op << 128) | (round(now or 0) << 80) | (address << 64) | (data << 32)
+                         | mask)
+                file.write(f"{value:036x}\n")
+
+        dumps = [dump for _, dump in self.tracker.result.dumps if dump.partition == 0]
+        with open(folder / "part_dumps.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{len(dumps):0122x}\n")
+            for dump in dumps:
+                beat0, beat1 = dump.beats()
+                value = (dump.channel << (2 * PART_BEATS)) | (beat1 << PART_BEATS) | beat0
+                file.write(f"{value:0122x}\n")
 
 
 def merge_alternatives(first, second, groups):

@@ -5,6 +5,8 @@ import argparse
 import time
 from pathlib import Path
 
+import numpy as np
+
 import bench_case as bc
 from bench_case import Case, cfg_address, entry_address, model, codes
 
@@ -140,6 +142,32 @@ def word_sample(word):
     return FIRST_SAMPLE + 8 * word
 
 
+def read_queue(case, items, first_block, last_block):
+    """Spread reads over the windows of the blocks, round the list as often as they fit."""
+    position = 0
+    for block in range(first_block, last_block + 1):
+        case.window(block)
+        while case.now + 2 * bc.ACCESS_NS * 1000 <= case.window_end:
+            case.read(items[position % len(items)])
+            position += 1
+        case.close_window()
+    assert position >= len(items), f"{case.name}: only {position} of {len(items)} reads fit"
+    return position
+
+
+def custom_words(code_type, band, position, code_rate, spacing, carr_phase, carr_rate, code_fraction=0,
+                 carr_cycles=0, slew=0, nh_base=0, prn=1, nh_index=None, code_state=None):
+    """cfg words of a channel that follows no satellite, with lane 0's prompt at a step position."""
+    init = codes.code_init(code_type, prn) if code_type <= codes.L5Q else 0x4B5A3C1
+    state, gen_count, nh, window = codes.channel_code_state(code_type, init, position, nh_base)
+    return model.pack_state(carr_phase=carr_phase, carr_rate=carr_rate, code_phase=code_fraction,
+                            code_rate=code_rate, carr_cycles=carr_cycles, slew=slew,
+                            code_state=state if code_state is None else code_state,
+                            nh_index=nh if nh_index is None else nh_index, code_init=init,
+                            code_type=code_type, band=band, gen_count=gen_count, window=window,
+                            spacing=spacing)
+
+
 def case_epochs():
     """Epoch words at both block edges, two epochs in one block and strobes merged into one word."""
     case = small_case("epochs", seed=3)
@@ -214,6 +242,17 @@ def case_workload():
     case.emit(bc.OP_FIGURE_STOP, argument=64)
     case.note()
 
+    # an enable write restarts its own channel and disables another, and must leave the
+    # enables and fresh flags of every other channel alone
+    case.window(measured + 1)
+    for partition in range(4):
+        case.write(cfg_address(partition, 17 + 11 * partition, 8), 1)
+        case.write(cfg_address(partition, 40 + partition, 8), 0)
+    for partition in range(4):
+        for channel in (0, 17 + 11 * partition, 40 + partition, 63):
+            case.read(cfg_address(partition, channel, 8))
+    case.close_window()
+
     finish(case, blocks - 1, status_checks())
     return case
 
@@ -272,6 +311,17 @@ def case_cfg_active():
         for register in range(8):
             case.read(cfg_address(partition, channel, register))
         case.read(cfg_address(partition, channel, 8))
+    case.close_window()
+
+    # an enable write that lands between the load and the dump of the active channel restarts it
+    # from its next turn
+    case.advance(256 * 5)
+    for partition in range(4):
+        case.at_ps(case.turn_start_ps(4, partition, 3 * partition) + 30 * 1000, strict=True)
+        case.write(cfg_address(partition, 3 * partition, 8), 1)
+    case.window(5)
+    for partition in range(4):
+        case.read(cfg_address(partition, 3 * partition, 8))
     case.close_window()
     finish(case, 5, status_checks())
     return case
@@ -469,6 +519,13 @@ def case_reassign():
     case.write(cfg_address(3, 12, 8), 0)
     case.read(cfg_address(0, 2, 8))
     case.read(cfg_address(1, 7, 8))
+
+    # same band with another code type, and the same code on the reserved band, both without the
+    # enable write, so only the measurement unit sees the change
+    for register, value in enumerate(channel_words(case, (items[7][0], items[7][1], 15, 0.0, 0.0), 1)):
+        case.write(cfg_address(1, 17, register), value)
+    word6 = case.tracker.read(cfg_address(0, 12, 6))
+    case.write(cfg_address(0, 12, 6), word6 | (3 << 30))
     case.close_window()
 
     case.window(3)
@@ -516,6 +573,21 @@ def meas_order_case(order):
     for channel in range(channels):
         case.read_alt(entry_address(0, channel, 4), channel + 1)
     case.close_window()
+
+    # writes to idle entries while each dump is a few stages down the pipeline, where the write
+    # must wait for the memory port, each read back after its pass
+    for block in (3, 4):
+        case.advance(256 * (block + 1))
+        for channel in range(channels):
+            value = 0x5A000000 | (block << 16) | (channel << 8) | channel
+            target = case.turn_start_ps(block, 0, channel) + (dump_cycles + 8) * case.clk_ps - 55 * 1000
+            shift = (channel - channels / 2 + (block - 3) / 2) * 0.85
+            case.at_exact_ps(int(target + round(shift * 1000)))
+            case.write(entry_address(1 + block % 2, channel, 3), value)
+        case.window(block + 1)
+        for channel in range(channels):
+            case.read(entry_address(1 + block % 2, channel, 3))
+        case.close_window()
     finish(case, 5, status_checks([0]))
     return case
 
@@ -538,7 +610,7 @@ def case_meas_order():
 def case_l5_mid():
     """L5 channels whose 1 ms code period ends in the middle of an integration, where both secondary
     codes change sign, so the prompt stays whole only if NH10 and NH20 are wiped off."""
-    case = small_case("l5_mid", seed=17)
+    case = small_case("l5_mid", adc_ns=2.0, seed=17)
     scale = 10.23e6 / 81.84e6
     wrap_sample = case.block_sample(4)
     code_phase = 6 * 10230 - scale * (1 + 500.0 / 1176.45e6) * wrap_sample
@@ -603,6 +675,132 @@ def case_obs_stall():
     return case
 
 
+def two_chip_start(code_type, fraction, rate, first, targets, cycles):
+    """First prompt step from first on at which the generator starts a two-chip cycle at every
+    target step index within the cycles."""
+    period = codes.PERIOD[code_type]
+    carried = (fraction + np.arange(cycles + 1, dtype=np.int64) * (rate << 3)) >> 32
+    carry = np.diff(carried)
+    for position in range(first, first + 400):
+        counts = (position + 4 + carried[:-1]) % period
+        if all(np.any((counts == target) & (carry == 2)) for target in targets):
+            return position
+    raise AssertionError(f"no start for code type {code_type} that reaches {targets}")
+
+
+def case_codes():
+    """Generators and NCOs at the edges of their ranges in every partition: two-chip cycles that
+    end a code period or the L5 XA short cycle on either chip, secondary code wraps, slew over
+    two-chip carries, out-of-range nh_index, reserved code types and band 3, and carrier rates
+    near the limit. The generator words and the measurement entries are read back while the edges
+    are crossed, and the NCO words once all have been."""
+    case = small_case("codes", channels_per_partition=2, blocks=10, adc_ns=6.0, seed=21)
+    for block in range(10):
+        case.epoch(256 * block + 120 + 9 * block)
+    cycles = 256 * 5
+
+    fast_ca = 0x2F000000
+    fast_l2 = 0x30000000
+    fast_l5 = 0x3CCCCCCD
+    carriers = [(0x13579BDF, -(1 << 29) + 0x1234), (0xF0000000, (1 << 29) - 0x777),
+                (0x1FFFFF00, -1234567), (0x7FFFFFF0, 0x10000001)]
+    l5_carriers = [(0x2468ACE0, (1 << 29) - 1), (0x00000000, 1 - (1 << 29)), (0xDEADBEEF, 0x0ABCDEF1),
+                   (0x55555555, -1)]
+    out_of_range = {(2, 42): 12, (3, 45): 25}
+    special = []
+    for partition in range(4):
+        carr_phase, carr_rate = carriers[partition]
+        words = {}
+
+        # period ends on the first and on the second chip of a two-chip cycle
+        for offset, channel in enumerate((5, 6)):
+            fraction = 0x9E3779B9 * (partition + 2 * offset + 1) & 0xFFFFFFFF
+            rate = fast_ca + 0x1357 * partition
+            position = two_chip_start(codes.CA, fraction, rate, 1023 - 40 - 7 * partition, (1022 - offset,),
+                                      cycles)
+            words[channel] = custom_words(codes.CA, L1, position, rate, 27 - partition, carr_phase, carr_rate,
+                                          code_fraction=fraction, carr_cycles=0x3FFFF0 + partition,
+                                          prn=1 + offset)
+
+        # the XA short cycle and the period end, each on either chip
+        l5_targets = ((8188, 10229), (8189, 10228), (8188, 10228), (8189, 10229))
+        for index, channel in enumerate((42, 43, 44, 45)):
+            code_type = codes.L5I if index < 2 else codes.L5Q
+            fraction = 0x7F4A7C15 * (partition + 4 * index + 1) & 0xFFFFFFFF
+            rate = fast_l5 - 0x2468 * partition - 0x777 * index
+            position = two_chip_start(code_type, fraction, rate, 8190 - 90 - 5 * partition - 3 * index,
+                                      l5_targets[index], cycles)
+            nh_base = codes.nh_length(code_type) - 1
+            words[channel] = custom_words(code_type, L5, position, rate, 20 - index % 2, *l5_carriers[partition],
+                                          code_fraction=fraction, nh_base=nh_base, prn=1 + (partition + index) % 4,
+                                          nh_index=out_of_range.get((partition, channel)))
+
+        for index, channel in enumerate((50, 51, 52, 53)):
+            code_type = codes.L2CM if index < 2 else codes.L2CL
+            period = codes.PERIOD[code_type]
+            fraction = 0xC2B2AE35 * (partition + 4 * index + 1) & 0xFFFFFFFF
+            rate = fast_l2 + 0x100 * partition + 0x333 * index
+            position = two_chip_start(code_type, fraction, rate, period - 220 - 3 * partition,
+                                      (period - 1 - index % 2,), cycles)
+            words[channel] = custom_words(code_type, L2, position, rate, 26, carr_phase ^ 0x5A5A5A5A, -carr_rate,
+                                          code_fraction=fraction, prn=1 + (partition + index) % 4)
+
+        # slew over two-chip carries (longer than a turn on partition 1), reserved code types
+        slew_channels = [
+            custom_words(codes.CA, L1, 500, fast_ca, 24, 0x01000000, 0x00200000, slew=200, prn=3),
+            custom_words(codes.L5Q, L5, 10230 - 300, fast_l5, 18, 0x80000000, -0x00300000, slew=700, nh_base=19),
+            custom_words(codes.L2CM, L2, 7001, fast_l2, 22, 0x40000000, 0x1FFFFFFF, slew=150, prn=2),
+            custom_words(codes.L2CL, L2, 90001, fast_l2 + 0x10000, 21, 0x30000000, -0x0FFFFFFF, slew=333, prn=3),
+        ]
+        reserved_channels = [
+            custom_words(5, 3, 1000, fast_ca, 16, 0x20000000, -0x1FFFFFFF, code_state=0x5A5A5A5, nh_index=7),
+            custom_words(6, 3, 17, fast_ca, 12, 0x60000000, 0x1FFFFFFF, slew=30, code_state=0x2C3C4C5),
+            custom_words(7, 0, 1022, fast_l2, 14, 0x0, 0x12345678, code_state=0x7FFFFFF, nh_index=31),
+            custom_words(codes.L5I, L5, 5000, fast_l5, 19, 0x0ABCDEF0, -0x05555555, slew=333, nh_base=4),
+        ]
+        words[63] = slew_channels[partition]
+        words[62] = reserved_channels[partition]
+
+        # code types on the bands of other codes, for the measurement unit's period tables
+        crossed = [((L2, codes.CA), (L5, codes.L2CM)), ((L5, codes.L2CL), (L1, codes.L2CM)),
+                   ((3, codes.L2CM), (L1, codes.L2CL)), ((3, codes.L2CL), (L2, codes.L5I))]
+        for channel, (band, code_type) in zip((60, 61), crossed[partition]):
+            rate = fast_l5 if code_type >= codes.L5I else fast_l2
+            words[channel] = custom_words(code_type, band, 1000 + 77 * channel, rate, 12, 0x0F0F0F0F * partition,
+                                          0x01234567 - 0x00ABCDEF * partition)
+        special.append(words)
+
+    def configure():
+        measurement_settings(case, lock_count=2)
+        for index, entry in enumerate(case.plan):
+            partition = index % 4
+            load_channel(case, partition, 21 * (index // 4), channel_words(case, entry))
+        for partition, words in enumerate(special):
+            for channel, values in words.items():
+                load_channel(case, partition, channel, values)
+    power_up(case, configure)
+
+    early = []
+    late = []
+    for partition, words in enumerate(special):
+        for channel in words:
+            early += [cfg_address(partition, channel, register) for register in (5, 7)]
+            late += [cfg_address(partition, channel, register) for register in (0, 2, 4)]
+        late += [cfg_address(partition, 44, register) for register in (1, 3, 6)]
+        for channel in (0, 5, 21):
+            early += [entry_address(partition, channel, word) for word in range(5)]
+    read_queue(case, early, 1, 5)
+
+    # saturated lock and smoothing counts, written into one entry of each partition
+    case.window(6)
+    for partition in range(4):
+        case.write(entry_address(partition, 21, 4), 0xFFFF | (15 << 16) | (1 << 21))
+    case.close_window()
+    read_queue(case, late, 6, 9)
+    finish(case, 9, status_checks())
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "epochs": case_epochs,
@@ -614,6 +812,7 @@ CASE_BUILDERS = {
     "meas_order": case_meas_order,
     "l5_mid": case_l5_mid,
     "obs_stall": case_obs_stall,
+    "codes": case_codes,
 }
 
 
