@@ -56,8 +56,8 @@ shows the fix holds.
        enable write on unwritten SRAMs and checks the records against the
        model, and the four-state reset simulation with every flop and SRAM
        starting unknown. An enable write that lands in the channel's own turn
-       keeps fresh set for the next turn. The partition's own test against the
-       model covered that order, and the bench has no case of it yet.
+       keeps fresh set for the next turn, and ``cfg_active`` covers that order
+       in all four partitions.
    * - R4
      - serious
      - A register write to measurement entry c enters the pipeline one cycle
