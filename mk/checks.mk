@@ -12,9 +12,9 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(CHECK_LEF_DIR)/fakeram7_256x32.lef $(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(SIGNOFF_CORES)
 
-CI_STEPS = signoff-fb ci-flow equiv signoff-early check-floorplan
+CI_STEPS = signoff-fb signoff-mutants ci-flow equiv signoff-early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-top signoff-early signoff-fb ci
+.PHONY: check-floorplan check-floorplan-top signoff-early signoff-fb signoff-mutants ci
 
 # floorplan and scan targets
 check-floorplan: part-place
@@ -38,6 +38,16 @@ signoff-fb:
 	status=0; \
 	$(SIGNOFF) run signoff/trk_part.toml --only lock,design,bench --out build/signoff_part_fb -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/trk_top.toml --only lock,design,bench --out build/signoff_top_fb -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+# mutants at both levels, side by side
+signoff-mutants:
+	status=0; \
+	$(SIGNOFF) run signoff/trk_part.toml --only mutants --out build/signoff_part_mutants -j $(SIGNOFF_CORES) > build/signoff_part_mutants.log 2>&1 & part=$$!; \
+	$(SIGNOFF) run signoff/trk_top.toml --only mutants --out build/signoff_top_mutants -j $(SIGNOFF_CORES) > build/signoff_top_mutants.log 2>&1 & top=$$!; \
+	wait $$part || status=1; \
+	wait $$top || status=1; \
+	tail -n 4 build/signoff_part_mutants.log build/signoff_top_mutants.log; \
 	exit $$status
 
 # every step runs, so that one failure does not hide the next
