@@ -1,0 +1,277 @@
+import argparse
+import os
+import re
+
+from layout import Failure, Library, Report, read_text, run
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
+BUFFERS = re.compile(r"^(BUF|HB)")
+INVERTERS = re.compile(r"^INV")
+SCAN_FLOPS = re.compile(r"^SDF")
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.instances = []
+        self.aliases = []
+
+
+def parse_reference(tokens, at):
+    if tokens[at] == "{":
+        bits = []
+        at += 1
+        while tokens[at] != "}":
+            if tokens[at] == ",":
+                at += 1
+                continue
+            reference, at = parse_reference(tokens, at)
+            bits.extend(reference)
+        return bits, at + 1
+    name = tokens[at]
+    at += 1
+    if "'" in name:
+        return [name] * int(name.split("'")[0]), at
+    if tokens[at] == "[":
+        if tokens[at + 2] == ":":
+            high, low = int(tokens[at + 1]), int(tokens[at + 3])
+            step = -1 if high >= low else 1
+            return [f"{name}[{index}]" for index in range(high, low + step, step)], at + 5
+        return [f"{name}[{tokens[at + 1]}]"], at + 3
+    return [name.lstrip("\\")], at
+
+
+def parse_netlist(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.DOTALL)
+    leftover = TOKEN.sub(" ", text).split()
+    if leftover:
+        raise Failure(f"{path}: {leftover[0]} is not understood")
+    tokens = TOKEN.findall(text)
+    modules = {}
+    at = 0
+    while at < len(tokens):
+        if tokens[at] != "module":
+            raise Failure(f"{path}: {tokens[at]} outside a module")
+        module = Module(tokens[at + 1])
+        modules[module.name] = module
+        at = tokens.index(";", at) + 1
+        while tokens[at] != "endmodule":
+            word = tokens[at]
+            end = tokens.index(";", at)
+            if word in ("input", "output", "inout", "wire"):
+                statement = tokens[at + 1:end]
+                width = None
+                if statement and statement[0] == "[":
+                    width = (int(statement[1]), int(statement[3]))
+                    statement = statement[5:]
+                if word != "wire":
+                    for name in statement:
+                        if name != ",":
+                            module.ports[name.lstrip("\\")] = (word, width)
+                at = end + 1
+            elif word == "assign":
+                left, after = parse_reference(tokens, at + 1)
+                right, _ = parse_reference(tokens, after + 1)
+                module.aliases.extend(zip(left, right))
+                at = end + 1
+            else:
+                master, name = word, tokens[at + 1].lstrip("\\")
+                pins = {}
+                cursor = at + 3
+                while tokens[cursor] != ")":
+                    if tokens[cursor] == ",":
+                        cursor += 1
+                        continue
+                    if tokens[cursor] != ".":
+                        raise Failure(f"{path}: connection of {name} is not understood")
+                    pin = tokens[cursor + 1]
+                    if tokens[cursor + 3] == ")":
+                        cursor += 4
+                        continue
+                    bits, cursor = parse_reference(tokens, cursor + 3)
+                    pins[pin] = bits
+                    cursor += 1
+                if tokens[cursor + 1] != ";":
+                    raise Failure(f"{path}: instance {name} is not closed")
+                module.instances.append((master, name, pins))
+                at = cursor + 2
+        at += 1
+    return modules
+
+
+def port_bits(module, port):
+    direction, width = module.ports[port]
+    if width is None:
+        return [port]
+    high, low = width
+    step = -1 if high >= low else 1
+    return [f"{port}[{index}]" for index in range(high, low + step, step)]
+
+
+class Level:
+    def __init__(self, module, library, blocks):
+        self.module = module
+        self.library = library
+        self.blocks = blocks
+        self.root = {}
+        for left, right in module.aliases:
+            self.join(left, right)
+        self.driver = {}
+        self.pins = {}
+        for master, name, pins in module.instances:
+            connected = {}
+            for pin, bits in pins.items():
+                direction, names = self.pin_bits(master, pin, len(bits))
+                for bit_name, net in zip(names, bits):
+                    net = self.find(net)
+                    connected[bit_name] = net
+                    if direction == "OUTPUT":
+                        self.driver[net] = (master, name, bit_name)
+            self.pins[name] = connected
+        for port, (direction, _) in module.ports.items():
+            if direction == "input":
+                for bit in port_bits(module, port):
+                    self.driver[self.find(bit)] = ("PORT", bit, None)
+
+    def find(self, net):
+        while self.root.get(net, net) != net:
+            net = self.root[net]
+        return net
+
+    def join(self, left, right):
+        self.root[self.find(left)] = self.find(right)
+
+    def pin_bits(self, master, pin, count):
+        if master in self.blocks:
+            block = self.blocks[master].module
+            if pin not in block.ports:
+                raise Failure(f"{master} has no port {pin}")
+            direction = {"input": "INPUT", "output": "OUTPUT"}.get(block.ports[pin][0], "INOUT")
+            names = port_bits(block, pin)
+            if len(names) != count:
+                raise Failure(f"{master} port {pin} takes {len(names)} bits and gets {count}")
+            return direction, names
+        cell = self.library.master(master)
+        names = [pin] if count == 1 else [f"{pin}[{index}]" for index in range(count - 1, -1, -1)]
+        if any(name not in cell.pins for name in names):
+            raise Failure(f"{master} has no pin {pin} of {count} bits")
+        return cell.pins[names[0]].direction, names
+
+    def trace(self, output):
+        net = self.find(output)
+        flops = 0
+        invert = 0
+        members = []
+        for _ in range(10 ** 6):
+            if net not in self.driver:
+                raise Failure(f"the chain to {output} stops at {net}, which nothing drives")
+            master, name, pin = self.driver[net]
+            if master == "PORT":
+                return name, flops, invert, members
+            if SCAN_FLOPS.match(master) and pin == "QN":
+                flops += 1
+                invert ^= 1
+                members.append(name)
+                net = self.pins[name]["SI"]
+            elif BUFFERS.match(master):
+                net = self.pins[name]["A"]
+            elif INVERTERS.match(master):
+                invert ^= 1
+                net = self.pins[name]["A"]
+            elif master in self.blocks:
+                inner = self.blocks[master].chains[pin.replace("scan_out", "scan_in")]
+                flops += inner[0]
+                invert ^= inner[1]
+                net = self.pins[name][pin.replace("scan_out", "scan_in")]
+            else:
+                raise Failure(f"the chain to {output} meets {name} ({master}) at its pin {pin}")
+        raise Failure(f"the chain to {output} does not end")
+
+    def trace_all(self, inputs, outputs):
+        self.chains = {}
+        self.order = []
+        for source, sink in zip(inputs, outputs):
+            start, flops, invert, members = self.trace(sink)
+            if start != source:
+                raise Failure(f"{sink} is reached from {start}, not from {source}")
+            self.chains[source] = (flops, invert)
+            self.order.append((source, sink, flops, invert, members))
+
+
+def write_bench(level, clocks, out):
+    chains = level.order
+    with open(os.path.join(out, "chains.svh"), "w") as file:
+        file.write(f"localparam int CHAINS = {len(chains)};\n")
+        file.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(str(flops) for _, _, flops, _, _ in chains) + "};\n")
+        file.write("localparam bit INVERT [CHAINS] = '{" + ", ".join(str(invert) for *_, invert, _ in chains) + "};\n")
+        file.write(f"localparam int SHORTEST = {min(flops for _, _, flops, _, _ in chains)};\n")
+        file.write(f"localparam int LONGEST = {max(flops for _, _, flops, _, _ in chains)};\n")
+    connections = []
+    for port, (direction, width) in level.module.ports.items():
+        if port in clocks:
+            value = "clock"
+        elif port in ("scan_en", "scan_mode") or port.startswith("rst"):
+            value = "1'b1"
+        elif port == "scan_in":
+            value = "scan_in"
+        elif port == "scan_out":
+            value = "scan_out"
+        elif direction == "input":
+            value = "'0"
+        else:
+            value = ""
+        connections.append(f"  .{port}({value})")
+    with open(os.path.join(out, "dut.svh"), "w") as file:
+        file.write(f"{level.module.name} dut (\n" + ",\n".join(connections) + "\n);\n")
+
+
+def main(argv):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("MODULE", "NETLIST"))
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--flow-report", nargs=2, action="append", default=[], metavar=("MODULE", "REPORT"))
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args(argv)
+
+    report = Report(arguments.report, f"scan chains of {arguments.level} in {arguments.netlist}")
+    library = Library(arguments.lef)
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # each hardened block first, so that the level passes its chains through
+    levels = {}
+    for name, path in arguments.block + [[arguments.level, arguments.netlist]]:
+        modules = parse_netlist(path)
+        if name not in modules:
+            raise Failure(f"{path} has no module {name}")
+        level = Level(modules[name], library, levels)
+        level.trace_all(port_bits(level.module, "scan_in")[::-1], port_bits(level.module, "scan_out")[::-1])
+        members = [member for *_, chain in level.order for member in chain]
+        scan_flops = sum(1 for master, _, _ in level.module.instances if SCAN_FLOPS.match(master))
+        report.verdict(f"chains {name}: {len(level.order)} chains hold {len(members)} of its {scan_flops} scan flops",
+                       len(members) == scan_flops == len(set(members)))
+        for source, sink, flops, invert, _ in level.order:
+            report.line(f"  {source} to {sink}: {flops} flops{', inverting' if invert else ''}")
+        levels[name] = level
+        text = re.sub(r"(\w)_ASAP7_75t_S?L\b", r"\1_ASAP7_75t_R", read_text(path))
+        with open(os.path.join(arguments.out, f"{name}.v"), "w") as file:
+            file.write(text)
+
+    # the flow's own record of the chains, for comparison
+    for name, path in arguments.flow_report:
+        for line in read_text(path).splitlines()[1:]:
+            clock, port, flops = line.split()
+            traced = levels[name].chains.get(f"scan_in[{port}]", (None,))[0]
+            note = "agrees" if traced == int(flops) else f"differs from the {traced} traced"
+            report.line(f"  flow report of {name}: {clock} chain {port} with {flops} flops, {note}")
+
+    write_bench(levels[arguments.level], arguments.clocks, arguments.out)
+    return report.close()
+
+
+if __name__ == "__main__":
+    run(main)
