@@ -73,7 +73,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
     set signal_pins 0
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL"} {
+      # the clock pin counts, so every scan flop is padded
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} {
         incr signal_pins
       }
     }

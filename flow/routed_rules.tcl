@@ -74,10 +74,15 @@ proc clock_trunks {} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set trunk 1
+    # a clock net above the leaf level feeds a buffer, an inverter or a block's clock pin
+    set trunk 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set trunk 0
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] || [$master isBlock]} {
+        set trunk 1
       }
     }
     if {$trunk} {
