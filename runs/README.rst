@@ -88,3 +88,23 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0
      - 0 judged
      - 2,446.4 um2 of cells, 15,674 cells
+   * - `07 <07-mutants.rst>`__
+     - b0bd188
+     - both
+     - mutants and coverage
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - top 26/30 and 18/20, partition 28/30 and 17/20
+   * - `08 <08-padding-trunks.rst>`__
+     - a6afcc5
+     - trk_part
+     - routed
+     - +58.7
+     - 0
+     - +11.6 (flow)
+     - 0
+     - 0
+     - 2,442.6 um2 of cells, 15,657 cells
