@@ -108,3 +108,13 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0
      - 0
      - 2,442.6 um2 of cells, 15,657 cells
+   * - `09 <09-partition-signoff.rst>`__
+     - a6afcc5
+     - trk_part
+     - whole sign-off, PASS
+     - +68.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 judged
+     - 2,442.6 um2 of cells, 15,657 cells
