@@ -16,6 +16,7 @@ comma := ,
 include mk/kit.mk
 include tools/tools.mk
 include mk/checks.mk
+include mk/targets.mk
 
 PART := $(BUILD)/trk_part
 TOP := $(BUILD)/trk_top
@@ -27,6 +28,7 @@ RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 PART_SDC := constraints/trk_part.func.sdc
 PART_FLOW_SDC := constraints/trk_part.flow.sdc
 TOP_SDC := constraints/trk_top.func.sdc
+TOP_FLOW_SDC := constraints/trk_top.flow.sdc
 
 FLOW_COMMON := flow/common.tcl flow/rules.tcl
 FLOW_PART := $(FLOW_COMMON) $(wildcard flow/trk_part/*.tcl)
@@ -59,7 +61,8 @@ PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_le
   FLOW_SDC=$(PART_FLOW_SDC)
 TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$(SRAMS_TOP)),$(call sram_libs,$(SRAMS_TOP))) \
   BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
-  BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib
+  BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib \
+  FLOW_SDC=$(TOP_FLOW_SDC) LEVEL_DIR=$(TOP)
 
 # kit copy with the block's rules
 
@@ -199,11 +202,47 @@ $(TOP)/place.odb: $(TOP)/place.key
 	@$(TOP_ENV) $(call run_pnr,flow/place.tcl,$(TOP)/place.log)
 	@cat $(TOP)/reports/place_summary.rpt
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+# the tree takes the partition clock pins' insertion from the partition's timing views
+$(TOP)/cts.key: $(TOP)/place.odb FORCE
+	$(call update_key,$@,$(TOP)/place.odb $(PART)/abstract/trk_part_ss.lib $(PART)/abstract/trk_part_ff.lib \
+	  flow/cts.tcl $(CTS_HOOK) $(TOP_FLOW_SDC) $(FLOW_TOP))
+
+$(TOP)/cts.odb: $(TOP)/cts.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/cts.tcl,$(TOP)/cts.log)
+	@cat $(TOP)/reports/cts_summary.rpt $(TOP)/reports/cts_clock_levels.rpt
+
+$(TOP)/route.key: $(TOP)/cts.odb FORCE
+	$(call update_key,$@,$(TOP)/cts.odb flow/route.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(TOP_FLOW_SDC) $(FLOW_TOP))
+
+$(TOP)/final.odb: THREADS = $(ROUTE_THREADS)
+$(TOP)/final.odb: $(TOP)/route.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/route.tcl,$(TOP)/route.log)
+	@cat $(TOP)/reports/route_summary.rpt $(TOP)/reports/route_rules.rpt $(TOP)/reports/route_clock_levels.rpt
+
+# the partitions' layout comes from their own GDS, and the SRAMs stay empty cells of their names
+$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py
+	@echo 'klayout $@'
+	@FLOW_LEVEL=trk_top GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) \
+	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
+	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP)))) $(PART)/abstract/trk_part.lef" \
+	  CELL_GDS="$(KIT_CELL_GDS)" BLOCK_GDS=$(PART)/final.gds GDS_NO_LAYOUT='fakeram.*' \
+	  $(PYTHON_EXE) flow/gds.py > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; false)
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-gds
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+# whole sign-off of the routed top, after the partition's
+.PHONY: top-signoff
+top-signoff: $(TOP)/final.gds
+	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS)
 
 # pictures, drawn by OpenROAD from the DEF
 
@@ -218,10 +257,11 @@ picture = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(1) STAGE=$(2) KIT_DIR=$(KIT_DIR)
 %/final.png: %/final.odb flow/picture.tcl
 	$(call picture,$*,final)
 
-.PHONY: part-picture part-final-picture top-picture
+.PHONY: part-picture part-final-picture top-picture top-final-picture
 part-picture: $(PART)/place.png
 part-final-picture: $(PART)/final.png
 top-picture: $(TOP)/place.png
+top-final-picture: $(TOP)/final.png
 
 # equivalence of the last netlist of the CI flow with the RTL
 

@@ -30,6 +30,50 @@ proc tree_nets {} {
   return $found
 }
 
+# the clock port behind a net, through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne ""} {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm getIoType] eq "INPUT" && $input ne "NULL" && [$input getSigType] eq "CLOCK"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# the tree nets of the clock that drives the SRAM's read registers. at a level with several
+# clocks a tap of another tree can match the arrival window, which would put the SRAM on the
+# wrong clock.
+proc sram_tree_nets {sram} {
+  set block [ord::get_db_block]
+  set register [lindex [read_registers $sram] 0]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $register]]]
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set found {}
+  foreach net $::tree_nets {
+    if {[clock_port $net] eq $port} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # the tree nets whose earliest arrival at their loads lies between the bounds, each with its
 # way to the point and the place of its nearest cell
 proc tap_candidates {nets point earliest latest} {
@@ -75,7 +119,7 @@ proc add_sram_clock {sram} {
   set name [$sram getName]
   set clock [$sram findITerm clk]
   set mean [mean_arrival [read_registers $sram]]
-  set tap [lindex [tap_candidates $::tree_nets [pin_point $clock] [expr {$mean - 200}] [expr {$mean - 50}]] 0]
+  set tap [lindex [tap_candidates [sram_tree_nets $sram] [pin_point $clock] [expr {$mean - 200}] [expr {$mean - 50}]] 0]
   $clock connect [lindex $tap 1]
   set buffer [insert_buffer -buffer_cell [lindex $::sram_clock_cells 0] -load_pins [get_pins $name/clk] \
     -location [lmap value [beside_pin $sram] {microns $value}] -buffer_name sram_clock -net_name sram_clock]
@@ -93,7 +137,7 @@ proc tune_sram_clock {sram buffer driver} {
   set mean [mean_arrival $registers]
   set aim [expr {([lindex $::sram_clock_lead 0] + [lindex $::sram_clock_lead 1]) / 2.0}]
   set best {}
-  foreach tap [tap_candidates $::tree_nets [pin_point [$sram findITerm clk]] [expr {$mean - 200}] [expr {$mean - 50}]] {
+  foreach tap [tap_candidates [sram_tree_nets $sram] [pin_point [$sram findITerm clk]] [expr {$mean - 200}] [expr {$mean - 50}]] {
     foreach cell $::sram_clock_cells {
       set trial [list [lindex $tap 1] [lindex $tap 2] $cell]
       sram_clock_on $buffer $driver {*}$trial
@@ -169,6 +213,10 @@ check_placement -verbose -report_file_name $reports/cts_legality.rpt
 
 estimate_parasitics -placement
 report_tree cts
+if {[file exists $flow_dir/$level/clock_report.tcl]} {
+  source $flow_dir/$level/clock_report.tcl
+  report_level_tree cts
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt

@@ -13,6 +13,25 @@ def masters(lef_paths):
     return names
 
 
+# a hardened block's own GDS fills its cleared cell. its library cells are left empty, since the
+# layout already holds them, and its other cells (vias) take the block's name ahead of theirs,
+# since a via of the same name at this level can have other cuts.
+def merge_block(layout, path, library):
+    block = db.Layout()
+    block.read(path)
+    top = block.top_cell()
+    for cell in block.each_cell():
+        if cell.name in library and cell.cell_index() != top.cell_index():
+            cell.clear()
+        elif cell.cell_index() != top.cell_index():
+            cell.name = f"{top.name}_{cell.name}"
+    staged = os.path.join(os.path.dirname(os.path.abspath(os.environ["GDS_OUT"])), f"{top.name}_staged.gds")
+    block.write(staged)
+    layout.read(staged)
+    os.remove(staged)
+    print(f"gds: {top.name} merged from {path}")
+
+
 def main():
     level = os.environ["FLOW_LEVEL"]
     lefs = [os.environ["TECH_LEF"], *os.environ["CELL_LEFS"].split(), *os.environ["MACRO_LEFS"].split()]
@@ -37,6 +56,8 @@ def main():
             cell.clear()
     for path in os.environ["CELL_GDS"].split():
         layout.read(path)
+    for path in os.environ.get("BLOCK_GDS", "").split():
+        merge_block(layout, path, library)
 
     streamed = db.Layout()
     streamed.dbu = layout.dbu

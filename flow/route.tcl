@@ -59,6 +59,10 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $reports/route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_tree route
+if {[file exists $flow_dir/$level/clock_report.tcl]} {
+  source $flow_dir/$level/clock_report.tcl
+  report_level_tree route
+}
 report_stage route
 write_summary route
 set out [open $reports/route_summary.rpt a]

@@ -12,6 +12,7 @@ name = "trk_part"
 lef = "build/trk_part/abstract/trk_part.lef"
 gds = "build/trk_part/final.gds"
 lib = { slow = "build/trk_part/abstract/trk_part_ss.lib", typical = "build/trk_part/abstract/trk_part_tt.lib", fast = "build/trk_part/abstract/trk_part_ff.lib" }
+report = "build/signoff_part_final/report.json"
 
 # one set of sram models for the bench and the netlists
 [[macro]]

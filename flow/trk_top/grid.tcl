@@ -31,8 +31,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # M7 straps are one track wide on tracks 1 and 2 of each period of four, so that track 0
 # stays free for the chip. they join the top's M6 straps, the partitions' M6 pins and the M8
 # mesh through single cuts; two cuts on V6 stand 78 nm apart for the deck's cut spacing.
+# the straps start four tracks in, so that no strap lies on the end of a partition's M6
+# supply pin, 0.54 um inside its edge, where a via would overhang the strap and its neighbour.
 proc grid_finish {} {
-  add_track_straps M7 0.016 0.064 $::m7_strap_pitch 1
+  add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5
   add_strap_vias M6 M7 VIA67 0.078 1
   add_strap_vias M7 M8 VIA78 0.078
   add_strap_pins M9

@@ -53,7 +53,11 @@ foreach inst $state {
 set sram_master [[lindex $state 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set column_height [expr {2 * $sram_height}]
+
+# the two SRAMs of a column stand their halos apart on the M4 pitch, since the upper one's
+# lowest pin is too near its edge for a wire of the lower one's top pin
+set sram_pitch [snap_up [expr {$sram_height + 2 * $halo_y}] 0.048]
+set column_height [expr {$sram_pitch + $sram_height}]
 
 # spine width from the rows that the top's cells need, no narrower than the plan's 50 um
 set channel_rows [expr {2 * $part_width * max(0, $channel - 2 * $halo_y)}]
@@ -73,10 +77,10 @@ lappend places [$block findInst u_part_nw] $core_x0 $north_y R0
 lappend places [$block findInst u_part_se] $spine_x1 $south_y MY
 lappend places [$block findInst u_part_ne] $spine_x1 $north_y MY
 foreach inst $measurement row {0 1} {
-  lappend places $inst [expr {$middle_x - $sram_width}] [expr {$column_y + $row * $sram_height}] R0
+  lappend places $inst [expr {$middle_x - $sram_width}] [expr {$column_y + $row * $sram_pitch}] R0
 }
 foreach inst $observation row {0 1} {
-  lappend places $inst $middle_x [expr {$column_y + $row * $sram_height}] MY
+  lappend places $inst $middle_x [expr {$column_y + $row * $sram_pitch}] MY
 }
 
 set die_x1 [expr {$core_x1 + $core_margin}]

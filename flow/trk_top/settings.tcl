@@ -3,7 +3,9 @@ set utilization 0.52
 set site asap7sc7p5t
 set core_margin 2.16
 set macro_halo {1.08 0.54}
-set spine_least 50.0
+# at 50 um the strips between the partition pin edges and the SRAM columns were 9.6 um wide
+# and detailed routing stalled there, so the spine keeps 15 um on each side
+set spine_least 64.0
 set channel_least 8.0
 set channel_most 12.0
 set partition_step 0.96
@@ -45,3 +47,25 @@ set dont_use {
 # ports 0 to 15 pass to the partitions in the netlist
 set scan_plan {clk 2 16 clk_adc 1 18 clk_reg 1 19}
 set scan_band 10.8
+
+# clock tree
+# the partition clock pins are sinks whose insertion the tree takes from the partition's
+# timing view, so the top's own registers land on the partition registers' arrival
+set clock_buffers {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_L
+}
+set clock_max_skew 40
+set sram_clock_lead {30 50}
+set sram_clock_driver BUFx12f_ASAP7_75t_L
+set sram_clock_cells {}
+foreach size {2 3 4f 6f 8 12f} {
+  lappend sram_clock_cells BUFx${size}_ASAP7_75t_L
+}
+set hold_margin 10
+
+# routing
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
