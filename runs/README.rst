@@ -118,3 +118,13 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0
      - 0 judged
      - 2,442.6 um2 of cells, 15,657 cells
+   * - `10 <10-top-route-signoff.rst>`__
+     - a6afcc5
+     - trk_top
+     - whole sign-off, FAIL (ir)
+     - +90.2
+     - 0
+     - +9.5
+     - 0
+     - 0 (router)
+     - 3,920.4 um2 of cells, 28,271 cells
