@@ -62,6 +62,7 @@ PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_le
 TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$(SRAMS_TOP)),$(call sram_libs,$(SRAMS_TOP))) \
   BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
   BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib \
+  BLOCK_LIBS_TT=$(PART)/abstract/trk_part_tt.lib \
   FLOW_SDC=$(TOP_FLOW_SDC) LEVEL_DIR=$(TOP)
 
 # kit copy with the block's rules
@@ -243,6 +244,43 @@ top-gds: $(TOP)/final.gds
 .PHONY: top-signoff
 top-signoff: $(TOP)/final.gds
 	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS)
+
+# the block's views for chip integration, written as the partition's are
+
+$(TOP)/abstract.key: $(TOP)/final.odb FORCE
+	$(call update_key,$@,$(TOP)/final.odb flow/abstract.tcl flow/timing_model.tcl $(TOP_SDC) $(FLOW_TOP))
+
+$(TOP)/abstract/trk_top.lef: $(TOP)/abstract.key
+	@mkdir -p $(TOP)/abstract
+	@grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP)/abstract/trk_top.sdc
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/abstract.tcl,$(TOP)/abstract.log)
+	@for corner in ss tt ff; do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_$$corner.log) || exit 1; \
+	done
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: top-abstract handoff
+top-abstract: $(TOP)/abstract/trk_top.lef
+
+# gds, lef, liberty and spef of each corner, netlist and the constraints of both modes
+handoff: $(TOP)/final.gds $(TOP)/abstract/trk_top.lef
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/trk_top.gds
+	cp $(TOP)/abstract/trk_top.lef $(TOP)/abstract/trk_top.v $(HANDOFF)/
+	cp $(foreach corner,ss tt ff,$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_$(corner).spef) $(HANDOFF)/
+	cp constraints/trk_top.func.sdc constraints/trk_top.shift.sdc $(HANDOFF)/
+
+# every level from a clean checkout to gds, its whole sign-off and the project's own target scripts
+.PHONY: signoff
+signoff: $(PART)/final.gds $(PART)/abstract/trk_part.lef $(TOP)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_final -j $(ROUTE_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS) || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
 
 # pictures, drawn by OpenROAD from the DEF
 

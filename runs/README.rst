@@ -119,7 +119,7 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0 judged
      - 2,442.6 um2 of cells, 15,657 cells
    * - `10 <10-top-route-signoff.rst>`__
-     - a6afcc5
+     - 00f6200
      - trk_top
      - whole sign-off, FAIL (ir)
      - +90.2
@@ -128,3 +128,13 @@ typical-only Liberty views with the 10% derate, so they are estimates.
      - 0
      - 0 (router)
      - 3,920.4 um2 of cells, 28,271 cells
+   * - `11 <11-top-ir.rst>`__
+     - 133bd49
+     - trk_top
+     - routed, power and IR checks only
+     - +80.9 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0 (router)
+     - IR 5.3% VDD, 5.7% VSS (limit 2%)
