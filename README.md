@@ -11,35 +11,47 @@ and cycle continuity) and sends 128-bit observation records out over
 valid/ready. Configuration comes through a request/acknowledge register port.
 There are 36 SRAMs: eight in each partition and four at the top.
 
-![trk_top after placement](runs/trk_top_place.png)
+![trk_top after routing](runs/trk_top_final.png)
 
-The top after placement (run 05): partitions 2x2 around the central spine with
-its four SRAMs, east copies mirrored.
+The routed top (run 10): partitions 2x2 around the 64 um spine with its four
+SRAMs, east copies mirrored.
 
 ## Status
 
-Figures come from the runs in [runs/](runs/README.rst) and name the run and
-its commit. The design is not signed off: no level has been routed yet.
+The design is not signed off. `trk_part` gives SIGNOFF PASS (run 09, a6afcc5).
+`trk_top` gives SIGNOFF FAIL on static IR drop and on eight M4 spacing markers
+inside the partition's layout (run 10, 00f6200), and every other check passes.
+Figures name the run and commit in [runs/](runs/README.rst); open items stand
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | bench workload, sign-off bench check at f1a6ace |
-| Placed setup timing at SS, both levels | within 47 ps of the period | trk_part +35.6 ps, trk_top +68.2 ps | run 05, f1a6ace |
-| SLVT share of cells | at most 35% | trk_part 8.2%, trk_top 5.5% (placed) | run 05, f1a6ace |
-| Partition utilization | 52% | 52.0% at floorplan, 54.5% placed | run 05, f1a6ace |
-| Outline | about 1.6:1 | 1.33:1 (273.6 x 206.0 um) | run 05, f1a6ace, open |
-| Core clock insertion delay | at most 590 ps | not measured (no clock tree) | open |
-| Core clock skew | at most 100 ps | not measured | open |
-| Static IR drop, summed over levels | at most 3% (2% top, 1% partition) | not measured | open |
-| Hold buffers | under 10% of cell area | not measured | open |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero | not measured (not routed) | open |
-| Cells a partition (plan) | about 24,000 | 12,829 after synthesis, 14,209 placed | run 02, run 05 |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 327.3 ps | run 10, 00f6200 |
+| Core clock skew over all flops of the block | at most 100 ps | 54.2 ps | run 10, 00f6200 |
+| SLVT share of cells | at most 35% | 7.6% over the block (trk_part 7.0%, trk_top 8.9%) | runs 08 and 10 |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 5.9% VDD, 6.3% VSS (top 5.3% and 5.7%, partition 0.58% and 0.60%), estimate | runs 09 and 11, missed |
+| Hold buffers | under 10% of cell area | trk_part 4.1%, trk_top 0.4%, block 3.1% | runs 08 and 10 |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | runs 08 and 10 |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 09 |
+| Setup and hold, every mode and corner | not negative | trk_part +68.2 / +11.3 ps, trk_top +90.2 / +9.5 ps | runs 09 and 10 |
+| Partition utilization | 52% | 52.0% at the floorplan | run 08 |
+| Outline | about 1.6:1 | 1.39:1 (285.8 x 206.0 um) | run 10, open |
+| Cells a partition (plan) | about 24,000 | 12,812 after synthesis, 15,657 placed | runs 02 and 09 |
 
-Closed: the trial netlist (specification, model, RTL, testbench, constraints
-and the flow through placement at both levels). Open: clock trees, routing,
-GDS and the whole sign-off at both levels, and the outline item above. The
-partition came out at half its planned size, so its outline at 52%
-utilization makes the die 1.33:1 (run 02).
+Power and IR figures rest on the typical-only SRAM views and are estimates.
+
+RTL freeze: the RTL is frozen at ba49e32. The die is 285.768 x 206.010 um
+(58,871 um2) and each partition 108.702 x 96.120 um (10,448 um2) at 52.0%
+utilization. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
+Open: the top's IR drop (run 11 gives the next steps), the eight M4 spacing
+markers inside the partition beside its band 1 ring SRAM's pins, which the
+partition's own DRC run did not sample, the top's record in runs/signoff.csv,
+and the outline. The partition came out at half its planned size, so at 52%
+utilization its height is set by the two stacked state SRAMs and the die is
+1.39:1 rather than about 1.6:1 (runs 02 and 10). The four-lane mode is not
+implemented, and an assertion stops a build at any lane count but 8.
 
 ## Repository
 
@@ -62,10 +74,11 @@ The build needs the installed synthesis, place-and-route, simulation and
 equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD,
 Verilator, and the `signoff` command, which is the project's sign-off.
 
-    make part-place top-place     # both levels through placement
     make ci                       # the test command that CI runs
+    make signoff                  # every level to GDS, its sign-off and the target scripts
+    make handoff                  # GDS, LEF, Liberty, SPEF, netlist and SDC of the block
 
-`make ci` runs the sign-off lock, design and bench checks at both levels, the
-partition's flow through global placement, the equivalence of its netlist with
+`make ci` runs the sign-off lock, design and bench checks and the mutant check
+at both levels, the partition's flow through global placement, the equivalence of its netlist with
 the RTL, the early sign-off runs of both levels and the floorplan check. The
 testbench alone runs with `sh tb/run.sh`.
