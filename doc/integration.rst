@@ -5,7 +5,8 @@ The tracking correlator is handed to chip integration as one hard block,
 ``trk_top``, which contains four placed copies of the hardened partition
 ``trk_part`` and 36 SRAMs. It has one supply pair, three asynchronous clocks
 and 274 pins besides the supplies. The outline is to be about 1.6:1, wider
-than tall. The first floorplan of ``trk_top`` is 273.078 x 206.010 um (1.33:1),
+than tall. The routed ``trk_top`` is 285.768 x 206.010 um (1.39:1) with a 64 um
+spine (the first floorplan was 273.078 x 206.010 um),
 and the width that meets the outline is an open point of the design plan
 (Outline). The block's function and ports are specified in the design plan and
 in Interface of the tracking correlator.

@@ -459,7 +459,10 @@ of 8.52 um between the two partitions of a column, and the spine is as wide as
 the top's cells need at 52% of its rows. The first floorplan of ``trk_top``,
 with 2,981.6 um² of top cells (17,559 cells after synthesis), has a spine of
 52.11 um and a die of 273.078 x 206.010 um, which is 1.33:1 and misses the
-outline of about 1.6:1. The partitions start at 52% and the channels are at
+outline of about 1.6:1. The routed top has a spine of 64 um, widened so that
+the strips between the partition pin edges and the spine SRAM columns (15.3 um)
+route, and a die of 285.768 x 206.010 um, 1.39:1 (runs 10 and 11). The
+partitions start at 52% and the channels are at
 most 12 um, so only the spine can make up the width. At the built partition
 size the die reaches 1.6:1 (329.6 um wide) with a spine of about 109 um, whose
 rows the top's cells would fill to under 20%. Whether the spine is widened to
