@@ -40,11 +40,11 @@ signoff-fb:
 	$(SIGNOFF) run signoff/trk_top.toml --only lock,design,bench --out build/signoff_top_fb -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
-# mutants at both levels, side by side
+# coverage and mutants at both levels, side by side, from the RTL freeze on
 signoff-mutants:
 	status=0; \
-	$(SIGNOFF) run signoff/trk_part.toml --only mutants --out build/signoff_part_mutants -j $(SIGNOFF_CORES) > build/signoff_part_mutants.log 2>&1 & part=$$!; \
-	$(SIGNOFF) run signoff/trk_top.toml --only mutants --out build/signoff_top_mutants -j $(SIGNOFF_CORES) > build/signoff_top_mutants.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/trk_part.toml --only coverage,mutants --out build/signoff_part_mutants -j $(SIGNOFF_CORES) > build/signoff_part_mutants.log 2>&1 & part=$$!; \
+	$(SIGNOFF) run signoff/trk_top.toml --only coverage,mutants --out build/signoff_top_mutants -j $(SIGNOFF_CORES) > build/signoff_top_mutants.log 2>&1 & top=$$!; \
 	wait $$part || status=1; \
 	wait $$top || status=1; \
 	tail -n 4 build/signoff_part_mutants.log build/signoff_top_mutants.log; \
