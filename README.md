@@ -78,7 +78,7 @@ Verilator, and the `signoff` command, which is the project's sign-off.
     make signoff                  # every level to GDS, its sign-off and the target scripts
     make handoff                  # GDS, LEF, Liberty, SPEF, netlist and SDC of the block
 
-`make ci` runs the sign-off lock, design and bench checks and the mutant check
+`make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
 at both levels, the partition's flow through global placement, the equivalence of its netlist with
 the RTL, the early sign-off runs of both levels and the floorplan check. The
 testbench alone runs with `sh tb/run.sh`.
