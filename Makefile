@@ -295,6 +295,14 @@ picture = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(1) STAGE=$(2) KIT_DIR=$(KIT_DIR)
 %/final.png: %/final.odb flow/picture.tcl
 	$(call picture,$*,final)
 
+# small copies for runs/, drawn from the databases of the runs they illustrate
+.PHONY: runs-pictures
+runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
+	PICTURE_RESOLUTION=0.15 PICTURE_FILE=runs/trk_part_place.png $(call picture,$(PART),place)
+	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_place.png $(call picture,$(TOP),place)
+	PICTURE_RESOLUTION=0.14 PICTURE_FILE=runs/trk_part_final.png $(call picture,$(PART),final)
+	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_final.png $(call picture,$(TOP),final)
+
 .PHONY: part-picture part-final-picture top-picture top-final-picture
 part-picture: $(PART)/place.png
 part-final-picture: $(PART)/final.png

@@ -23,4 +23,11 @@ foreach layer $layers {
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.05 $level_dir/$stage.png
+# a smaller copy for the run records goes where PICTURE_FILE says
+set resolution 0.05
+set picture $level_dir/$stage.png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+  set picture $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution $picture

@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something has a record beside this table. Figures at
 placement come from ideal clocks, and every timing figure rests on the SRAMs'
-typical-only Liberty views with the 10% derate, so they are estimates.
+typical-only Liberty views with the 10% derate, so they are estimates. The
+pictures here are written by ``make runs-pictures`` from the databases of the
+runs they show.
 
 .. list-table::
    :header-rows: 1

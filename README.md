@@ -45,6 +45,9 @@ RTL freeze: the RTL is frozen at ba49e32. The die is 285.768 x 206.010 um
 utilization. After the freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
+Closed: the trial netlist and the first full pass (scan, clock trees, routing,
+GDS, hand-off views, the whole sign-off of both levels and the RTL freeze).
+
 Open: the top's IR drop (run 11 gives the next steps), the eight M4 spacing
 markers inside the partition beside its band 1 ring SRAM's pins, which the
 partition's own DRC run did not sample, the top's record in runs/signoff.csv,
