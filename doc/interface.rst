@@ -287,6 +287,9 @@ takes at edge E + 2 or later carries ``smp_epoch`` = 1 and disarms the epoch,
 and a word taken at edge E + 1 does not. Several rising edges before one word
 merge into one epoch, and a level held high has no further effect. No epoch is
 armed while the top's core logic is in reset, and reset clears an armed one.
+The same holds for the sample domain's reset as the core sees it through its
+synchronizer: a strobe while it is asserted arms nothing, and its assertion
+clears an armed epoch, so such an epoch marks no word and has no records.
 
 Against the samples, a strobe first sampled high no later than the first
 ``clk`` edge after the ``clk_adc`` edge that completes a word marks that word
@@ -409,8 +412,9 @@ Partition registers
      - word r of the channel's SRAM A view, table below
    * - 8
      - read, write
-     - channel control. [0] enable. [1] fresh, read only. A write sets the
-       enable to ``wdata[0]`` and sets fresh.
+     - channel control. [0] enable. [1] fresh, read only. [2] clear, read
+       only. A write sets the enable to ``wdata[0]`` and sets fresh and
+       clear.
    * - 16
      - read, write 1 to clear
      - status, channel field ignored. [0] pass running, read only.
@@ -527,8 +531,8 @@ The cycles of an enabled channel's turn are numbered from 0.
    * - 4
      - SRAM B read of the accumulators and epoch count
    * - 6
-     - accumulators and epoch count loaded from SRAM B, or zero if the channel
-       was fresh in turn cycle 5
+     - accumulators and epoch count loaded from SRAM B, or zero if the
+       channel's clear flag was set in turn cycle 5
    * - 3 + n
      - ring read of word n (n = 0 to 255)
    * - 5 + e
@@ -588,8 +592,8 @@ A write to words 0 to 7 of a channel that is not in its turn is a
 read-modify-write of SRAM A in a quiet cycle. A write to the active channel
 (loaded and not yet stored) is held until that channel's store and applied in
 the next quiet cycle, so it acts from the channel's next turn and the store
-never overwrites it. A write of register 8 sets the enable and fresh flags two
-cycles after the transfer, whether or not the channel is active. Its effect on
+never overwrites it. A write of register 8 sets the enable, fresh and clear
+flags two cycles after the transfer, whether or not the channel is active. Its effect on
 the accumulators of the active channel is given in Requests that meet (Enable
 write and the channel's turn). A channel enabled before its
 place in a running pass takes its turn in that pass, and a channel disabled
@@ -679,17 +683,26 @@ Configuration write and read of one word
    store, and the advanced state after it.
 
 Enable write and the channel's turn
-   A write of register 8 sets the channel's enable and fresh flags two cycles
-   after the transfer, and a read of register 8 returns the new values from
-   then on. The load in turn cycle 6 takes the fresh flag as it was in turn
-   cycle 5. The outcome depends on the cycle in which the write takes effect.
+   A write of register 8 sets the channel's enable, fresh and clear flags two
+   cycles after the transfer, and a read of register 8 returns the new values
+   from then on. Clear marks the accumulators for zeroing and fresh marks the
+   first dump, and the two end at different times. The load in turn cycle 6
+   takes zero accumulators and a zero epoch count if clear was set in turn
+   cycle 5, and clear is cleared at the end of that cycle, so only the first
+   turn after the write starts from zero and the later turns add to it. Fresh
+   stays set until the channel's next dump, which carries ``first_dump`` = 1
+   and epoch count 0 and clears it, however many turns after the write it
+   comes. A write whose flags take effect in turn cycle 6 keeps clear set,
+   although clear is cleared at the end of turn cycle 5. The outcome
+   depends on the cycle in which the write takes effect.
 
    * Outside the channel's turn (no pass running, between turns, or during
      another channel's turn). The pass reads the enable in the cycle in which
      it reaches the channel, so a write that takes effect in that cycle (turn
      cycle 0) counts as outside too. The channel's next turn loads zero
-     accumulators and a zero epoch count. Its first dump carries
-     ``first_dump`` = 1 and epoch count 0 and clears fresh.
+     accumulators and a zero epoch count. Its first dump, in that turn or a
+     later one, holds every word from the start of that turn to the epoch word
+     and carries ``first_dump`` = 1 and epoch count 0.
    * Turn cycles 1 to 5. The turn in progress loads zeros, as after a write
      between turns. A write of 0 does not stop it. The turn runs to its end,
      and a dump in it carries ``first_dump`` = 1 and epoch count 0 and clears
@@ -698,9 +711,9 @@ Enable write and the channel's turn
      from the channel's next turn, as a write of words 0 to 7 does. The turn in
      progress runs on what it loaded. A dump in it carries the sums and epoch
      count that continue from the load, and ``first_dump`` equal to the fresh
-     flag as it was in turn cycle 5. It leaves fresh set. The next turn loads
-     zeros, and its first dump carries ``first_dump`` = 1 and epoch count 0 and
-     clears fresh.
+     flag as it was in turn cycle 5. It leaves fresh and clear set. The next
+     turn loads zeros, and the first dump after it carries ``first_dump`` = 1
+     and epoch count 0 and clears fresh.
 
    Except for a write of 0 in turn cycles 1 to 5, each outcome equals that of
    the reference model with the write applied between the channel's turns: the
@@ -709,8 +722,10 @@ Enable write and the channel's turn
 
    To move a running channel to another signal, software writes register 8
    with 0, then words 0 to 7, then register 8 with 1. The first dump on the new
-   signal then holds only its own words, with ``first_dump`` = 1 and epoch
-   count 0, in whichever cycles the writes arrive.
+   signal then holds only its own words, all of them from its first turn on,
+   with ``first_dump`` = 1 and epoch count 0, in whichever cycles the writes
+   arrive. The measurement unit restarts the entry on that dump, so no
+   smoothing or continuity state of the old signal carries over.
 
 Register access and a dump on one measurement entry
    Requests go through the measurement pipeline in the order in which they
@@ -794,7 +809,7 @@ No port takes a transfer while the logic behind it is in reset.
      - core side, ``clk``
      - no access is performed, no request is started and ``reg_ack`` is low
    * - ``epoch_strobe``
-     - broadcast stage, ``clk``
+     - broadcast stage, ``clk``, and the sample domain as synchronized into ``clk``
      - no epoch is armed and an armed one is cleared
    * - ``obs_*``
      - observation buffer, ``clk``
@@ -834,9 +849,11 @@ at which it is out of reset, which is the third rising edge after
 is sample 0 of the next word. The first word taken after the reset, counted
 from where the word count stopped, carries the gap bit to the measurement unit
 (not to the partitions). The top sets ``STATUS[1]`` (``sample_gap``) and counts
-the word in ``GAP_WORDS``. At the next epoch every entry that dumps restarts,
-so its record shows loss of lock, and Hatch smoothing and the continuity check
-start again.
+the word in ``GAP_WORDS``. At the next kept epoch word every entry that
+dumps restarts, so its record shows loss of lock, and Hatch smoothing and the
+continuity check start again. An epoch strobe during the reset marks no word
+(Epoch strobe), so the epoch is lost whole rather than marked on the first
+word after the reset and followed by a second epoch word in the same block.
 
 Register domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -871,7 +888,7 @@ After release, the word count starts at 0 and the first word taken is word 0 of
 half 0 in every partition. No word is taken because of a toggle change that
 happened while the core was in reset, and the first word taken is the first
 whose toggle change the core sees after the reset. Channel enables are clear,
-fresh flags are set, the measurement unit's initialized flags are clear, both
+fresh and clear flags are set, the measurement unit's initialized flags are clear, both
 observation banks are free, and counters and sticky bits are 0. SRAM A keeps
 its old contents, so software writes all eight words of a channel before it
 enables the channel.

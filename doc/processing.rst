@@ -183,10 +183,12 @@ and the NCO and code state at the start of word ``e``. The accumulators then
 restart at zero with word ``e`` as the first word of the new integration, and
 the epoch count increments (the dump carries the count before the increment).
 
-While a channel is fresh, every load takes zero accumulators and a zero epoch
-count. Fresh is cleared only by the dump, so the first dump of a fresh channel
-holds only the words of the epoch's own block before the epoch word. It carries
-``first_dump = 1`` and epoch count 0.
+Each channel has two flags, both set by core reset and by a write of its
+control register. While ``clear`` is set, a load takes zero accumulators and a
+zero epoch count, and the first turn clears it. ``fresh`` is cleared by the
+channel's next dump, which carries ``first_dump = 1`` and epoch count 0. The
+first dump after an enable therefore holds every word from the enable's first
+turn to the epoch word, however many blocks that spans.
 
 ================ ======== ===========================================
 beat, bits       width    content
@@ -236,6 +238,9 @@ word latches ``Z`` of all three counters and a restart flag equal to
 (the word at position 255 taken) these values become the context of every dump
 of the pass that follows, so a gap anywhere after the previous kept epoch word,
 up to and including this one, restarts every entry that dumps at this epoch.
+An epoch strobe during a sample domain reset marks no word (see the interface
+specification, Epoch strobe), so that epoch has no kept epoch word, no dumps
+and no records, and the gap restarts the entries at the next kept epoch word.
 
 Band constants
 ~~~~~~~~~~~~~~
@@ -261,7 +266,11 @@ All smoothing arithmetic is in units of ``2^-16`` carrier cycle::
 ``G`` moves only with the Doppler, because one word advances the code by exactly
 ``K`` cycles of the band at zero Doppler, so between two epochs ``G`` changes by
 ``dphi`` plus noise. This removes the code-period wrap and any multiply by the
-word count.
+word count. Because ``Z`` counts the words actually taken, the spacing of the
+epochs may vary. The strobe is on ``clk`` and the words on ``clk_adc``, so with
+a clock offset the spacing is 10,229 or 10,231 words now and then instead of
+10,230. The extra or missing word moves ``M`` and ``K * Z`` alike and leaves
+``G`` unchanged, so smoothing and the slip check see no step.
 
 Restart
 ~~~~~~~
@@ -334,8 +343,11 @@ Record
 ~~~~~~
 
 ``lli`` of the record is ``lli_pending`` after the steps above. Then, if the
-record is locked, ``lli_pending`` is cleared. Every record of an unlocked entry,
-and the first locked one after a restart, loss of lock or slip, has ``lli = 1``.
+record is locked and is written into a bank, ``lli_pending`` is cleared. A
+record that is dropped (Observation banks) leaves ``lli_pending`` set, so the
+indication of a slip, restart or loss of lock reaches the first record of the
+entry that is delivered. Every record of an unlocked entry, and the first
+locked one after a restart, loss of lock or slip, has ``lli = 1``.
 The entry keeps ``phi``, ``epoch_count``, ``code_type`` and ``band`` of the dump
 and sets its initialized flag.
 
@@ -413,7 +425,8 @@ taken), in this order:
    and the dropped-epoch count increments.
 
 A record leaving the pipeline is written into the filling bank, or, with none
-filling, dropped and counted. A full bank starts reading when the other bank is
+filling, dropped and counted. A bank holds 256 records, which is one a channel,
+so a filling bank always has room for the records of its epoch. A full bank starts reading when the other bank is
 not reading, banks leave in the order in which they became full, and a bank is
 free again when its last record has been accepted on ``obs_valid`` and
 ``obs_ready``. A full bank with no records becomes free at once. The pass over a

@@ -14,7 +14,7 @@ from model import codes  # noqa: E402
 from model.partition import COS, SIN, ChannelState, pack_state, run_turn, to_signed  # noqa: E402
 
 
-def cycle_turn(state, accumulators, epoch_count, fresh, samples, epoch_position):
+def cycle_turn(state, accumulators, epoch_count, clear, samples, epoch_position):
     words = list(state.words)
     code_type = state.code_type
     code_phase = state.code_phase
@@ -23,7 +23,7 @@ def cycle_turn(state, accumulators, epoch_count, fresh, samples, epoch_position)
     slew = state.slew
     code_state, gen_count, nh_index = state.code_state, state.gen_count, state.nh_index
     window = [(state.window >> i) & 1 for i in range(6)]
-    if fresh:
+    if clear:
         accumulators = [0] * 10
         epoch_count = 0
     dump = None
@@ -127,11 +127,11 @@ def main():
         samples = tuple(rng.choice([-3, -1, 1, 3], size=(256, 8)) for _ in range(2))
         accumulators = [generator.randrange(-(1 << 23), 1 << 23) for _ in range(10)]
         epoch_count = generator.randrange(1 << 16)
-        fresh = generator.random() < 0.2
+        clear = generator.random() < 0.2
         epoch_position = generator.choice([None, 0, 1, 100, 255])
 
-        fast = run_turn(state, accumulators, epoch_count, fresh, samples, epoch_position)
-        slow = cycle_turn(state, accumulators, epoch_count, fresh, samples, epoch_position)
+        fast = run_turn(state, accumulators, epoch_count, clear, clear, samples, epoch_position)
+        slow = cycle_turn(state, accumulators, epoch_count, clear, samples, epoch_position)
         dump = fast[3]
         fast_dump = None if dump is None else (tuple(dump["accumulators"]), dump["code_phase"], dump["gen_count"],
                                                dump["carr_phase"], dump["carr_cycles"], dump["epoch_count"],

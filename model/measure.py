@@ -106,8 +106,12 @@ class Measurement:
         mask = 0xFFFFFFFF << (32 * word)
         self.entries[entry] = (self.entries[entry] & ~mask) | ((data & 0xFFFFFFFF) << (32 * word))
 
-    def process(self, dump, context):
-        """Update the entry of a dump and return its record as a dict of fields."""
+    def process(self, dump, context, kept=True):
+        """Update the entry of a dump and return its record as a dict of fields.
+
+        kept tells whether the record will be written into a bank. A dropped record leaves
+        lli_pending set, so that the next delivered record of the entry carries it.
+        """
         registers = self.registers
         entry_index = 64 * dump.partition + dump.channel
         entry = unpack(self.entries[entry_index], ENTRY_FIELDS)
@@ -206,7 +210,7 @@ class Measurement:
             carrier=carrier & 0xFFFFFFFF,
             prompt=(prompt >> 8) & 0xFFFF,
         )
-        if entry["locked"]:
+        if entry["locked"] and kept:
             entry["lli_pending"] = 0
         entry.update(phi_prev=phi, epoch_prev=dump.epoch_count, code_type=code_type, band=band)
         self.entries[entry_index] = pack(entry, ENTRY_FIELDS)

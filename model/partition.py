@@ -128,7 +128,7 @@ def check_channel(state):
         raise ValueError("code_rate and spacing put a tap beyond the chip window")
 
 
-def run_turn(state, accumulators, epoch_count, fresh, samples, epoch_position):
+def run_turn(state, accumulators, epoch_count, clear, fresh, samples, epoch_position):
     """One turn of a channel over a block.
 
     samples is (I, Q) of its band, each (256, 8). Returns the new cfg words,
@@ -189,7 +189,7 @@ def run_turn(state, accumulators, epoch_count, fresh, samples, epoch_position):
     per_cycle[:, 0::2] = sum_i
     per_cycle[:, 1::2] = sum_q
 
-    if fresh:
+    if clear:
         accumulators = [0] * 10
         epoch_count = 0
 
@@ -238,7 +238,7 @@ def run_turn(state, accumulators, epoch_count, fresh, samples, epoch_position):
 
 
 class Partition:
-    """One partition: SRAM A and B of every channel, enables, fresh flags and status."""
+    """One partition: SRAM A and B of every channel, enables, clear and fresh flags and status."""
 
     def __init__(self, index, lanes=8):
         self.index = index
@@ -249,6 +249,7 @@ class Partition:
         self.epoch_count = [0] * self.channels
         self.enable = [False] * self.channels
         self.fresh = [True] * self.channels
+        self.clear = [True] * self.channels
         self.status = 0
         self.pass_count = 0
 
@@ -266,6 +267,7 @@ class Partition:
         elif register == 8:
             self.enable[channel] = bool(data & 1)
             self.fresh[channel] = True
+            self.clear[channel] = True
 
     def read(self, address):
         channel = (address >> 6) & 0x3F
@@ -281,7 +283,7 @@ class Partition:
         if register < 8:
             return self.state[channel][register]
         if register == 8:
-            return int(self.enable[channel]) | (int(self.fresh[channel]) << 1)
+            return int(self.enable[channel]) | (int(self.fresh[channel]) << 1) | (int(self.clear[channel]) << 2)
         return 0
 
     def run_pass(self, band_samples, epoch_position):
@@ -293,11 +295,12 @@ class Partition:
             state = ChannelState(self.state[channel])
             band = state.band if state.band < 3 else 0
             words, accumulators, epoch_count, dump = run_turn(
-                state, self.accumulators[channel], self.epoch_count[channel], self.fresh[channel],
-                band_samples[band], epoch_position)
+                state, self.accumulators[channel], self.epoch_count[channel], self.clear[channel],
+                self.fresh[channel], band_samples[band], epoch_position)
             self.state[channel] = words
             self.accumulators[channel] = accumulators
             self.epoch_count[channel] = epoch_count
+            self.clear[channel] = False
             if dump is not None:
                 self.fresh[channel] = False
                 dumps.append(Dump(self.index, channel, **dump))

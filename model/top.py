@@ -160,8 +160,8 @@ class Tracker:
         for partition in self.partitions:
             for dump in partition.run_pass(samples, epoch_position):
                 self.result.dumps.append((block_index, dump))
-                record = self.measurement.process(dump, context)
                 kept = any(bank.state == FILLING for bank in self.banks.banks)
+                record = self.measurement.process(dump, context, kept)
                 self.banks.write(record)
                 self.result.produced.append((context.word, record, kept))
         if self.measurement.dump_losses != losses:
