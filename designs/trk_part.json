@@ -22,7 +22,12 @@
       "+test=meas_order",
       "+test=l5_mid",
       "+test=obs_stall",
-      "+test=codes"
+      "+test=codes",
+      "+test=drop_slip",
+      "+test=reuse",
+      "+test=epoch_spacing",
+      "+test=empty_epochs",
+      "+test=strobe_adc_reset"
     ]
   },
   "spec": "doc/plan.rst",

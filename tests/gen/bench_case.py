@@ -354,6 +354,10 @@ class Case:
         for index in range(extra_strobes):
             self.events.append((start + offset + 1 + index, EVENT_EPOCH, width))
 
+    def strobe(self, sample, width=3):
+        """A strobe at a stream sample that marks no word, as one during a sample domain reset."""
+        self.events.append((sample, EVENT_EPOCH, width))
+
     def ready(self, ps, mode):
         self.events.append((self.sample_after(ps), EVENT_READY, mode))
 

@@ -801,6 +801,266 @@ def case_codes():
     return case
 
 
+def read_rule(case, address, value, mask=0xFFFFFFFF):
+    """A read whose value a rule of the interface fixes, which the model must give as well."""
+    model_value = case.tracker.read(address)
+    assert model_value & mask == value & mask, \
+        f"{case.name}: model reads {model_value:#x} at {address:#x}, the rule gives {value:#x}"
+    case.read(address, mask=mask, expected=value)
+
+
+def produced_records(case, partition, channel):
+    """Every record the model made for a channel, delivered or dropped, as (epoch word, record, kept)."""
+    return [(word, record, kept) for word, record, kept in case.tracker.result.produced
+            if (record["partition"], record["channel"]) == (partition, channel)]
+
+
+def delivered_epochs(case):
+    return {word: records for word, records in case.tracker.result.records}
+
+
+def block_samples(case, block, band):
+    """Decoded (I, Q) samples of one band over a block of the first core run."""
+    values = []
+    for index in range(bc.WORDS_PER_BLOCK * block, bc.WORDS_PER_BLOCK * (block + 1)):
+        start = case.word(index, 0)[0]
+        row = case.packed[start // 8] if start % 8 == 0 else case.word_value(start)
+        values.append(int(row[band]))
+    return model.partition.decode_samples(np.array(values, dtype=np.uint32))
+
+
+def case_drop_slip():
+    """A locked C/A channel slips at an epoch whose records are all dropped, by half a chip written
+    into its code NCO alone. Its next delivered record must still show loss of lock."""
+    case = small_case("drop_slip", seed=23)
+    slipping = (1, 5)
+    placements = [(index % 4, 16 * (index % 4) + index // 4, entry) for index, entry in enumerate(case.plan)]
+    placements.append((*slipping, (case.sats[0], codes.CA, 12, 0.0, 0.0)))
+    for block in range(7):
+        case.epoch(256 * block + 128)
+    slip_block = 2
+    slip_word = 256 * slip_block + 128
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+    case.hold_output(slip_block, slip_block + 1)
+
+    # half a chip on the code phase, carrier untouched, between the epochs of blocks 1 and 2
+    case.window(slip_block)
+    address = cfg_address(*slipping, 2)
+    case.write(address, case.tracker.read(address) ^ 0x80000000)
+    case.close_window()
+
+    case.window(slip_block + 2)
+    read_rule(case, bc.OBS_DROPS, 2)
+    read_rule(case, bc.RECORD_DROPS, 2 * len(placements))
+    case.read(bc.STATUS)
+    case.close_window()
+    finish(case, 6, status_checks())
+
+    produced = produced_records(case, *slipping)
+    index = [word for word, _, _ in produced].index(slip_word)
+    _, before, kept = produced[index - 1]
+    assert kept and before["locked"] and not before["slip"], f"channel not locked and delivered before: {before}"
+    _, at_slip, kept = produced[index]
+    assert at_slip["slip"] and at_slip["locked"] and not kept, f"no slip in a dropped record: {at_slip}"
+    word, first, _ = next(item for item in produced[index + 1:] if item[2])
+    assert first["locked"] and first["lli"] == 1, f"record of word {word} after the dropped slip: {first}"
+    return case
+
+
+def case_reuse():
+    """A channel that tracked one satellite is disabled, loaded for another PRN and enabled again
+    four blocks before the next epoch. Its first dump must hold every word from its first turn on."""
+    case = small_case("reuse", seed=25, blocks=8)
+    sats = satellites()
+    sats[1].cn0 = 76.0
+    case.synthesize(sats, case.samples)
+    case.sats = sats
+    reused = (0, 6)
+    old_entry = (sats[0], codes.CA, 12, 0.0, 0.0)
+    new_entry = (sats[1], codes.CA, 14, 0.0, 0.0)
+    placements = [(index % 4, 8 + index // 4, entry) for index, entry in enumerate(case.plan)]
+    placements.append((*reused, old_entry))
+    enable_block = 2
+    epoch_block = 6
+    for block in (0, 1, epoch_block, epoch_block + 1):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.window(enable_block)
+    case.write(cfg_address(*reused, 8), 0)
+    new_words = channel_words(case, new_entry, enable_block)
+    load_channel(case, *reused, new_words)
+    read_rule(case, cfg_address(*reused, 8), 0x7)
+    case.close_window()
+
+    case.window(epoch_block)
+    read_rule(case, cfg_address(*reused, 8), 0x3)
+    case.close_window()
+    finish(case, epoch_block + 1, status_checks())
+
+    # the same words correlated block by block from zero, then summed
+    state = model.partition.ChannelState(list(new_words))
+    sums = np.zeros(10, dtype=np.int64)
+    for block in range(enable_block, epoch_block + 1):
+        position = 128 if block == epoch_block else None
+        words, accumulators, _, dump = model.run_turn(state, [0] * 10, 0, True, True,
+                                                      block_samples(case, block, L1), position)
+        sums += np.array(accumulators if dump is None else dump["accumulators"], dtype=np.int64)
+        state = model.partition.ChannelState(words)
+    expected = [model.partition.to_signed(int(value), 24) for value in sums]
+
+    dump = next(dump for block, dump in case.tracker.result.dumps
+                if (dump.partition, dump.channel) == reused and block >= enable_block)
+    assert dump.first_dump == 1 and dump.epoch_count == 0, f"first dump after the enable: {dump}"
+    assert dump.accumulators == expected, f"dump {dump.accumulators} against the summed blocks {expected}"
+    assert abs(dump.accumulators[4]) > bc.WORDS_PER_BLOCK * 8 * 9, f"prompt {dump.accumulators[4]} fits one block"
+    record = next(record for word, record, _ in produced_records(case, *reused) if word == 256 * epoch_block + 128)
+    assert record["restart"] == 1 and record["lli"] == 1, f"record of the first dump: {record}"
+    return case
+
+
+EPOCH_POSITIONS = (128, 128, 129, 129, 128, 127, 127, 128)
+
+
+def case_epoch_spacing():
+    """Steadily tracked channels with epochs 256, 257, 255 words apart. Neither smoothing nor the slip
+    check may take the odd word for a code step."""
+    case = small_case("epoch_spacing", seed=27)
+    items = trackables(case.sats)
+    placements = [(index % 4, 3 + 2 * (index // 4), (sat, code_type, 12, 0.0, 0.0))
+                  for index, (sat, code_type) in enumerate(items)]
+    epoch_words = [256 * block + position for block, position in enumerate(EPOCH_POSITIONS[:7])]
+    spacings = {later - earlier for earlier, later in zip(epoch_words, epoch_words[1:])}
+    assert spacings == {255, 256, 257}
+    for word in epoch_words:
+        case.epoch(word)
+
+    # a slip threshold under one word of code on every band, so that a one-word step would trip it
+    def configure():
+        measurement_settings(case, slip=40)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+    finish(case, 6, status_checks())
+
+    for partition, channel, (sat, code_type, _, _, _) in placements:
+        produced = produced_records(case, partition, channel)
+        assert [word for word, _, _ in produced] == epoch_words, f"channel {partition}.{channel} missed an epoch"
+        assert all(kept for _, _, kept in produced)
+        locked = [index for index, (_, record, _) in enumerate(produced) if record["locked"]]
+        assert locked and locked[0] <= 2, f"channel {partition}.{channel} never locked"
+        for word, record, _ in produced[locked[0]:]:
+            assert record["locked"] and not record["slip"] and not record["restart"], \
+                f"channel {partition}.{channel} at word {word}: {record}"
+
+        # code minus its nominal advance follows the carrier within a quarter of a word
+        band = sat.band
+        step = model.measure.CYCLES_PER_WORD[band]
+        period = model.measure.period_cycles(code_type, band)
+        for (word_a, first, _), (word_b, second, _) in zip(produced, produced[1:]):
+            carrier = model.partition.to_signed(second["carrier"] - first["carrier"], 32) / 1024
+            residual = (second["code"] - first["code"]) / 256 - step * (word_b - word_a) - carrier
+            residual = (residual + period / 2) % period - period / 2
+            assert abs(residual) < step / 4, \
+                f"channel {partition}.{channel}: code step of {residual:.1f} cycles at word {word_b}"
+    return case
+
+
+def case_empty_epochs():
+    """Two epochs with no channel enabled, then channels enabled and normal epochs. The empty banks
+    must be freed, so nothing is dropped."""
+    case = small_case("empty_epochs", seed=29)
+    placements = [(index % 4, 2 + index // 4, entry) for index, entry in enumerate(case.plan)]
+    first_block = 2
+    for block in range(5):
+        case.epoch(256 * block + 128)
+
+    # words loaded disabled, so that only the enables go in the window
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry, first_block), enable=False)
+    power_up(case, configure)
+
+    case.window(first_block)
+    read_rule(case, bc.EPOCHS, 2)
+    for partition, channel, _ in placements:
+        case.write(cfg_address(partition, channel, 8), 1)
+    case.close_window()
+    finish(case, 4)
+    for address in (bc.OBS_DROPS, bc.RECORD_DROPS, bc.OBS_STATE):
+        read_rule(case, address, 0)
+    read_rule(case, bc.STATUS, 0, mask=0x1)
+    read_rule(case, bc.RECORDS, 3 * len(placements))
+    read_rule(case, bc.EPOCHS, 5)
+
+    delivered = delivered_epochs(case)
+    assert [len(delivered[256 * block + 128]) for block in range(5)] == [0, 0] + [len(placements)] * 3
+    assert all(kept for _, _, kept in case.tracker.result.produced)
+    return case
+
+
+def case_strobe_adc_reset():
+    """An epoch strobe while rst_adc_n is asserted, with the words resuming a few microseconds before
+    the next strobe in the same block. The strobe in the reset marks no word, so there is no collision,
+    and the next epoch's records all restart."""
+    hold_at = word_sample(512 + 40) + 3
+    hold_cycles = 1600
+    segments = [(FIRST_SAMPLE, hold_at + 1), (hold_at + hold_cycles + RESTART_SAMPLE, None)]
+    case = small_case("strobe_adc_reset", seed=31, blocks=8, segments=segments)
+    placements = [(index % 4, 4 + 3 * (index // 4), entry) for index, entry in enumerate(case.plan)]
+    for block in range(7):
+        case.epoch(256 * block + 128)
+    strobe_at = hold_at + hold_cycles // 2
+    case.strobe(strobe_at)
+    next_epoch = 256 * 2 + 128
+    resume = case.word(512 + 40)[0]
+    assert case.edge_ps(resume) + 2000 * 1000 < case.edge_ps(case.word(next_epoch)[0]), "no room after the release"
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+    power_up(case, configure)
+
+    case.advance(512 + 40)
+    case.at_ps(case.edge_ps(hold_at) - case.adc_ps // 2, strict=True)
+    case.emit(bc.OP_ADC_HOLD)
+    case.note()
+    read_rule(case, bc.WORDS, 512 + 40)
+    case.at_ps(case.edge_ps(strobe_at + 64) - case.adc_ps // 2, strict=True)
+    read_rule(case, bc.EPOCHS, 2)
+    case.at_ps(case.edge_ps(hold_at + hold_cycles) - case.adc_ps // 2, strict=True)
+    case.emit(bc.OP_ADC_RELEASE)
+    case.note()
+
+    case.window(3)
+    read_rule(case, bc.COLLISIONS, 0)
+    read_rule(case, bc.EPOCHS, 3)
+    read_rule(case, bc.STATUS, 0, mask=0x4)
+    case.close_window()
+    finish(case, 6, status_checks())
+    read_rule(case, bc.COLLISIONS, 0)
+
+    delivered = delivered_epochs(case)
+    assert sorted(delivered) == [256 * block + 128 for block in range(7)], "an epoch word moved or was added"
+    records = delivered[next_epoch]
+    assert len(records) == len(placements), "records of the epoch after the reset are missing"
+    assert all(record["restart"] == 1 and record["lli"] == 1 for record in records), \
+        "a record of the epoch after the reset did not restart"
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "epochs": case_epochs,
@@ -813,6 +1073,11 @@ CASE_BUILDERS = {
     "l5_mid": case_l5_mid,
     "obs_stall": case_obs_stall,
     "codes": case_codes,
+    "drop_slip": case_drop_slip,
+    "reuse": case_reuse,
+    "epoch_spacing": case_epoch_spacing,
+    "empty_epochs": case_empty_epochs,
+    "strobe_adc_reset": case_strobe_adc_reset,
 }
 
 
