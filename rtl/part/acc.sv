@@ -11,7 +11,7 @@ module acc (
   input  logic         add_epoch,
 
   input  logic         load,
-  input  logic         load_fresh,
+  input  logic         load_clear,
   input  logic [255:0] load_data,
 
   output logic [239:0] sums,
@@ -71,7 +71,7 @@ module acc (
   // the epoch word opens a new integration, so the sums before it leave as the dump
   always_ff @(posedge sum_clk) begin
     if (load) begin
-      if (load_fresh) begin
+      if (load_clear) begin
         sums <= '0;
         epoch_count <= 16'd0;
       end else begin

@@ -14,7 +14,7 @@ module cfg_slave (
   output logic        control_write,
   output logic [5:0]  control_chan,
   output logic        control_enable,
-  input  logic [1:0]  control_status,
+  input  logic [2:0]  control_status,
 
   output logic        access_valid,
   output logic        access_write,
@@ -123,7 +123,7 @@ module cfg_slave (
     answer_data = 32'd0;
     if (!request_write) begin
       case (request_reg)
-        6'd8: answer_data = {30'd0, control_status};
+        6'd8: answer_data = {29'd0, control_status};
         6'd16: answer_data = {28'd0, sticky, running};
         6'd17: answer_data = pass_count;
         6'd18: answer_data = {16'd0, 8'(CHANNELS), 4'd0, 4'(LANES)};

@@ -25,7 +25,7 @@ module chan_seq (
   output logic         add_valid,
   output logic         add_epoch,
   output logic         acc_load,
-  output logic         acc_fresh,
+  output logic         acc_clear,
   output logic [255:0] acc_rdata,
   input  logic [255:0] acc_wdata,
   input  logic         dump,
@@ -35,7 +35,7 @@ module chan_seq (
   input  logic         control_write,
   input  logic [5:0]   control_chan,
   input  logic         control_enable,
-  output logic [1:0]   control_status,
+  output logic [2:0]   control_status,
 
   input  logic         access_valid,
   input  logic         access_write,
@@ -56,6 +56,7 @@ module chan_seq (
 
   logic [CHANNELS-1:0] enable;
   logic [CHANNELS-1:0] fresh;
+  logic [CHANNELS-1:0] clear;
   logic         start_pending;
   logic         in_turn;
   logic [8:0]   turn;
@@ -72,6 +73,7 @@ module chan_seq (
   logic         word_epoch;
   logic         acc_read;
   logic [1:0]   acc_read_q;
+  logic         acc_fresh;
   logic         quiet;
   logic         rmw_start;
   logic         rmw_busy;
@@ -157,9 +159,10 @@ module chan_seq (
     end
   end
 
-  // fresh flag and channel of the turn, sampled the cycle before the load
+  // flags and channel of the turn, sampled the cycle before the load
   always_ff @(posedge clk) begin
     if (acc_read_q[0]) begin
+      acc_clear <= clear[chan];
       acc_fresh <= fresh[chan];
       acc_chan <= chan;
     end
@@ -190,18 +193,20 @@ module chan_seq (
   assign add_valid = stage_valid[5];
   assign add_epoch = stage_epoch[5];
 
-  // enables and fresh flags
-  // An enable write wins over the dump that clears fresh. A write that lands after the load of the
-  // active channel also keeps fresh set through the dump of that turn, to make it act from the
-  // next turn like a write of words 0 to 7.
+  // enables, fresh and clear flags
+  // An enable write wins over the dump that clears fresh and over the turn that clears clear. A
+  // write that lands after the load of the active channel also keeps fresh set through the dump of
+  // that turn, to make it act from the next turn like a write of words 0 to 7.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable <= '0;
       fresh <= '1;
+      clear <= '1;
       refreshed <= 1'b0;
     end else begin
       if (acc_read_q[0]) begin
         refreshed <= control_write && (control_chan == chan);
+        clear[chan] <= 1'b0;
       end else if (control_write && (control_chan == acc_chan)) begin
         refreshed <= 1'b1;
       end
@@ -211,11 +216,12 @@ module chan_seq (
       if (control_write) begin
         enable[control_chan] <= control_enable;
         fresh[control_chan] <= 1'b1;
+        clear[control_chan] <= 1'b1;
       end
     end
   end
 
-  assign control_status = {fresh[control_chan], enable[control_chan]};
+  assign control_status = {clear[control_chan], fresh[control_chan], enable[control_chan]};
   assign dump_chan = acc_chan;
   assign dump_first = acc_fresh;
 

@@ -109,7 +109,7 @@ module trk_part (
   logic         add_valid;
   logic         add_epoch;
   logic         acc_load;
-  logic         acc_fresh;
+  logic         acc_clear;
   logic [255:0] acc_rdata;
   logic [255:0] acc_wdata;
   logic         dump;
@@ -118,7 +118,7 @@ module trk_part (
   logic         control_write;
   logic [5:0]   control_chan;
   logic         control_enable;
-  logic [1:0]   control_status;
+  logic [2:0]   control_status;
   logic         access_valid;
   logic         access_write;
   logic [5:0]   access_chan;
@@ -154,7 +154,7 @@ module trk_part (
     .add_valid      (add_valid),
     .add_epoch      (add_epoch),
     .acc_load       (acc_load),
-    .acc_fresh      (acc_fresh),
+    .acc_clear      (acc_clear),
     .acc_rdata      (acc_rdata),
     .acc_wdata      (acc_wdata),
     .dump           (dump),
@@ -372,7 +372,7 @@ module trk_part (
     .add_valid    (add_valid),
     .add_epoch    (add_epoch),
     .load         (acc_load),
-    .load_fresh   (acc_fresh),
+    .load_clear   (acc_clear),
     .load_data    (acc_rdata),
     .sums         (sums),
     .epoch_count  (epoch_count),

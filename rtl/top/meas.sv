@@ -32,6 +32,7 @@ module meas (
   input  logic         context_restart,
   output logic         rec_valid,
   output logic [127:0] rec_data,
+  input  logic         rec_accept,
   output logic         dump_event,
   output logic         loss_event
 );
@@ -748,7 +749,6 @@ module meas (
   logic        s9_weak;
   logic        s9_locked;
   logic        s9_half_cycle;
-  logic        s9_lli_pending;
   logic        s9_lli;
   logic        s9_slip;
   logic        s9_restart;
@@ -770,7 +770,6 @@ module meas (
     s9_weak <= !s8_restart && !s8_strong;
     s9_locked <= s8_locked;
     s9_half_cycle <= s8_half_cycle;
-    s9_lli_pending <= !s8_locked && (s8_lli || s8_slip);
     s9_lli <= s8_lli || s8_slip;
     s9_slip <= s8_slip;
     s9_restart <= s8_restart;
@@ -785,9 +784,13 @@ module meas (
   // stage 9, write-back and record
   logic [127:0] entry_low;
   logic [127:0] entry_high;
+  logic         lli_pending;
+
+  // a locked record clears the pending loss of lock only if a bank takes it
+  assign lli_pending = s9_lli && !(s9_locked && rec_accept);
 
   assign entry_low = {21'd0, s9_band, s9_code_type, s9_epoch_count, s9_phi, s9_smooth};
-  assign entry_high = {104'd0, s9_lli_pending, s9_half_cycle, s9_locked, s9_weak, s9_lock_count, s9_count};
+  assign entry_high = {104'd0, lli_pending, s9_half_cycle, s9_locked, s9_weak, s9_lock_count, s9_count};
 
   assign rec_valid = stage_valid[9];
   assign rec_data = {s9_prompt, s9_carrier, s9_report, s9_shift, s9_weak_epoch, s9_restart, s9_data_bit,

@@ -5,6 +5,7 @@ module obs_buf (
   input  logic         block_epoch,
   input  logic         rec_valid,
   input  logic [127:0] rec_data,
+  output logic         rec_accept,
   output logic         obs_valid,
   output logic [127:0] obs_data,
   input  logic         obs_ready,
@@ -50,7 +51,8 @@ module obs_buf (
 
   // fill side
   assign filling = state[fill_bank] == FILLING;
-  assign write_now = rec_valid && filling && !fill_count[8];
+  assign rec_accept = filling && !fill_count[8];
+  assign write_now = rec_valid && rec_accept;
   assign fill_next = fill_count + {8'd0, write_now};
 
   // a free bank for a new epoch, bank 0 first

@@ -89,6 +89,8 @@ module smp_bcast (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+    end else if (!adc_running) begin
+      armed <= 1'b0;
     end else if (take) begin
       armed <= strobe_rise;
     end else if (strobe_rise) begin

@@ -96,6 +96,7 @@ module trk_top (
 
   logic         rec_valid;
   logic [127:0] rec_data;
+  logic         rec_accept;
   logic         drop_epoch;
   logic         drop_record;
   logic         record_sent;
@@ -362,6 +363,7 @@ module trk_top (
     .context_restart  (context_restart),
     .rec_valid        (rec_valid),
     .rec_data         (rec_data),
+    .rec_accept       (rec_accept),
     .dump_event       (dump_event),
     .loss_event       (loss_event)
   );
@@ -373,6 +375,7 @@ module trk_top (
     .block_epoch (block_epoch),
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
+    .rec_accept  (rec_accept),
     .obs_valid   (obs_valid),
     .obs_data    (obs_data),
     .obs_ready   (obs_ready),
