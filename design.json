@@ -29,11 +29,7 @@
       "+test=l5_mid",
       "+test=obs_stall",
       "+test=codes",
-      "+test=drop_slip",
-      "+test=reuse",
-      "+test=epoch_spacing",
-      "+test=empty_epochs",
-      "+test=strobe_adc_reset"
+      "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,9 @@ module trk_part_tb;
   );
 
   // case data
+  string test_names [$];
   string test_name;
+  string case_root;
   string case_dir;
   logic [143:0] words [MAX_WORDS + 1];
   logic [143:0] steps [MAX_STEPS + 1];
@@ -71,33 +73,29 @@ module trk_part_tb;
   longint watchdog_ns = 0;
   int clk_ps = 943;
   int errors = 0;
+  int case_errors = 0;
   bit loaded = 1'b0;
+  bit clock_on = 1'b0;
   realtime origin = -1.0;
 
   task automatic fail(input string message);
     errors++;
     $display("MISS at %0t ps: %s", $time, message);
-    $error("%s", message);
   endtask
 
   // load
-  initial begin
-    real period_ns;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "epochs";
+  task automatic load_case(output bit ok);
+    ok = 1'b0;
+    case_dir = {case_root, "/", test_name};
+    for (int i = 0; i <= MAX_WORDS; i++) begin
+      words[i] = '0;
     end
-    if (!$value$plusargs("cases=%s", case_dir)) begin
-      case_dir = "tests/cases";
+    for (int i = 0; i <= MAX_STEPS; i++) begin
+      steps[i] = '0;
     end
-    case_dir = {case_dir, "/", test_name};
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    for (int i = 0; i <= MAX_DUMPS; i++) begin
+      expected[i] = '0;
     end
-
-    words[0] = '0;
-    steps[0] = '0;
-    expected[0] = '0;
     $readmemh({case_dir, "/part_words.hex"}, words);
     $readmemh({case_dir, "/part_script.hex"}, steps);
     $readmemh({case_dir, "/part_dumps.hex"}, expected);
@@ -108,24 +106,25 @@ module trk_part_tb;
 
     if (word_total == 0 || step_total == 0 || watchdog_ns == 0) begin
       fail({"partition case files missing or unreadable under ", case_dir});
-      $display("BENCH FAIL");
-      $finish;
+      return;
     end
     if (word_total > MAX_WORDS || step_total > MAX_STEPS || dump_total > MAX_DUMPS) begin
       fail("case larger than the bench tables");
-      $display("BENCH FAIL");
-      $finish;
+      return;
     end
     $display("test %s: %0d words, %0d accesses, %0d expected dumps, clk %0d ps", test_name, word_total,
              step_total, dump_total, clk_ps);
-    loaded = 1'b1;
-  end
+    ok = 1'b1;
+  endtask
 
+  // the clock stops low at the end of its period, so that every case starts it at the same phase
   initial begin
-    wait (loaded);
     forever begin
-      #((clk_ps - clk_ps / 2) / 1000.0) clk = 1'b1;
-      #((clk_ps / 2) / 1000.0) clk = 1'b0;
+      wait (clock_on);
+      while (clock_on) begin
+        #((clk_ps - clk_ps / 2) / 1000.0) clk = 1'b1;
+        #((clk_ps / 2) / 1000.0) clk = 1'b0;
+      end
     end
   end
 
@@ -196,10 +195,9 @@ module trk_part_tb;
   // sample words
   int words_sent = 0;
 
-  initial begin
+  task automatic play_words();
     longint take_ps;
 
-    wait (loaded);
     wait (origin >= 0.0);
     for (int i = 1; i <= word_total; i++) begin
       take_ps = words[i][143:104];
@@ -213,7 +211,7 @@ module trk_part_tb;
       smp_epoch = 1'($urandom_range(1));
       words_sent++;
     end
-  end
+  endtask
 
   // dump bus
   logic [15:0]  ready_lfsr = 16'h5eed;
@@ -298,17 +296,45 @@ module trk_part_tb;
     dump_seen_data = dump_data;
   end
 
-  // watchdog
-  initial begin
-    wait (loaded);
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
-    $display("BENCH FAIL");
-    $finish;
-  end
+  // power-up state
+  // rst_n is asserted with the clock running, as at time 0, and the clock is then stopped
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    smp_epoch = 1'b0;
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    repeat (16) @(negedge clk);
+    loaded = 1'b0;
+    clock_on = 1'b0;
+    @(negedge clk);
+    #1;
 
-  // main
-  initial begin
+    origin = -1.0;
+    words_sent = 0;
+    cfg_open = 1'b0;
+    answers = 0;
+    answer_data = '0;
+    ready_lfsr = 16'h5eed;
+    dump_ready = 1'b0;
+    dump_seen_valid = 1'b0;
+    dump_seen_ready = 1'b0;
+    dump_seen_last = 1'b0;
+    dump_seen_chan = '0;
+    dump_seen_data = '0;
+    beat0 = '0;
+    beat0_chan = '0;
+    have_beat0 = 1'b0;
+    dumps_received = 0;
+    reset_age = 0;
+  endtask
+
+  // one case
+  task automatic play_case();
     logic [7:0]  op;
     logic [31:0] data;
     logic [31:0] mask;
@@ -316,7 +342,6 @@ module trk_part_tb;
     logic [11:0] addr;
     int          cycles;
 
-    wait (loaded);
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -362,10 +387,76 @@ module trk_part_tb;
     if (dumps_received < dump_total) begin
       fail($sformatf("only %0d of %0d dumps left the partition", dumps_received, dump_total));
     end
+  endtask
+
+  // one case, with its own watchdog
+  task automatic run_case();
+    clock_on = 1'b1;
+    loaded = 1'b1;
+    fork
+      play_words();
+    join_none
+
+    fork
+      play_case();
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: case still going after %0d ns", watchdog_ns));
+      end
+    join_any
+    disable fork;
+  endtask
+
+  // main
+  // +test takes a comma-separated list, and every case starts from power-up
+  initial begin
+    string list;
+    real period_ns;
+    bit ok;
+    int first;
+
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "epochs";
+    end
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    end
+
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        restart();
+      end
+      test_name = test_names[index];
+      case_errors = errors;
+      load_case(ok);
+      if (ok) begin
+        run_case();
+      end
+      if (test_names.size() > 1) begin
+        if (errors == case_errors) begin
+          $display("case %s PASS", test_name);
+        end else begin
+          $display("case %s FAIL (%0d misses)", test_name, errors - case_errors);
+        end
+      end
+    end
+
+    // a miss does not stop the run, so the result of every case is printed first
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d misses)", errors);
+      $error("%0d misses", errors);
     end
     $finish;
   end

@@ -93,7 +93,9 @@ module trk_tb;
   );
 
   // case data
+  string test_names [$];
   string test_name;
+  string case_root;
   string case_dir;
   logic [127:0] setup [16];
   logic [95:0]  adc_words [MAX_WORDS];
@@ -108,8 +110,10 @@ module trk_tb;
   logic [127:0] key_mask = '0;
   longint watchdog_ns = 0;
   int errors = 0;
+  int case_errors = 0;
   int step = -1;
   bit loaded = 1'b0;
+  bit clocks_on = 1'b0;
   int ready_mode = 0;
   bit expected_seen [MAX_RECORDS + 1];
   int group_choice [MAX_GROUPS];
@@ -122,41 +126,35 @@ module trk_tb;
   task automatic fail(input string message);
     errors++;
     $display("MISS at %0t ps, script line %0d: %s", $time, step, message);
-    $error("%s", message);
   endtask
 
   // load
-  initial begin
-    real period_ns;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("cases=%s", case_dir)) begin
-      case_dir = "tests/cases";
-    end
-    case_dir = {case_dir, "/", test_name};
-
+  task automatic load_case(output bit ok);
+    ok = 1'b0;
+    case_dir = {case_root, "/", test_name};
     for (int i = 0; i < 16; i++) begin
       setup[i] = '0;
     end
-    events[0] = '0;
-    expected[0] = '0;
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      adc_words[i] = '0;
+    end
+    for (int i = 0; i < MAX_SCRIPT; i++) begin
+      script[i] = '0;
+    end
+    for (int i = 0; i <= MAX_EVENTS; i++) begin
+      events[i] = '0;
+    end
+    for (int i = 0; i <= MAX_RECORDS; i++) begin
+      expected[i] = '0;
+    end
     $readmemh({case_dir, "/setup.hex"}, setup);
     $readmemh({case_dir, "/adc.hex"}, adc_words);
     $readmemh({case_dir, "/script.hex"}, script);
     $readmemh({case_dir, "/events.hex"}, events);
     $readmemh({case_dir, "/records.hex"}, expected);
 
-    if (setup[0][31:0] != 0) begin
-      adc_ps = setup[0][31:0];
-    end
-    if (setup[1][31:0] != 0) begin
-      reg_ps = setup[1][31:0];
-    end
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    end
+    adc_ps = setup[0][31:0] != 0 ? setup[0][31:0] : 12219;
+    reg_ps = setup[1][31:0] != 0 ? setup[1][31:0] : 10000;
     watchdog_ns = setup[2][63:0];
     word_total = setup[3][31:0];
     script_total = setup[4][31:0];
@@ -167,14 +165,12 @@ module trk_tb;
 
     if (setup[15] != 128'h7472_6b5f_6361_7365 || word_total == 0 || script_total == 0 || watchdog_ns == 0) begin
       fail({"case files missing or unreadable under ", case_dir});
-      $display("BENCH FAIL");
-      $finish;
+      return;
     end
     if (word_total > MAX_WORDS || script_total > MAX_SCRIPT || event_total > MAX_EVENTS
         || expected_total > MAX_RECORDS) begin
       fail("case larger than the bench tables");
-      $display("BENCH FAIL");
-      $finish;
+      return;
     end
 
     for (int i = 0; i <= MAX_RECORDS; i++) begin
@@ -187,31 +183,38 @@ module trk_tb;
     $display("test %s: %0d stream words, %0d script lines, %0d events, %0d expected records",
              test_name, word_total, script_total, event_total, expected_total);
     $display("periods: clk %0d ps, clk_adc %0d ps, clk_reg %0d ps", clk_ps, adc_ps, reg_ps);
-    loaded = 1'b1;
-  end
+    ok = 1'b1;
+  endtask
 
   // clocks
+  // a clock stops low at the end of its period, so that every case starts them in phase
   initial begin
-    wait (loaded);
     forever begin
-      #((clk_ps - clk_ps / 2) / 1000.0) clk = 1'b1;
-      #((clk_ps / 2) / 1000.0) clk = 1'b0;
+      wait (clocks_on);
+      while (clocks_on) begin
+        #((clk_ps - clk_ps / 2) / 1000.0) clk = 1'b1;
+        #((clk_ps / 2) / 1000.0) clk = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (loaded);
     forever begin
-      #((adc_ps - adc_ps / 2) / 1000.0) clk_adc = 1'b1;
-      #((adc_ps / 2) / 1000.0) clk_adc = 1'b0;
+      wait (clocks_on);
+      while (clocks_on) begin
+        #((adc_ps - adc_ps / 2) / 1000.0) clk_adc = 1'b1;
+        #((adc_ps / 2) / 1000.0) clk_adc = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (loaded);
     forever begin
-      #((reg_ps - reg_ps / 2) / 1000.0) clk_reg = 1'b1;
-      #((reg_ps / 2) / 1000.0) clk_reg = 1'b0;
+      wait (clocks_on);
+      while (clocks_on) begin
+        #((reg_ps - reg_ps / 2) / 1000.0) clk_reg = 1'b1;
+        #((reg_ps / 2) / 1000.0) clk_reg = 1'b0;
+      end
     end
   end
 
@@ -280,7 +283,6 @@ module trk_tb;
   endtask
 
   initial begin
-    wait (loaded);
     forever begin
       @(posedge clk_adc);
       edge_count++;
@@ -299,12 +301,11 @@ module trk_tb;
     epoch_strobe = 1'b0;
   endtask
 
-  initial begin
+  task automatic play_events();
     int kind;
     int argument;
     int at;
 
-    wait (loaded);
     wait (base >= 0);
     for (int i = 1; i <= event_total; i++) begin
       kind = events[i][63:56];
@@ -327,7 +328,7 @@ module trk_tb;
         end
       endcase
     end
-  end
+  endtask
 
   always @(negedge clk) begin
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
@@ -845,30 +846,130 @@ module trk_tb;
     end
   endtask
 
-  // watchdog
-  initial begin
-    wait (loaded);
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
-    $display("BENCH FAIL");
-    $finish;
-  end
+  // power-up state
+  // every reset is asserted with the clocks running, as at time 0, and the clocks are then stopped
+  task automatic restart();
+    adc_fall();
+    rst_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_reg_n = 1'b0;
+    epoch_strobe = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    repeat (16) @(negedge clk_reg);
+    loaded = 1'b0;
+    clocks_on = 1'b0;
+    #((clk_ps + adc_ps + reg_ps) / 1000.0);
+
+    clk_fall_time = -1.0;
+    adc_fall_time = -1.0;
+    reg_fall_time = -1.0;
+    edge_count = 0;
+    base = -1;
+    stream_ended = 1'b0;
+    {adc_l1_i, adc_l1_q, adc_l2_i, adc_l2_q, adc_l5_i, adc_l5_q} = '0;
+    ready_lfsr = 16'hace1;
+    obs_ready = 1'b0;
+
+    reg_busy = 1'b0;
+    ack_time = 0.0;
+    reg_req_seen = 1'b0;
+    reg_ack_seen = 1'b0;
+    reg_rdata_seen = '0;
+    reg_reset_age = 0;
+    core_reset_age_reg = 0;
+
+    received_total = 0;
+    last_order = 0;
+    obs_held = 1'b0;
+    obs_held_data = '0;
+    core_reset_age = 0;
+    unexpected_total = 0;
+    order_misses = 0;
+    order_note = "";
+    marker_total = 0;
+    step = -1;
+  endtask
+
+  // one case, with its own watchdog
+  task automatic run_case();
+    clocks_on = 1'b1;
+    loaded = 1'b1;
+    reg_idle_bus();
+    fork
+      play_events();
+    join_none
+
+    fork
+      begin
+        run_script();
+        if (stream_ended) begin
+          fail("the sample stream ran out before the script ended");
+        end
+        if (reg_busy) begin
+          fail("a register request was left open at the end of the script");
+        end
+      end
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: case still going after %0d ns", watchdog_ns));
+      end
+    join_any
+    disable fork;
+  endtask
 
   // main
+  // +test takes a comma-separated list, and every case starts from power-up
   initial begin
-    wait (loaded);
-    reg_idle_bus();
-    run_script();
-    if (stream_ended) begin
-      fail("the sample stream ran out before the script ended");
+    string list;
+    real period_ns;
+    bit ok;
+    int first;
+
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    if (reg_busy) begin
-      fail("a register request was left open at the end of the script");
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
     end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    end
+
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        restart();
+      end
+      test_name = test_names[index];
+      case_errors = errors;
+      load_case(ok);
+      if (ok) begin
+        run_case();
+      end
+      if (test_names.size() > 1) begin
+        if (errors == case_errors) begin
+          $display("case %s PASS", test_name);
+        end else begin
+          $display("case %s FAIL (%0d misses)", test_name, errors - case_errors);
+        end
+      end
+    end
+
+    // a miss does not stop the run, so the result of every case is printed first
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d misses)", errors);
+      $error("%0d misses", errors);
     end
     $finish;
   end
