@@ -123,11 +123,21 @@ $(PART)/cts.odb: $(PART)/cts.key
 $(PART)/route.key: $(PART)/cts.odb FORCE
 	$(call update_key,$@,$(PART)/cts.odb flow/route.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(PART_FLOW_SDC) $(FLOW_PART))
 
-$(PART)/final.odb: THREADS = $(ROUTE_THREADS)
-$(PART)/final.odb: $(PART)/route.key
+$(PART)/routed.odb: THREADS = $(ROUTE_THREADS)
+$(PART)/routed.odb: $(PART)/route.key
 	@echo '$(PNR) $@'
 	@$(PART_ENV) $(call run_pnr,flow/route.tcl,$(PART)/route.log)
 	@cat $(PART)/reports/route_summary.rpt $(PART)/reports/route_rules.rpt $(PART)/reports/route_clock_tree.rpt
+
+# repair of slew and capacitance misses on the extracted wires, and the final database
+$(PART)/eco.key: $(PART)/routed.odb FORCE
+	$(call update_key,$@,$(PART)/routed.odb flow/eco.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(PART_FLOW_SDC) $(FLOW_PART))
+
+$(PART)/final.odb: THREADS = $(ROUTE_THREADS)
+$(PART)/final.odb: $(PART)/eco.key
+	@echo '$(PNR) $@'
+	@$(PART_ENV) $(call run_pnr,flow/eco.tcl,$(PART)/eco.log)
+	@cat $(PART)/reports/eco.rpt $(PART)/reports/eco_summary.rpt $(PART)/reports/eco_rules.rpt $(PART)/reports/eco_clock_tree.rpt
 
 # the SRAMs have no layout in the kit, so they stay empty cells of their names, which sign-off
 # takes as black boxes drawn by their LEF pins
@@ -216,11 +226,21 @@ $(TOP)/cts.odb: $(TOP)/cts.key
 $(TOP)/route.key: $(TOP)/cts.odb FORCE
 	$(call update_key,$@,$(TOP)/cts.odb flow/route.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(TOP_FLOW_SDC) $(FLOW_TOP))
 
-$(TOP)/final.odb: THREADS = $(ROUTE_THREADS)
-$(TOP)/final.odb: $(TOP)/route.key
+$(TOP)/routed.odb: THREADS = $(ROUTE_THREADS)
+$(TOP)/routed.odb: $(TOP)/route.key
 	@echo '$(PNR) $@'
 	@$(TOP_ENV) $(call run_pnr,flow/route.tcl,$(TOP)/route.log)
 	@cat $(TOP)/reports/route_summary.rpt $(TOP)/reports/route_rules.rpt $(TOP)/reports/route_clock_levels.rpt
+
+# repair of slew and capacitance misses on the extracted wires, and the final database
+$(TOP)/eco.key: $(TOP)/routed.odb FORCE
+	$(call update_key,$@,$(TOP)/routed.odb flow/eco.tcl flow/routed_rules.tcl $(ROUTE_HOOK) $(TOP_FLOW_SDC) $(FLOW_TOP))
+
+$(TOP)/final.odb: THREADS = $(ROUTE_THREADS)
+$(TOP)/final.odb: $(TOP)/eco.key
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) $(call run_pnr,flow/eco.tcl,$(TOP)/eco.log)
+	@cat $(TOP)/reports/eco.rpt $(TOP)/reports/eco_summary.rpt $(TOP)/reports/eco_rules.rpt $(TOP)/reports/eco_clock_levels.rpt
 
 # the partitions' layout comes from their own GDS, and the SRAMs stay empty cells of their names
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py

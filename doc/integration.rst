@@ -150,8 +150,10 @@ The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
 switches, and the SRAMs are on the same supply. Its top grid is an M8 and M9
 mesh over the whole die, above M7 straps, and the four partitions hang on it
 through their M6 power pins. The chip connects its bumps to the block's M9
-straps at the bump positions used in the block's IR analysis, which are given
-with the LEF's power pins.
+straps at the bump positions used in the block's IR analysis: a 13 by 9 array
+at a 21.6 um pitch centred on the die, VDD and VSS in a checkerboard with VDD
+at the south-west corner, 10.8 um pads. ``scripts/bump_sources.py`` writes the
+feed points from the routed DEF.
 
 The block's static IR limit is 3% per rail from the M9 connection points to any
 cell, shared as 2% for the top level and 1% inside each partition. The chip's

@@ -569,9 +569,16 @@ Power
 -----
 
 The partition grid has followpin rails on M1 and M2 and straps on M5 and M6.
-Its power pins are on M6, and the M5 straps cross the SRAMs' M4 rails. The top
-adds M7 straps over the whole die and an M8 and M9 mesh, fed at bump positions
-on M9. Power straps keep off the reserved tracks.
+Its power pins are one-track M6 straps at a 2.56 um pitch, and the M5 straps
+cross the SRAMs' M4 rails. The top adds one-track M7 straps and an M8 and M9
+mesh of 2.0 um straps at a 6.4 um pitch, fed at bump positions on M9. Over the
+partitions, which draw about 172 of the block's 205 mW, VDD and VSS take M7
+tracks 1 and 5 of every eight, so each partition pin is joined every 0.512 um
+and half of M7 stays free for the top's wires. Over the spine they take tracks
+5 and 6 of every 40. Power straps keep off the reserved tracks.
+
+The bumps are a 21.6 um array over the die, 13 by 9, with VDD and VSS in a
+checkerboard and 10.8 um pads. A pad meets the M9 straps of its rail under it.
 
 A partition cell is fed through the partition's grid from the partition's power
 pins, and those pins sit on the top's grid, so a partition cell sees the top's

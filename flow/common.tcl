@@ -197,8 +197,9 @@ proc via_cut_size {via} {
 }
 
 # straps one track wide, drawn directly because the grid builder drops them as floating.
-# each period of the given pitch holds VDD on the track at offset and VSS on the next one.
-proc add_track_straps {layer_name track_offset track_pitch strap_pitch from_track} {
+# each period of the given pitch holds VDD and VSS on the tracks given, counted from the track
+# at offset. span limits them to a range across the layer's direction, in um.
+proc add_track_straps {layer_name track_offset track_pitch strap_pitch vdd_track vss_track {span {}}} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -210,14 +211,18 @@ proc add_track_straps {layer_name track_offset track_pitch strap_pitch from_trac
   } else {
     lassign [list [$core xMin] [$core xMax] [$core yMin] [$core yMax]] low high span_from span_to
   }
-  set first [expr {round(($track_offset + $from_track * $track_pitch) * $scale)}]
+  if {[llength $span] == 2} {
+    set low [expr {max($low, round([lindex $span 0] * $scale))}]
+    set high [expr {min($high, round([lindex $span 1] * $scale))}]
+  }
+  set first [expr {round($track_offset * $scale)}]
   set step [expr {round($strap_pitch * $scale)}]
-  set next_track [expr {round($track_pitch * $scale)}]
   set start [expr {$first + int(ceil(double($low - $first) / $step)) * $step}]
   set count 0
-  foreach {net_name shift} [list VDD 0 VSS $next_track] {
+  foreach {net_name track} [list VDD $vdd_track VSS $vss_track] {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
+    set shift [expr {round($track * $track_pitch * $scale)}]
     for {set centre [expr {$start + $shift}]} {$centre + $half_width <= $high} {incr centre $step} {
       if {$centre - $half_width < $low} {
         continue

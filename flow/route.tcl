@@ -46,32 +46,5 @@ global_connect
 check_placement -verbose -report_file_name $reports/route_legality.rpt
 
 # the database and the DEF are written before extraction, which drops the router's patches
-save_stage final
-
-extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]
-write_spef $reports/route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $reports/route.spef
-}
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner ss \
-  > $reports/route_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff \
-  > $reports/route_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
-report_tree route
-if {[file exists $flow_dir/$level/clock_report.tcl]} {
-  source $flow_dir/$level/clock_report.tcl
-  report_level_tree route
-}
-report_stage route
-write_summary route
-set out [open $reports/route_summary.rpt a]
-puts $out [format "hold wns       %.1f ps" [worst_slack -min]]
-puts $out [format "hold tns       %.1f ps" [total_negative_slack -min]]
-set drc [open $reports/route_drc.rpt]
-puts $out [format "drc markers    %d" [regexp -all -line {^violation type} [read $drc]]]
-close $drc
-puts $out [format "antennas       %d" [check_antennas]]
-close $out
-report_hold_cells $reports/route_summary.rpt
-report_routed_rules $reports/route_rules.rpt
+save_stage routed
+report_routed route

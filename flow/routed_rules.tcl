@@ -152,3 +152,34 @@ proc report_routed_rules {path} {
   puts $out "padding_faults [padding_faults]"
   close $out
 }
+
+# reports of a routed stage, on the extracted wires
+proc report_routed {stage} {
+  extract_parasitics -ext_model_file [kit_file rcx_patterns.rules]
+  write_spef $::reports/$stage.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::reports/$stage.spef
+  }
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner ss \
+    > $::reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff \
+    > $::reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_electrical.rpt
+  report_tree $stage
+  if {[file exists $::flow_dir/$::level/clock_report.tcl]} {
+    source $::flow_dir/$::level/clock_report.tcl
+    report_level_tree $stage
+  }
+  report_stage $stage
+  write_summary $stage
+  set out [open $::reports/${stage}_summary.rpt a]
+  puts $out [format "hold wns       %.1f ps" [worst_slack -min]]
+  puts $out [format "hold tns       %.1f ps" [total_negative_slack -min]]
+  set drc [open $::reports/route_drc.rpt]
+  puts $out [format "drc markers    %d" [regexp -all -line {^violation type} [read $drc]]]
+  close $drc
+  puts $out [format "antennas       %d" [check_antennas]]
+  close $out
+  report_hold_cells $::reports/${stage}_summary.rpt
+  report_routed_rules $::reports/${stage}_rules.rpt
+}

@@ -1,34 +1,50 @@
 # bump feed points for the top's IR analysis: python3 scripts/bump_sources.py build/trk_top/final.def OUT
-import re, sys
+# each pad feeds the M9 straps of its rail under it. a point stands for a 1.6 um square on the
+# strap, so the points of one strap sit where such a square fits under the pad.
+import re
+import sys
+
 def_path, out = sys.argv[1], sys.argv[2]
 die_w, die_h = 285.768, 206.01
-pitch, pad = 21.6, 10.8
+pitch, pad, square = 21.6, 10.8, 1.6
 cols, rows = 13, 9
 x0 = round((die_w - (cols - 1) * pitch) / 2, 3)
 y0 = round((die_h - (rows - 1) * pitch) / 2, 3)
+
 straps = {"VDD": [], "VSS": []}
 net = None
+in_special = False
 for line in open(def_path):
+    if line.startswith("SPECIALNETS"):
+        in_special = True
+    elif line.startswith("END SPECIALNETS"):
+        break
+    if not in_special:
+        continue
     m = re.match(r"\s*- (VDD|VSS)\b", line)
     if m:
         net = m.group(1)
-    elif line.strip().startswith("END SPECIALNETS"):
-        break
-    if net:
-        m = re.search(r"(?:ROUTED|NEW) M9 1600 \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
-        if m and m.group(1) == m.group(3):
-            straps[net].append((int(m.group(1)) / 1000, int(m.group(2)) / 1000, int(m.group(4)) / 1000))
+    m = re.search(r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+) \)", line)
+    if net and m and m.group(4) in (m.group(2), "*"):
+        width = int(m.group(1)) / 1000
+        straps[net].append((int(m.group(2)) / 1000, width, int(m.group(3)) / 1000, int(m.group(5)) / 1000))
+
 points = {"VDD": [], "VSS": []}
 for j in range(rows):
     for i in range(cols):
         rail = "VDD" if (i + j) % 2 == 0 else "VSS"
         cx, cy = x0 + i * pitch, y0 + j * pitch
-        for sx, ylo, yhi in sorted(straps[rail]):
-            if abs(sx - cx) <= pad / 2:
-                for dy in (-4.0, -2.4, -0.8, 0.8, 2.4, 4.0):
-                    y = round(cy + dy, 3)
-                    assert ylo + 0.8 <= y <= yhi - 0.8
-                    points[rail].append((sx, y))
+        for sx, width, ylo, yhi in sorted(straps[rail]):
+            low = max(sx - width / 2, cx - pad / 2)
+            high = min(sx + width / 2, cx + pad / 2)
+            if high - low < square:
+                continue
+            x = round(min(max((low + high) / 2, sx - width / 2 + square / 2), sx + width / 2 - square / 2), 3)
+            for dy in (-4.0, -2.4, -0.8, 0.8, 2.4, 4.0):
+                y = round(cy + dy, 3)
+                assert ylo + square / 2 <= y <= yhi - square / 2
+                points[rail].append((x, y))
+
 with open(out, "w") as f:
     for rail in ("VDD", "VSS"):
         f.write("sources.%s = [\n" % rail)

@@ -20,7 +20,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # 16 nm and step 64 nm), so that track 0 stays free for the top's wires. they are the
 # partition's supply pins.
 proc grid_finish {} {
-  add_track_straps M6 0.016 0.064 $::m6_strap_pitch 2
+  add_track_straps M6 0.016 0.064 $::m6_strap_pitch 2 3
   add_strap_vias M5 M6 VIA56 0.06
   add_strap_pins M6
 }

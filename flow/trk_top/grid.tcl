@@ -28,13 +28,39 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# M7 straps are one track wide on tracks 1 and 2 of each period of four, so that track 0
-# stays free for the chip. they join the top's M6 straps, the partitions' M6 pins and the M8
-# mesh through single cuts; two cuts on V6 stand 78 nm apart for the deck's cut spacing.
-# the straps start four tracks in, so that no strap lies on the end of a partition's M6
-# supply pin, 0.54 um inside its edge, where a via would overhang the strap and its neighbour.
+# M7 straps are one track wide, and track 0 of each period of four stays free for the chip.
+# over the partitions, which draw most of the current, VDD and VSS take tracks 1 and 5 of
+# every eight, which leaves half the tracks to the top's wires. elsewhere they take tracks 5
+# and 6 of every 40. the dense straps keep 1.08 um off the outer partition edges, so that none
+# lies on the end of a partition's M6 supply pin, 0.54 um inside its edge, where a via would
+# overhang the strap and its neighbour. on the spine side they keep 21.6 um off, because the
+# dump buses run along that edge on M7 and detoured once half its tracks were taken. they join
+# the top's M6 straps, the partitions' M6 pins and the M8 mesh through single cuts; two cuts
+# on V6 stand 78 nm apart for the deck's cut spacing.
 proc grid_finish {} {
-  add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5
+  set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "trk_part"} {
+      set box [$inst getBBox]
+      lappend columns [list [expr {double([$box xMin]) / $scale}] [expr {double([$box xMax]) / $scale}]]
+    }
+  }
+  set sparse_from [expr {double([$core xMin]) / $scale}]
+  set centre [expr {double([$core xMin] + [$core xMax]) / 2 / $scale}]
+  foreach column [lsort -real -index 0 -unique $columns] {
+    lassign $column left right
+    add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5 6 [list $sparse_from $left]
+    if {($left + $right) / 2 < $centre} {
+      set dense [list [expr {$left + $::m7_dense_margin}] [expr {$right - $::m7_spine_margin}]]
+    } else {
+      set dense [list [expr {$left + $::m7_spine_margin}] [expr {$right - $::m7_dense_margin}]]
+    }
+    add_track_straps M7 0.016 0.064 $::m7_dense_pitch 1 5 $dense
+    set sparse_from $right
+  }
+  add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5 6 [list $sparse_from [expr {double([$core xMax]) / $scale}]]
   add_strap_vias M6 M7 VIA67 0.078 1
   add_strap_vias M7 M8 VIA78 0.078
   add_strap_pins M9

@@ -26,7 +26,10 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap_pitch 2.56
-set mesh_strap {width 1.6 spacing 1.6 pitch 10.8 offset 5.4}
+set m7_dense_pitch 0.512
+set m7_dense_margin 1.08
+set m7_spine_margin 21.6
+set mesh_strap {width 2.0 spacing 1.2 pitch 6.4 offset 0.6}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
