@@ -48,10 +48,10 @@ shows the fix holds.
      - A channel enabled after reset loads SRAM B, which nothing has written
        (unknown in simulation, random in silicon). A channel moved to another
        PRN in mid-epoch adds the old PRN's partial sums to its first dump.
-     - A fresh flag in flops for each channel, set by reset and by every
-       enable write. The load then takes zero accumulators and epoch count,
-       and the first dump carries a first-dump bit that restarts the
-       channel's measurement entry.
+     - Flags in flops for each channel, set by reset and by every enable
+       write. The first load then takes zero accumulators and epoch count, and
+       the first dump carries a first-dump bit that restarts the channel's
+       measurement entry (split into two flags by S4).
      - ``reassign``, which moves a channel in mid-epoch with and without the
        enable write on unwritten SRAMs and checks the records against the
        model, and the four-state reset simulation with every flop and SRAM
@@ -124,6 +124,78 @@ shows the fix holds.
      - ``workload``: the ``block_cycles`` figure with an epoch and a write to
        each active channel inside the measured pass. ``cfg_active`` checks the
        writes to the active channel and their reads.
+
+A second review of the plan, made after the first layout, gave the cases
+below. Each was run as a directed test on the design as it then stood, and the
+design was changed where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Neither bank is free at epoch N, and a locked channel slips in it. The
+       record with loss of lock is dropped, but the entry has already cleared
+       its pending indication, so the next delivered record is clean and the
+       filter keeps the old ambiguity across the slip.
+     - The pending indication is cleared only when a locked record carrying
+       it is written into a bank. The observation buffer tells the
+       measurement unit in the cycle of the write.
+     - ``drop_slip``, which failed before the fix: a slip written into the
+       code phase during a dropped epoch, and loss of lock required on the
+       channel's next delivered record.
+   * - S2
+     - serious
+     - The top's static IR analysis might carry only its own SRAMs' power and
+       pass while the partitions' current is left out.
+     - No change. Sign-off draws each partition at its own run's power (the
+       report notes "each trk_part counts with the 42.99 mW of its own run",
+       SRAMs included) at the partition's supply pins, and the sums script
+       adds the partition's own drop. The grid over the partitions was made
+       denser for this load (runs/12).
+     - The top's ``power`` and ``ir`` checks (runs/11, runs/12).
+   * - S3
+     - minor
+     - With a clock offset, epochs are 10,229 or 10,231 words apart now and
+       then, and smoothing that assumes a nominal interval sees a code step
+       of one word.
+     - No change. The code is referred to the word count of the kept epoch
+       word, so an extra or missing word moves both terms alike.
+     - ``epoch_spacing``: epochs one word closer or farther apart, with no
+       slip or restart after lock and the code following the carrier.
+   * - S4
+     - serious
+     - A channel enabled for another PRN several blocks before an epoch. One
+       flag zeroes the accumulators at every load until the dump, so the first
+       dump holds only the last block's words.
+     - Two flags per channel. Clear zeroes the accumulators on the first turn
+       only, and fresh marks the first dump, which restarts the entry.
+     - ``reuse`` at both levels, which failed before the fix: the first dump
+       must equal the blocks since the enable correlated one at a time.
+   * - S5
+     - minor
+     - Strobes arrive while no channel is enabled, and an empty bank is never
+       released, so every later record is dropped.
+     - No change. A full bank with no records is free in the next cycle.
+     - ``empty_epochs``: two empty epochs, then channels and three epochs
+       with nothing dropped and both banks free at the end.
+   * - S6
+     - serious
+     - A strobe arrives during a sample reset. It marks the first word after
+       the reset, and the next strobe marks another word of the same block,
+       so that epoch is lost as a collision.
+     - A strobe during the sample reset, as synchronized into ``clk``, arms
+       nothing, and the reset clears an armed epoch. The gap restarts every
+       entry at the next kept epoch word.
+     - ``strobe_adc_reset``, which failed before the fix: no records for the
+       strobe in the reset, no collision, and every record of the next epoch
+       restarting.
 
 One point was not taken. The kit's Verilog for ``fakeram7_64x256`` was read as a
 model of that SRAM, but it is an empty black-box stub with ports only, so the
