@@ -23,4 +23,31 @@ proc grid_finish {} {
   add_track_straps M6 0.016 0.064 $::m6_strap_pitch 2 3
   add_strap_vias M5 M6 VIA56 0.06
   add_strap_pins M6
+
+  # an M5 strap across the pin edge of an SRAM drops an M4 via landing 26 nm short of the
+  # router's wire on the pin beside it. the router takes the landing for the SRAM rail under it
+  # and never checks the gap, so V4 is obstructed over every M4 signal pin, grown by the 40 nm
+  # end-to-end rule plus the landing's 23 nm along the track and by one track across, and the
+  # grid vias there are removed. each rail keeps its vias on the other straps.
+  set obstructions {}
+  foreach sram [macros_of fakeram*] {
+    foreach iterm [$sram getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach {layer rect} [pin_shapes $iterm] {
+        if {$layer ne "M4"} {
+          continue
+        }
+        lassign $rect x0 y0 x1 y1
+        lappend obstructions [create_obstruction -layer V4 -region [list \
+          [expr {[microns $x0] - 0.063}] [expr {[microns $y0] - 0.048}] \
+          [expr {[microns $x1] + 0.063}] [expr {[microns $y1] + 0.048}]]]
+      }
+    }
+  }
+  repair_pdn_vias -all
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
