@@ -11,18 +11,16 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $level_dir/$stage.def
 
-# a placement shows the grid over the cells, a routed level its signal layers as well
-gui::set_display_controls "Layers/*" visible false
-set layers {M1 M2 M5 M6 M7 M8 M9}
+# a placement shows the grid over the cells, a routed level its signal layers as well. the
+# M8 and M9 mesh covers the whole top die, so it is left out
+set hidden {M3 M4 M8 M9}
 if {$stage ne "place"} {
-  set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+  set hidden {M8 M9}
 }
-foreach layer $layers {
-  gui::set_display_controls "Layers/$layer" visible true
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
 # a smaller copy for the run records goes where PICTURE_FILE says
 set resolution 0.05
 set picture $level_dir/$stage.png
@@ -30,4 +28,4 @@ if {[info exists ::env(PICTURE_FILE)]} {
   set resolution $::env(PICTURE_RESOLUTION)
   set picture $::env(PICTURE_FILE)
 }
-save_image -resolution $resolution $picture
+save_image -resolution $resolution {*}$options $picture
