@@ -140,3 +140,23 @@ runs they show.
      - 0
      - 0 (router)
      - IR 5.3% VDD, 5.7% VSS (limit 2%)
+   * - `12 <12-review-cases.rst>`__
+     - 3a9d14a
+     - both
+     - testbench, five review cases
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 3 of 5 cases fail before the RTL change, all pass after
+   * - `13 <13-both-levels-signoff.rst>`__
+     - 543f275
+     - both
+     - whole sign-off of both levels
+     - +55.7 (part), +59.8 (top)
+     - 0
+     - +9.7 (part), +8.9 (top)
+     - 0
+     - 0
+     - 2,473.8 and 3,960.4 um2 of cells, 15,675 and 28,782 cells

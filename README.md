@@ -13,48 +13,52 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top (run 10): partitions 2x2 around the 64 um spine with its four
-SRAMs, east copies mirrored.
+The routed top (run 13) without its M8/M9 mesh: partitions 2x2 around the
+64 um spine with its four SRAMs, east copies mirrored, and the dense M7 power
+straps over the partitions.
 
 ## Status
 
-The design is not signed off. `trk_part` gives SIGNOFF PASS (run 09, a6afcc5).
-`trk_top` gives SIGNOFF FAIL on static IR drop and on eight M4 spacing markers
-inside the partition's layout (run 10, 00f6200), and every other check passes.
-Figures name the run and commit in [runs/](runs/README.rst); open items stand
-in `signoff/pending`.
+Both levels give SIGNOFF PASS on the layout of 543f275 (run 13, partition and
+top), and the project's target scripts pass on those runs. Figures name the
+run and commit in [runs/](runs/README.rst), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 327.3 ps | run 10, 00f6200 |
-| Core clock skew over all flops of the block | at most 100 ps | 54.2 ps | run 10, 00f6200 |
-| SLVT share of cells | at most 35% | 7.6% over the block (trk_part 7.0%, trk_top 8.9%) | runs 08 and 10 |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 5.9% VDD, 6.3% VSS (top 5.3% and 5.7%, partition 0.58% and 0.60%), estimate | runs 09 and 11, missed |
-| Hold buffers | under 10% of cell area | trk_part 4.1%, trk_top 0.4%, block 3.1% | runs 08 and 10 |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | runs 08 and 10 |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 09 |
-| Setup and hold, every mode and corner | not negative | trk_part +68.2 / +11.3 ps, trk_top +90.2 / +9.5 ps | runs 09 and 10 |
-| Partition utilization | 52% | 52.0% at the floorplan | run 08 |
-| Outline | about 1.6:1 | 1.39:1 (285.8 x 206.0 um) | run 10, open |
-| Cells a partition (plan) | about 24,000 | 12,812 after synthesis, 15,657 placed | runs 02 and 09 |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 346.8 ps | run 13, 543f275 |
+| Core clock skew over all flops of the block | at most 100 ps | 58.0 ps | run 13, 543f275 |
+| SLVT share of cells | at most 35% | 7.3% over the block (trk_part 7.0%, trk_top 7.8%) | run 13, 543f275 |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.00% VDD, 2.09% VSS (top 1.42% and 1.49%, partition 0.58% and 0.60%), estimate | run 13, 543f275 |
+| Hold buffers | under 10% of cell area | trk_part 3.2%, trk_top 0.9%, block 2.5% | run 13, 543f275 |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 13, 543f275 |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 13 |
+| Setup and hold, every mode and corner | not negative | trk_part +55.7 / +9.7 ps, trk_top +59.8 / +8.9 ps | run 13, 543f275 |
+| Partition utilization | 52% | 52.0% at the floorplan | run 13, 543f275 |
+| Outline | about 1.6:1 | 1.40:1 (287.6 x 206.0 um) | run 13, open |
+| Cells a partition (plan) | about 24,000 | 13,097 after synthesis, 15,675 placed | run 13, 543f275 |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 
-RTL freeze: the RTL is frozen at ba49e32. The die is 285.768 x 206.010 um
-(58,871 um2) and each partition 108.702 x 96.120 um (10,448 um2) at 52.0%
-utilization. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL was frozen at ba49e32 and changed once after it, at
+3a9d14a, for three faults that directed tests of a second review showed (run
+12, and the review table in doc/design_review.rst). The die is 287.604 x
+206.010 um (59,249 um2) and each partition 109.620 x 96.120 um (10,537 um2) at
+52.0% utilization.
 
-Closed: the trial netlist and the first full pass (scan, clock trees, routing,
-GDS, hand-off views, the whole sign-off of both levels and the RTL freeze).
+Closed: the trial netlist, the first full pass (scan, clock trees, routing,
+GDS, hand-off views, the RTL freeze), the cases of the second review, the
+top's IR drop and the M4 spacing markers beside the partition's SRAM pins.
 
-Open: the top's IR drop (run 11 gives the next steps), the eight M4 spacing
-markers inside the partition beside its band 1 ring SRAM's pins, which the
-partition's own DRC run did not sample, the top's record in runs/signoff.csv,
-and the outline. The partition came out at half its planned size, so at 52%
+Open: the outline. The partition came out at half its planned size, so at 52%
 utilization its height is set by the two stacked state SRAMs and the die is
-1.39:1 rather than about 1.6:1 (runs 02 and 10). The four-lane mode is not
-implemented, and an assertion stops a build at any lane count but 8.
+1.40:1 rather than about 1.6:1 (runs 02 and 13). The four-lane mode is not
+implemented, and an assertion stops a build at any lane count but 8. Nine of
+the ten sums of a dump do not reach a top port, and the partition's
+`dump_overflow` and `overrun` bits are not exercised by the benches.
+`make signoff` has not been run as one command from a clean checkout: the
+levels were built with its make targets in a work tree, and the two sign-off
+runs and the target scripts were started one by one with the same
+configuration.
 
 ## Repository
 
