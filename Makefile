@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-THREADS ?= 4
+# placement and repair results follow the thread count, so a stage runs at a fixed one
+THREADS ?= 8
 ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
