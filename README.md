@@ -20,8 +20,11 @@ straps over the partitions.
 ## Status
 
 Both levels give SIGNOFF PASS on the layout of 543f275 (run 13, partition and
-top), and the project's target scripts pass on those runs. Figures name the
-run and commit in [runs/](runs/README.rst), and `signoff/pending` is empty.
+top), and the project's target scripts pass on those runs. `make signoff` from a
+clean checkout of 8f7dd99 rebuilt both levels with DEF and GDS identical to
+run 13's, gave SIGNOFF PASS at both levels and passed every target script.
+Figures name the run and commit in [runs/](runs/README.rst), and
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,10 +58,6 @@ utilization its height is set by the two stacked state SRAMs and the die is
 implemented, and an assertion stops a build at any lane count but 8. Nine of
 the ten sums of a dump do not reach a top port, and the partition's
 `dump_overflow` and `overrun` bits are not exercised by the benches.
-`make signoff` has not been run as one command from a clean checkout: the
-levels were built with its make targets in a work tree, and the two sign-off
-runs and the target scripts were started one by one with the same
-configuration.
 
 ## Repository
 
