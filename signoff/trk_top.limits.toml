@@ -77,3 +77,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 16896
+
+# outline at RTL freeze: four partitions at 52% utilization, the spine at its
+# own density and channels of at most 12 um, about 59,500 um2 at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 62000
