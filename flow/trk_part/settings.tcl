@@ -4,15 +4,22 @@ set site asap7sc7p5t
 set core_margin 0.54
 set macro_halo {1.08 0.54}
 set ring_channel 5.4
+# core height for the top's outline of about 1.6:1, derived in the plan
+set core_rows 326
+# the accumulator SRAM stands south, next to the ring, facing the accumulators and the dump pins;
+# the NCO and code state SRAM stands north, facing the lanes beside the ring
+set state_south_pattern *u_state_b*
 set pin_layer M4
 
-# pins on the east edge from south to north, as shares of its length; clk takes the middle
+# pins on the east edge from south to north, as shares of its length, spaced in M4 tracks
 set pin_regions {
-  {scan_* cfg_*}   {0.04 0.30}
-  {smp_*}          {0.31 0.48}
-  {rst_n}          {0.48 0.50}
-  {dump_*}         {0.52 0.96}
+  {dump_*}         {0.02 0.47}
+  {rst_n}          {0.51 0.52}
+  {scan_* cfg_*}   {0.53 0.72}
+  {smp_*}          {0.73 0.97}
 }
+set clock_pin_share 0.5
+set pin_spacing 2
 
 # power grid
 set rail_width 0.018
