@@ -5,6 +5,7 @@ PART_PLACED_DEF ?= build/trk_part/place.def
 PART_LEF ?= build/trk_part/abstract/trk_part.lef
 TOP_PLACED_DEF ?= build/trk_top/place.def
 TOP_SYNTH_NETLIST ?= build/trk_top/synth.v
+TOP_FLOORPLAN_DEF ?= build/trk_top/floorplan.def
 
 CHECK_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -12,9 +13,9 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(CHECK_LEF_DIR)/fakeram7_256x32.lef $(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(SIGNOFF_CORES)
 
-CI_STEPS = signoff-fb signoff-mutants ci-flow equiv signoff-early check-floorplan
+CI_STEPS = signoff-fb signoff-mutants ci-flow equiv signoff-early check-floorplan check-outline-top
 
-.PHONY: check-floorplan check-floorplan-top signoff-early signoff-fb signoff-mutants ci
+.PHONY: check-floorplan check-floorplan-top check-outline-top signoff-early signoff-fb signoff-mutants ci
 
 # floorplan and scan targets
 check-floorplan: part-place
@@ -23,6 +24,11 @@ check-floorplan: part-place
 
 check-floorplan-top: top-place
 	CHECK_LEVEL=trk_top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_LEFS="$(CHECK_LEFS) $(PART_LEF)" \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# the top's outline, partition channels and pin edges at its floorplan
+check-outline-top: top-floorplan
+	CHECK_LEVEL=trk_top CHECK_STAGE=floorplan CHECK_DEF=$(TOP_FLOORPLAN_DEF) CHECK_LEFS="$(CHECK_LEFS) $(PART_LEF)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 # constraints and taps before routing, on the placed partition and the synthesized top

@@ -1,5 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
+# at the floorplan stage only the outline, macros and pins exist
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 
 # targets of the floorplan and scan plan
@@ -12,6 +14,9 @@ array set target_top_layer {trk_part M6 trk_top M7}
 array set target_trunk {trk_part M5-M6 trk_top M6-M7}
 array set target_chains {trk_part 4 trk_top 20}
 set min_pin_channel 5.0
+set ratio_low 1.55
+set ratio_high 1.65
+set channel_most 12.0
 array set top_pin_edge {
   clk_adc west rst_adc_n west adc_* west
   clk_reg north rst_reg_n north reg_* north
@@ -185,9 +190,11 @@ proc pin_edge {inst} {
   return [nearest_side [box_um [$inst getBBox]] $shapes]
 }
 
-# room in front of a pin edge, to the next macro or the core's edge, and that macro
-proc pin_room {inst edge} {
+# room in front of one pin on a macro's pin edge, to the next macro across its span or to the
+# core's edge, and that macro
+proc pin_room {inst edge pin_box} {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  lassign $pin_box px0 py0 px1 py1
   set room [dict get [list west [expr {$x0 - $::core_x0}] east [expr {$::core_x1 - $x1}] \
     south [expr {$y0 - $::core_y0}] north [expr {$::core_y1 - $y1}]] $edge]
   set facing NULL
@@ -196,8 +203,8 @@ proc pin_room {inst edge} {
       continue
     }
     lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-    set across_y [expr {$oy1 > $y0 && $oy0 < $y1}]
-    set across_x [expr {$ox1 > $x0 && $ox0 < $x1}]
+    set across_y [expr {$oy1 > $py0 && $oy0 < $py1}]
+    set across_x [expr {$ox1 > $px0 && $ox0 < $px1}]
     set gap ""
     switch $edge {
       west { if {$across_y && $ox1 <= $x0} { set gap [expr {$x0 - $ox1}] } }
@@ -213,20 +220,48 @@ proc pin_room {inst edge} {
   return [list $room $facing]
 }
 
-# srams face logic or a channel
+# srams face logic or a channel. a pin with less than the channel in front of it faces another
+# macro across a narrow gap, and the nets of such pins on both sides leave along that gap on the
+# crossing layer, one track each.
+set crossing_pitch 0.048
+set narrow {}
 foreach inst $macros {
   set name [[$inst getMaster] getName]
   if {![string match fakeram* $name]} {
     continue
   }
   set edge [pin_edge $inst]
-  lassign [pin_room $inst $edge] room facing
-  set opposite [dict get {west east east west south north north south} $edge]
-  set shared [expr {$facing ne "NULL" && [string match fakeram* [[$facing getMaster] getName]] && [pin_edge $facing] eq $opposite}]
-  verdict macros/pin_edge/[$inst getName] [expr {$room >= $min_pin_channel && !$shared}] \
-    [format "%s, pins on its %s edge, %.2f um in front of them (at least %.1f)%s" [$inst getOrient] $edge $room $min_pin_channel \
-      [expr {$shared ? ", facing the pins of [$facing getName]" : ""}]]
+  set pins 0
+  set least 1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr pins
+    lassign [pin_room $inst $edge [box_um [$iterm getBBox]]] room facing
+    set least [expr {min($least, $room)}]
+    if {$room < $min_pin_channel} {
+      set key [lsort [list [$inst getName] [expr {$facing eq "NULL" ? "core edge" : [$facing getName]}]]]
+      dict lappend narrow $key [list [$inst getName] $room]
+    }
+  }
+  set crowded [llength [lsearch -all -index 0 [concat {*}[dict values $narrow]] [$inst getName]]]
+  puts [format "%s %s, %d pins on its %s edge, %d with less than %.1f um in front, least %.2f um" \
+    [$inst getName] [$inst getOrient] $pins $edge $crowded $min_pin_channel $least]
 }
+set faults {}
+dict for {key entries} $narrow {
+  set gap [lindex [lsort -real -index 1 $entries] 0 1]
+  set tracks [expr {int(floor($gap / $crossing_pitch))}]
+  set count [llength $entries]
+  if {[lsearch $key "core edge"] >= 0 || $count > $tracks} {
+    lappend faults [format "%d pins in %.2f um between %s (%d tracks)" $count $gap [join $key " and "] $tracks]
+  } else {
+    puts [format "%d pins in %.2f um between %s, %d tracks" $count $gap [join $key " and "] $tracks]
+  }
+}
+verdict macros/pin_edges [expr {[llength $faults] == 0}] \
+  "[llength $faults] SRAM pin groups without room in front [lrange $faults 0 2]"
 
 # partitions at the top
 if {$level eq "trk_top"} {
@@ -234,6 +269,27 @@ if {$level eq "trk_top"} {
     set inst [$block findInst $name]
     set found [expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}]
     verdict macros/orient/$name [expr {$found eq $orient}] "$found, planned $orient"
+  }
+}
+
+# outline of the block: about 1.6:1, and the channel between the two partitions of a column
+if {$level eq "trk_top"} {
+  lassign [box_um $die] dx0 dy0 dx1 dy1
+  set ratio [expr {($dx1 - $dx0) / ($dy1 - $dy0)}]
+  verdict outline/ratio [expr {$ratio >= $ratio_low && $ratio <= $ratio_high}] \
+    [format "die %.3f x %.3f um, %.3f:1 (%.2f to %.2f)" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $ratio $ratio_low $ratio_high]
+  foreach {column south north} {west u_part_sw u_part_nw east u_part_se u_part_ne} {
+    set south_inst [$block findInst $south]
+    set north_inst [$block findInst $north]
+    if {$south_inst eq "NULL" || $north_inst eq "NULL"} {
+      verdict outline/channel_$column 0 "$south or $north is missing"
+      continue
+    }
+    lassign [box_um [$south_inst getBBox]] sx0 sy0 sx1 sy1
+    lassign [box_um [$north_inst getBBox]] nx0 ny0 nx1 ny1
+    set channel [expr {$ny0 - $sy1}]
+    verdict outline/channel_$column [expr {$channel >= 0 && $channel <= $channel_most}] \
+      [format "%.3f um between %s and %s (at most %.1f)" $channel $south $north $channel_most]
   }
 }
 
@@ -277,6 +333,11 @@ if {$level eq "trk_part"} {
   lassign [box_um $die] dx0 dy0 dx1 dy1
   set offset [expr {abs(($y0 + $y1) / 2 - ($dy0 + $dy1) / 2) / ($dy1 - $dy0)}]
   verdict pins/clock_middle [expr {$offset <= 0.05}] [format "clk %.1f%% of the edge from its middle (at most 5%%)" [expr {100 * $offset}]]
+}
+
+if {$stage eq "floorplan"} {
+  puts "$level floorplan: $passed passed, $failed failed"
+  exit [expr {$failed > 0}]
 }
 
 # scan chains
