@@ -13,6 +13,32 @@ foreach port [get_ports -quiet $case_inputs] {
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# repair may remove a buffer that global placement put on an input, and buffer_ports passes by an
+# input that has one, so an input left driving logic gets a buffer of its own again
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getMaster]
+    }
+  }
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name input_port -net_name input_port
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/place_legality.rpt
