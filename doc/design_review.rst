@@ -200,3 +200,135 @@ design was changed where the test failed.
 One point was not taken. The kit's Verilog for ``fakeram7_64x256`` was read as a
 model of that SRAM, but it is an empty black-box stub with ports only, so the
 project keeps its own model of the macro.
+
+Sums in the entry
+-----------------
+
+The change that stores every dump's sums in block floating point in the
+measurement entry was reviewed in the same way, by a reviewer who had only the
+requirements and the specification. The reviewer found the bit packing, the
+rounding boundaries and the error bound, the exponent limits, the atomicity of
+single reads, the resets, the word 2 check for running channels and the read
+rate arithmetic sound, and gave the cases below. Two of them changed the
+hardware, and the others the text of the specification ("text" below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A channel writes two dumps with epoch count 0 in a row (register 8
+       written with 0 in turn cycles 1 to 5, then the first dump of the new
+       signal) with equal carrier cycle counts. Word 2 does not change, so a
+       read that spans the second dump is accepted with ``E`` and ``m[0..2]``
+       of one dump and ``m[3..9]`` of the other, and no field tells the two
+       dumps apart.
+     - Every dump inverts a dump toggle ``T`` in entry bit 255, and the
+       coherent read checks word 7 as well as word 2 before and after words 3
+       to 6. Software matches ``epoch_prev`` with the record's epoch count,
+       and ``T`` tells two dumps with epoch count 0 apart.
+     - ``sums``: two first dumps in a row of a channel with a carrier rate of
+       0, and the coherent read of its entry across the second, in which word
+       2 stays and ``T`` changes
+   * - C2
+     - minor
+     - The read timing fixes ``reg_ack`` at edge 5, while the port's table
+       gives 5 or 6, and 80 ns a read holds only with every synchronizer on
+       time.
+     - The read time is derived from ``reg_ack`` at edge 5 to 7 and a done
+       synchronizer that resolves late as the level falls: 8 to 11
+       ``clk_reg`` cycles, with the rates for eight reads an entry.
+     - text
+   * - C3
+     - minor
+     - After a sample domain reset two epoch words can fall in adjacent
+       blocks, so two dumps of one channel can come far less than 0.95 ms
+       apart.
+     - The least spacing is one block less one pass (at least 9 us), and more
+       than 0.95 ms only at 1 ms epochs with no sample domain reset since the
+       previous epoch.
+     - text
+   * - C4
+     - minor
+     - The pipeline rules leave out the single SRAM port, so a read that meets
+       a dump's write-back and a register write-back that meets a dump's are
+       not stated. The dump latency is t + 9 in the interface and up to 16
+       cycles in the signal processing.
+     - The interface lists the in-flight requests that keep a request out of
+       the pipeline. Both documents give t + 9 from the pipeline's take of the
+       dump, 11 cycles after beat 1 with no wait, and the stage table follows
+       the RTL.
+     - text. ``meas_order`` already writes idle entries in the cycles that a
+       dump's write-back blocks.
+   * - C5
+     - minor
+     - A write of word 3 or 4 formed from a read made before a dump lands
+       after the dump. The entry then holds stale sums beside the new dump,
+       and the word 2 check passes.
+     - A register write leaves the sums and ``T`` as they were. The
+       read-modify-write merges the written word with a constant mask, so a
+       write of word 3 or 4 changes only the other fields of the word, and a
+       write of words 5 to 7 nothing.
+     - ``sums``: writes of all ones and of all zeros to words 3 to 7 of two
+       entries, read back with the sums and ``T`` unchanged and the other
+       fields written
+   * - C6
+     - minor
+     - The step ``2^E`` is said to be at most 1/1,024 of the largest
+       magnitude, but the sum 4,095 gives ``E = 2``, a step of 4/4,095.
+     - The bound is less than 1/1,023.
+     - text
+   * - C7
+     - minor
+     - The sums 8,386,560 to ``2^23 - 1`` give ``E = 13`` and ``m = 1024``,
+       read as ``2^23``, which a signed 24-bit value cannot hold.
+     - The decoded value is stated to need 25 bits.
+     - text
+   * - C8
+     - minor
+     - ``acc[a]`` is used as a signed value and ``acc[a][E-1]`` as a bit of
+       it without saying which form.
+     - ``acc[a]`` is a signed 24-bit value and ``acc[a][E-1]`` is bit ``E-1``
+       of its two's-complement form.
+     - text
+   * - C9
+     - minor
+     - After a core reset an entry still holds the sums of its last dump
+       (unknown after power-up in a four-state simulation), which the text
+       does not say, nor how software learns of the reset.
+     - Stated under Reading the sums and Core reset alone: the sums and
+       ``T`` stay until the entry's next dump, and register 8 reads every
+       enable as 0 and ``WORDS`` counts again from 0 after the reset.
+     - text
+   * - C10
+     - minor
+     - The entry does not say whether its sums cover one whole epoch. A first
+       dump covers part of one, a dump after a sample gap spans the gap, and
+       one after a lost epoch word about 2 ms.
+     - The cases are listed with the record fields and status bits from which
+       software takes the span.
+     - text
+   * - C11
+     - minor
+     - A rate write acts from the channel's next turn, at a block boundary
+       and not at the epoch word, so the integration after a loop update runs
+       on two rates.
+     - The latency is stated for the loops: a part of the update shows in the
+       next dump and all of it from the dump after.
+     - text
+   * - C12
+     - minor
+     - The plan says that every sum of every dump reaches the register port,
+       but an entry keeps only its last dump's sums, and software cannot count
+       the dumps of an epoch while enables change near it.
+     - Reworded. The entry keeps the sums of its last dump until the next,
+       the records of an epoch show that its dumps are written, and
+       ``DUMPS`` matches the enabled channels only with no enable write near
+       the epoch.
+     - text

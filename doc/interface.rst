@@ -385,7 +385,9 @@ Addresses are 32-bit word addresses on ``reg_addr``.
    * - 0x4000 to 0x47FF
      - measurement state
      - entry e = 64p + c in [10:3], 32-bit word of the 256-bit entry in
-       [2:0], read-modify-write through the measurement pipeline
+       [2:0], read-modify-write through the measurement pipeline. Words 3 to 7
+       hold the ten sums of the entry's last dump and its dump toggle, which
+       are read only (Reading the sums).
    * - 0x8000 to 0x80FF
      - top registers
      - identification, measurement settings, status and counters
@@ -629,13 +631,180 @@ Measurement pipeline
 --------------------
 
 Dumps and register accesses to measurement state enter one pipeline as
-requests. A request taken in cycle t reads its entry in cycle t + 1. A register
-access writes the changed 128-bit half back in cycle t + 3 and answers in
-t + 4. A dump writes its entry and offers its record in cycle t + 9. A request
-waits at the entry of the pipeline while a request in flight on the same entry
-still has its write ahead of it, so every request starts from the entry as the
-one before it left it. A register request that arrives in the same cycle as a
-dump goes first. The initialized flags are set only by a dump's write-back.
+requests, at most one a cycle. A request taken in cycle t reads its entry in
+cycle t + 1. A register access writes the changed 128-bit half back in cycle
+t + 3 and answers in t + 4. A dump writes its entry and offers its record in
+cycle t + 9. The dump arbiter offers a dump to the pipeline two cycles after it
+takes the dump's beat 1 from a partition, so a dump that does not wait writes
+its entry 11 cycles after that transfer. Dumps reach the pipeline at least six
+cycles apart.
+
+The two state SRAMs have a single port, which reads and write-backs share. A
+request is not taken in cycle t while a request in flight is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Request in flight
+     - Requests that wait
+   * - a dump taken in t − 8, written back in t + 1
+     - every request, whose read would fall in t + 1
+   * - a register write taken in t − 2, written back in t + 1
+     - every request, whose read would fall in t + 1
+   * - a dump taken in t − 6, written back in t + 3
+     - a register write, whose write-back would fall in t + 3
+   * - a dump on the same entry taken in t − 8 to t − 1
+     - every request on that entry
+   * - a register access on the same entry taken in t − 2 or t − 1
+     - every request on that entry
+
+Every request therefore starts from the entry as the request before it on that
+entry left it, and nothing is forwarded. A register request that arrives in
+the same cycle as a dump goes first. A register access waits at most eight
+cycles, behind a dump on its own entry, and otherwise one cycle for each
+write-back that it meets. The initialized flags are set only by a dump's
+write-back.
+
+Reading the sums
+~~~~~~~~~~~~~~~~
+
+Every dump writes its ten sums in block floating point into words 3 to 7 of its
+entry, in the same write as the rest of the entry's update (Signal processing,
+Sums in the entry), and inverts the dump toggle ``T`` in bit 31 of word 7. With
+``wN`` the word read at ``0x4000 + 8e + N``, the 124-bit value of the sums
+is::
+
+    S = w3[31:11] | w4[31:24] << 21 | w5 << 29 | w6 << 61 | w7[30:0] << 93
+
+Bits [10:0] of word 3 and [23:0] of word 4 hold other fields of the entry. The
+sums and ``T`` are read only. A register write of word 3 or 4 changes only
+those other fields and a write of words 5 to 7 changes nothing, so only a dump
+changes the sums and ``T``.
+
+Each read returns one word of the entry either wholly before or wholly after
+any dump of it, because every request goes through the pipeline in order and a
+dump writes the whole entry at once. A dump can still fall between the reads of
+one entry, so software reads an entry in this order and accepts it when both
+reads of word 2 agree and both reads of word 7 agree:
+
+1. Read word 2, then word 7.
+2. Read words 3 to 6.
+3. Read word 7, then word 2.
+
+One dump between the first and the last read always changes word 7, because it
+inverts ``T``. Two dumps of one channel come from kept epoch words in different
+blocks. Their passes start at least one block apart (256 words, 25.02 us at the
+real sample rate), and the channel's dump moves within its pass by less than one
+pass (15.9 us), so the two dumps are at least 9 us apart. At 1 ms epochs with no
+sample domain reset since the previous epoch, the two epoch words are at least
+39 blocks apart and the dumps more than 0.95 ms apart. A sequence that ends
+within 9 us of its first read therefore never accepts sums of two dumps. A
+slower one does so only if two or more dumps fall between its first and last
+read and leave both ``T`` and word 2 as they were.
+
+Word 2 holds ``epoch_prev[9:0]`` in [31:22] and ``phi_prev[37:16]`` (the carrier
+cycle count of the last dump) in [21:0], and word 3 holds ``epoch_prev[15:10]``
+in [5:0]. Software tells which dump the sums belong to by matching
+``epoch_prev`` with the epoch count of the channel's record. Two dumps in a row
+can both carry epoch count 0 (Requests that meet, Enable write and the
+channel's turn), and software that keeps the ``T`` of its last read tells them
+apart, because ``T`` changes at every dump.
+
+A dump writes its entry in the cycle in which it makes its record, so once the
+records of an epoch have left the observation port, every dump of that epoch
+has written its entry. An entry holds the sums of its last dump only, until
+the channel's next dump overwrites them. ``DUMPS`` counts each dump as the
+pipeline takes it, but the number of dumps in an epoch equals the number of
+enabled channels only while no enable write falls near the epoch.
+
+The sums cover the dump's integration (Signal processing, Accumulation and
+dump), which is one epoch when the dump follows the channel's dump at the
+previous kept epoch word. Software takes the span from the channel's records
+and the status:
+
+* A first dump (``restart`` set, epoch count 0) covers the words from the
+  channel's first turn after the enable write, part of an epoch.
+* The first dumps after a sample gap (``STATUS[1]``, every record restarting)
+  span the gap, and over two epochs if the gap lost an epoch word (Epoch
+  strobe), less the words that were not taken.
+* A dump after a dump dropped in a partition (``STATUS[3]``, ``dump_loss``,
+  epoch count more than one past ``epoch_prev``) covers one epoch, and the
+  sums of the epoch before it are lost.
+
+A write of ``carr_rate`` or ``code_rate`` acts from the channel's next turn,
+and a turn processes one block, so a new rate starts at a block boundary and
+not at an epoch word. The integration that holds that boundary runs on the old
+rate before it and on the new rate after it. A loop update written after the
+records of epoch N thus shows in part in the dump at epoch N + 1 and fully
+from the dump at epoch N + 2.
+
+The SRAMs are not cleared by reset. After power-up the sums of an entry are
+unknown (X in a four-state simulation) until its first dump. The value of ``T``
+stays unknown, and only its changes are defined. Across a core reset an entry
+keeps the sums and ``T`` of its last dump until its next one. The initialized
+flags are not readable. Software knows that an entry holds a dump made since
+the reset once it has received a record of that partition and channel after
+the reset, because the dump that makes a record writes the entry in the same
+cycle. A core reset shows as a 0 in the enable of every channel's register 8
+and as ``WORDS`` counting again from 0.
+
+The read rate follows from the register port's timing (Register port), for a
+host in ``clk_reg`` that samples ``reg_ack`` at every edge and changes
+``reg_req`` just after the edge at which it sees ``reg_ack`` change. The request
+level rises at edge 2, and done rises 9 to 10 ``clk`` cycles later, which are
+the two edges of the request synchronizer and the 8 core cycles of the access.
+A request synchronizer that resolves late adds one cycle and a wait in the
+pipeline up to eight, so done rises 8.5 to 17.9 ns after edge 2. The done
+synchronizer therefore samples it at edge 3 or 4, and ``reg_ack`` rises at edge
+A = 5 or 6, as given in Register port, or at edge 7 if the done synchronizer
+resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``clk_reg`` edge
+     - Measurement state read
+   * - 1
+     - the block samples ``reg_req`` high
+   * - A
+     - ``reg_ack`` rises with ``reg_rdata``, and the request level falls
+   * - A + 1
+     - the host samples ``reg_ack`` high and drops ``reg_req``
+   * - A + 2
+     - the block samples ``reg_req`` low and drops ``reg_ack``, and the
+       returned done level is low
+   * - A + 3
+     - the host samples ``reg_ack`` low and raises the next request, and the
+       register side is idle
+   * - A + 4
+     - edge 1 of the next access
+
+A read thus takes A + 3 cycles. If the done synchronizer resolves late as the
+level falls, the register side stays busy for one more edge and the next access
+starts at A + 5. A read takes 8 to 11 cycles (80 to 110 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Reads
+     - Count
+     - Time at 80 to 110 ns a read
+   * - one entry, with the check
+     - 8
+     - 0.64 to 0.88 us
+   * - all 256 entries, with the check
+     - 2,048
+     - 164 to 225 us, 16.4% to 22.5% of a 1 ms epoch
+   * - all 256 entries, words 3 to 7 alone
+     - 1,280
+     - 102 to 141 us, 10.2% to 14.1% of a 1 ms epoch
+
+Waits in the pipeline occur only during the pass that holds the epoch's dumps
+(at most 15.9 us an epoch). A failed check adds eight reads. The rates are
+those of the port alone, and the NCO writes of the software's loops share it.
 
 
 Observation port
@@ -732,8 +901,9 @@ Register access and a dump on one measurement entry
    reach it, and none is lost.
 
    * A dump followed by a register write: the entry holds the dump's update
-     with the written word replaced by the write data. The record of that dump
-     is the one computed from the dump.
+     with the written word replaced by the write data, except for the sums and
+     ``T``, which keep the dump's values (Reading the sums). The record of that
+     dump is the one computed from the dump.
    * A register write followed by a dump: the dump's update starts from the
      entry with the written word.
    * A register read returns the entry before the dump's update if it arrives
@@ -891,7 +1061,9 @@ whose toggle change the core sees after the reset. Channel enables are clear,
 fresh and clear flags are set, the measurement unit's initialized flags are clear, both
 observation banks are free, and counters and sticky bits are 0. SRAM A keeps
 its old contents, so software writes all eight words of a channel before it
-enables the channel.
+enables the channel. The measurement state SRAMs keep theirs too, so each
+entry holds the sums and ``T`` of its last dump before the reset until its
+next dump (Reading the sums).
 
 The register side drops its request level as soon as it sees done, so an
 access whose done it has seen is never repeated. A request that the host holds

@@ -62,6 +62,12 @@ smoothing, the loss-of-lock indicator and the carrier-cycle continuity check.
 It writes one 128-bit observation record per channel and epoch. Records of one
 epoch go to one bank of a ping-pong pair and leave on the east edge over
 ``obs_valid`` and ``obs_ready`` while the next epoch fills the other bank.
+With each dump's entry update the unit also stores all ten sums of the dump in
+block floating point (a shared 4-bit exponent and ten 12-bit mantissas) in 124
+bits of the entry that were unused, and inverts a dump toggle in the last bit.
+The entry keeps the sums of the channel's last dump until its next dump, and
+software reads them on the register port to close its code and carrier loops,
+with no new port and no further SRAM.
 
 Configuration arrives on the register port (``clk_reg``, 100 MHz, request and
 acknowledge), crosses into ``clk`` through a four-phase handshake, and reaches
@@ -72,13 +78,14 @@ Sizing parameter
 ----------------
 
 ``LANES`` in the package ``trk_pkg`` sets the lanes of a partition and with them
-the channels (``CHANNELS``). Four lanes, at which a word takes two cycles and a
-partition carries 40 channels, were the fallback in case the partition came out
-too large. The first synthesis of the partition at eight lanes gave 12,149
-cells against the estimate of 24,000, so ``LANES`` is 8 and ``CHANNELS`` 64.
-The four-lane fallback is not implemented, and the partition RTL is correct
-only at eight lanes. The partition is instantiated without parameter
-overrides, so the package value holds for all four copies.
+the channels (``CHANNELS``). The specification allows 4 to 8 lanes after trial
+synthesis, with 40 channels at four lanes. The first synthesis of the partition
+at eight lanes gave 12,149 cells against the estimate of 24,000, so this
+release builds eight lanes and 64 channels only. The partition RTL is correct
+only at eight lanes, and an assertion in ``trk_part`` stops a build or
+simulation at any other value. Four lanes exist only as an option of the
+reference model, which no RTL build matches. The partition is instantiated
+without parameter overrides, so the package value holds for all four copies.
 
 
 Clocks, resets and modes
@@ -245,8 +252,8 @@ Top level
        dump at a time, starting from the partition after the one served last
    * - ``meas``
      - lock detection, half-cycle resolution, Hatch smoothing, loss of lock and
-       cycle continuity, with its state in two 256x128 SRAMs (one 256-bit
-       entry per channel)
+       cycle continuity, the block floating-point copy of each dump's sums,
+       with its state in two 256x128 SRAMs (one 256-bit entry per channel)
    * - ``obs_buf``
      - ping-pong pair of 256x128 SRAMs, bank states, output valid and ready
 
@@ -417,90 +424,95 @@ the spine and the east channel carries the observation bus to the east edge.
 Outline
 ~~~~~~~
 
-A partition starts at 52% utilization of the row area outside macros and
-halos. Its core height is set by the two state SRAMs standing one above the
-other with their halos, 2 x 46.8 + 2 x 0.54 plus one M4 pitch at each edge,
-rounded up to 352 rows of 0.27 um (95.04 um). The width then follows from the
-area::
+The die is sized from the partition. A partition holds its cells at 52% of the
+row area outside macros and halos, which fixes its area at about 10,540 um²
+(die). With partitions of width ``w`` and height ``h``, a spine of width ``s``,
+a channel ``c`` between the two partitions of a column and the top's core
+margin of 2.16 um on each side, the die is::
 
-   W_core = (A_cells / 0.52 + A_blocked) / 95.04 um
+   W = 2 w + s + 4.32 um,   H = 2 h + c + 4.32 um,   w h = 10,540 um²
+
+With the spine at its least width of 64 um (Macro placement) and a channel of
+8.8 um, ``W / H = 1.6`` gives ``h = 89.2 um`` and ``w = 118.2 um``. The
+partition's core height is therefore set to 326 rows of 0.27 um (88.02 um), and
+its width follows from the area::
+
+   W_core = (A_cells / 0.52 + A_blocked) / 88.02 um
 
 The macro outlines are 6 x 8.36 x 42.0 = 2,106.7 um² and
 2 x 33.25 x 46.8 = 3,112.2 um². The floorplan settings give each macro a halo
-of 1.08 um across the rows and 0.54 um along them, so with halos the SRAMs take
-6 x 10.52 x 43.08 = 2,719.2 um² and 2 x 35.41 x 47.88 = 3,390.8 um²,
-6,110.0 um² in all. The floorplan script counts the row area that they block
-exactly, clipped at the core edge, which gives ``A_blocked``.
+of 1.08 um across the rows and 0.54 um along them. The floorplan script counts
+the row area that macros and halos block exactly, clipped at the core edge,
+which gives ``A_blocked``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity, first floorplan of ``trk_part``
+   * - Quantity, floorplan of ``trk_part`` (run 14)
      - Value
-   * - cells after synthesis, flops
-     - 12,829, 3,283
    * - cell area ``A_cells``, flops counted as scan flops
-     - 2,205.7 um²
+     - 2,251.0 um²
    * - row area blocked by macros and halos, ``A_blocked``
-     - 5,949.5 um²
-   * - core width ``W_core``, rounded up to a site
-     - 107.244 um
+     - 5,982.4 um²
    * - core, die
-     - 107.244 x 95.040 um, 108.324 x 96.120 um
+     - 117.180 x 88.020 um, 118.260 x 89.100 um
    * - utilization of the rows
      - 52.0%
 
 The cells come from the flow's synthesis of the partition, which keeps every
-register, and the stand-alone first synthesis of the partition gave 12,149
-cells with 3,262 flops. Both are about half of the estimate of 24,000 cells.
+register. The first stand-alone synthesis of the partition gave 12,149 cells
+with 3,262 flops, about half of the estimate of 24,000 cells.
 
 At the top the partitions are placed on a 0.96 um step, which leaves a channel
-of 8.52 um between the two partitions of a column, and the spine is as wide as
-the top's cells need at 52% of its rows. The first floorplan of ``trk_top``,
-with 2,981.6 um² of top cells (17,559 cells after synthesis), has a spine of
-52.11 um and a die of 273.078 x 206.010 um, which is 1.33:1 and misses the
-outline of about 1.6:1. The routed top has a spine of 64 um, widened so that
-the strips between the partition pin edges and the spine SRAM columns (15.3 um)
-route, and a die of 285.768 x 206.010 um, 1.39:1 (runs 10 and 11). The
-partitions start at 52% and the channels are at
-most 12 um, so only the spine can make up the width. At the built partition
-size the die reaches 1.6:1 (329.6 um wide) with a spine of about 109 um, whose
-rows the top's cells would fill to under 20%. Whether the spine is widened to
-that, with the port budgets checked again against the longer wires across it,
-is not yet decided.
+of 8.82 um between the two partitions of a column. The spine is as wide as the
+top's cells need at 52% of its rows and at least 64 um, so that the strips
+between the partition pin edges and the spine SRAM columns route (runs 10 and
+11). The floorplan of ``trk_top`` in run 14 has a spine of 64.044 um and a die
+of 304.884 x 192.240 um (58,611 um²), 1.59:1. The floorplan check in CI holds
+the die to 1.55 to 1.65:1 and each channel to at most 12 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Inside a partition the macros stand on the outer (west) side, away from the
-spine edge, and are placed MY in the partition's own coordinates so that their
-pin edges face the spine edge. The six ring SRAMs are 42 um tall, so at most
-two fit one above the other, and they form three columns of two at the outer
-edge on a pitch of 13.77 um, each with a channel of about 5.4 um in front of
-its pin edge. The two state SRAMs stand one above the other next to the ring
-columns, one flush with each edge of the core, with their pins facing the
-logic, so their 1,040 data, address and control nets run straight on M4 into
-the channel state registers. The ring's 444 nets are fewer and cross the state
-SRAMs on M5 and M6, which the macros leave free. No pin edge of a macro faces
-another macro. Each faces logic or a channel wide enough for its nets. The
-macros take the outer 75.1 um of the core width, and the lanes, trees,
-accumulators and dump registers fill the strip of about 31.6 um between the
-state SRAMs' halo and the spine edge.
+spine edge. The six ring SRAMs are 42 um tall, so at most two fit one above the
+other, and they form three columns of two at the outer edge on a pitch of
+13.77 um, placed MY with a channel of about 5.4 um in front of each pin edge.
+
+The two 64x256 state SRAMs are 46.8 um tall and no longer fit one above the
+other in an 88 um core, and side by side (71 um with halos) they would leave
+no logic between the ring and the spine edge. They are therefore staggered.
+SRAM B (accumulators) stands at the south edge next to the ring, placed MY with
+its pins facing east into the south-east block of logic, which holds the
+accumulators and the dump registers next to the dump pins. SRAM A (NCO and code
+state) stands at the north edge, its halo against SRAM B's, placed MX with its
+pins facing west into the north block of logic beside the ring, which holds
+the NCOs and lanes. Mirrored in y, SRAM A has only its clock, chip-enable and
+write-enable pins in the 6.7 um of height where the two overlap, as SRAM B
+does, so six pins share the 2.2 um between them and every data and address pin
+faces logic. The 1,040 data nets of the state SRAMs run straight on M4 into
+their registers, and the ring's 444 nets cross SRAM B on M5 and M6. East of
+SRAM A a strip of 6.1 um of rows carries the northern pins' nets.
+
+Three arrangements were placed and globally routed in run 14, and two routed.
+The one above gave the best routed setup slack and the fewest hold buffers,
+and it keeps the clock pin at the middle of the spine edge.
 
 A partition has 439 pins on its spine edge (153 inputs and 286 outputs, 249 of
-them for the dump bus), against 2,000 M4 tracks along a 96 um edge. Its 96 um
-height offers 1,500 M6 tracks, of which 300 are kept free for the top's buses
-and 1,200 carry the ring's nets and the partition's own routes.
+them for the dump bus), against 1,850 M4 tracks along an 89 um edge. The dump
+pins take the southern 45% of the edge, next to the accumulators, the clock the
+middle, and the configuration, scan and sample pins the north. Its 89 um height
+offers 1,390 M6 tracks, of which 278 are kept free for the top's buses.
 
 The spine holds its four 256x128 SRAMs back to back in its middle, in one
 column of two pairs (168 um tall). The measurement state SRAMs face west and
 the observation banks face east, so each faces a strip of logic and none faces
 another macro. The broadcast stage stands at the level of the west channel,
 the register bridge at the north end and the clock entry at the south end.
-Across the 52.11 um spine, M5 offers 1,085 vertical tracks and M7 offers 611
+Across the 64.04 um spine, M5 offers 1,334 vertical tracks and M7 offers 750
 after the reserved ones. The partitions on one side of the middle bring about
 870 nets that run vertically in the spine (two dump buses, two configuration
-buses and two broadcast copies), about 51% of those 1,696 tracks.
+buses and two broadcast copies), about 42% of those 2,084 tracks.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~

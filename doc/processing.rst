@@ -219,8 +219,11 @@ Measurement unit
 ----------------
 
 The measurement unit turns each dump of partition ``p``, channel ``c`` into one
-observation record and updates the entry ``e = 64p + c`` of its state. It uses
-only the prompt in-phase sum ``PI = acc[4]`` (signed 24 bits) and the snapshot.
+observation record and updates the entry ``e = 64p + c`` of its state. Lock
+detection and the record use the prompt in-phase sum ``PI = acc[4]`` (signed 24
+bits) and the snapshot. All ten sums are stored in the entry in block floating
+point (Sums in the entry), where software reads them to close its code and
+carrier loops.
 
 Epoch context at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +351,8 @@ record that is dropped (Observation banks) leaves ``lli_pending`` set, so the
 indication of a slip, restart or loss of lock reaches the first record of the
 entry that is delivered. Every record of an unlocked entry, and the first
 locked one after a restart, loss of lock or slip, has ``lli = 1``.
-The entry keeps ``phi``, ``epoch_count``, ``code_type`` and ``band`` of the dump
-and sets its initialized flag.
+The entry keeps ``phi``, ``epoch_count``, ``code_type``, ``band`` and the sums of
+the dump and sets its initialized flag.
 
 =========== ====== =====================================================
 bits        width  field
@@ -375,13 +378,48 @@ bits        width  field
 Records of one epoch leave in the order in which they were made, which depends
 on the dump arbitration, so a testbench compares them as a set.
 
+Sums in the entry
+~~~~~~~~~~~~~~~~~
+
+Every write-back of a dump, restart dumps included, stores the dump's ten sums
+in the entry as a shared exponent ``E`` (4 bits) and ten 12-bit two's-complement
+mantissas ``m[a]``, with ``a`` as in the dump (``a = 2k`` for I and ``2k + 1`` for
+Q of tap ``k``). Each ``acc[a]`` is a signed 24-bit value::
+
+    m_e[a] = floor(acc[a] / 2^e + 1/2)
+    E      = smallest e in 0 .. 13 with -2048 <= m_e[a] <= 2047 for every a
+    m[a]   = m_E[a], and sum a is read as m[a] * 2^E
+
+The rounding is half up, which for ``E > 0`` is ``(acc[a] >>> E) + acc[a][E-1]``,
+where ``acc[a][E-1]`` is bit ``E-1`` of the two's-complement form of ``acc[a]``.
+Because the exponent is chosen after rounding, no mantissa is clamped, and
+``|acc[a] - m[a] * 2^E| <= 2^(E-1)`` for every sum (exact at ``E = 0``). For
+``e > 0`` the condition is ``-2^(11+e) - 2^(e-1) <= acc[a] < 2^(11+e) - 2^(e-1)``.
+The exponent follows the largest sum, so at ``E > 0`` the step ``2^E`` is less
+than 1/1,023 of the largest magnitude (4,095 gives ``E = 2``). The sum ``-2^23``
+gives ``E = 12`` and ``m = -2048``, the sums 8,386,560 to ``2^23 - 1`` give
+``E = 13`` and ``m = 1024``, ten zero sums give ``E = 0`` and zero mantissas,
+and ``E`` is never 14 or 15. The value ``m[a] * 2^E`` thus lies in ``-2^23`` to
+``2^23`` and needs 25 bits. A dump over one 1 ms epoch has sums within
+±736,560 (design plan, Accumulator width), so its ``E`` is at most 9.
+
+The 124-bit value ``S = {m[9], ..., m[0], E}`` holds ``E`` in ``S[3:0]`` and
+``m[a]`` in ``S[12a+15:12a+4]``. ``S[20:0]`` is stored in entry bits
+``[127:107]`` and ``S[123:21]`` in ``[254:152]``. The same write-back inverts
+the dump toggle ``T`` (bit 255) from the value that the dump read, so ``T``
+changes at every dump. The sums and ``T`` take no part in the entry's update.
+``model.measure.block_float`` gives ``E`` and the mantissas, and
+``words_block_float`` decodes them from entry words 3 to 7.
+
 Entry layout
 ~~~~~~~~~~~~
 
 An entry is 256 bits, the low half in the first ``sram_256x128`` and the high
 half in the second. Register word ``w`` of the entry (address
-``0x4000 + 8e + w``) is bits ``[32w+31:32w]``. The pipeline writes unused bits
-as 0. A register write changes only the SRAM and never the initialized flag.
+``0x4000 + 8e + w``) is bits ``[32w+31:32w]``. A register write changes only the
+SRAM and never the initialized flag. It leaves the sums and ``T`` as they were,
+so a write of word 3 changes only its bits [10:0], a write of word 4 only its
+bits [23:0], and a write of words 5 to 7 nothing.
 
 =========== ====== ==================================
 bits        width  field
@@ -391,26 +429,48 @@ bits        width  field
 [101:86]    16     ``epoch_prev``
 [104:102]   3      ``code_type``
 [106:105]   2      ``band``
-[127:107]   21     0
+[127:107]   21     ``S[20:0]``, sums (Sums in the entry)
 [143:128]   16     ``count``
 [147:144]   4      ``lock_count``
 [148]       1      ``weak``
 [149]       1      ``locked``
 [150]       1      ``half_cycle``
 [151]       1      ``lli_pending``
-[255:152]   104    0
+[254:152]   103    ``S[123:21]``, sums
+[255]       1      ``T``, dump toggle
 =========== ====== ==================================
 
 Pipeline
 ~~~~~~~~
 
-The unit accepts one dump beat a cycle. From the acceptance of a dump's second
-beat to the write of its entry and record it may take up to 16 cycles: two for
-the registered SRAM read, up to two for the product ``ratio * (...)`` and one
-each for ``G``, ``r`` and its wrap, the slip compare and ``H``. The product is
-the only multiply, 11 by 37 bits, and the ``K * Z`` product is a shift-add of
-a 24-bit count. A request whose entry index matches one in flight waits at the
-entry of the pipeline, so no forwarding is needed.
+The pipeline has nine stages. A dump that it takes in cycle t writes its entry
+and offers its record in cycle t + 9, and the dump arbiter offers a dump two
+cycles after it takes the dump's beat 1, with dumps at least six cycles apart
+(interface specification, Measurement pipeline).
+
+=========== ================================================================
+stage       work
+=========== ================================================================
+1, 2        registered SRAM read, beside the shift-add terms of
+            ``ratio * (...)`` and ``K * Z``
+3           entry read, restart and lock detection, ``dphi``, the last add
+            of ``ratio * (...)``
+4           ``G`` and its wrap, the prediction ``H + dphi``, the smoothing
+            shift
+5           ``r``
+6           wrap of ``r``
+7           slip compare and ``r >>> shift``
+8           ``H`` and the reported code, write command
+9           write-back of the entry and the record
+=========== ================================================================
+
+Both products are shift-add trees, so no multiplier is built. A request whose
+entry index matches one in flight waits at the entry of the pipeline, so no
+forwarding is needed. The sums in block floating point are formed beside the
+first three stages from the ten sums of beat 0: stage 1 finds the exponents at
+which all ten sums fit, stage 2 takes the smallest as ``E`` and stage 3 rounds
+the mantissas. ``S`` and the inverted ``T`` are then held until the dump's
+write-back.
 
 Observation banks
 -----------------
@@ -463,7 +523,9 @@ address  name            access reset        content
 0x801C   OBS_STATE       R      0            ``[1:0]`` bank 0, ``[3:2]`` bank 1 (0 free, 1 filling, 2 full, 3 reading)
 ======== =============== ====== ============ ===================================================
 
-CONFIG reads 0x00042804 at four lanes. ``sample_gap`` is set by every taken word
+This release builds eight lanes only (``LANES`` = 8, the value that the first
+synthesis of the partition chose), so CONFIG reads 0x00044008 in every build.
+``sample_gap`` is set by every taken word
 with the gap bit and ``epoch_collision`` by every epoch word after the kept one in
 its block, as seen by the top. The partitions keep their own ``overrun``,
 ``epoch_collision`` and ``dump_overflow`` bits, and a dump dropped in a partition

@@ -5,6 +5,9 @@ from dataclasses import dataclass
 from . import codes
 
 ENTRIES = 256
+SUM_BITS = 24
+MANTISSA_BITS = 12
+EXPONENT_MAX = 13
 CYCLES_PER_WORD = (154, 120, 115, 154)
 COUNTER_MODULI = (10230, 204600, 15345000)
 
@@ -32,13 +35,19 @@ ENTRY_FIELDS = (
     ("epoch_prev", 86, 16),
     ("code_type", 102, 3),
     ("band", 105, 2),
+    ("sums_low", 107, 21),
     ("count", 128, 16),
     ("lock_count", 144, 4),
     ("weak", 148, 1),
     ("locked", 149, 1),
     ("half_cycle", 150, 1),
     ("lli_pending", 151, 1),
+    ("sums_high", 152, 103),
+    ("toggle", 255, 1),
 )
+
+# entry bits that only a dump writes: the sums and the dump toggle
+ENTRY_READ_ONLY = (((1 << 21) - 1) << 107) | (((1 << 104) - 1) << 152)
 
 # bit fields of the 128-bit record
 RECORD_FIELDS = (
@@ -72,6 +81,54 @@ def pack(values, layout):
     return word
 
 
+# block floating-point copy of a dump's ten sums
+
+def block_float(sums):
+    """Shared exponent and the ten 12-bit mantissas of a dump's signed 24-bit sums."""
+    sums = [to_signed(value, SUM_BITS) for value in sums]
+    smallest = -(1 << (MANTISSA_BITS - 1))
+    largest = (1 << (MANTISSA_BITS - 1)) - 1
+
+    # the smallest exponent at which every sum, rounded half up, fits a mantissa
+    for exponent in range(EXPONENT_MAX + 1):
+        half = (1 << exponent) >> 1
+        mantissas = [(value + half) >> exponent for value in sums]
+        if all(smallest <= mantissa <= largest for mantissa in mantissas):
+            return exponent, mantissas
+    raise ValueError("sums beyond 24 bits")
+
+
+def pack_block_float(exponent, mantissas):
+    """The 124-bit value S: the exponent in [3:0], mantissa a in [12a+15:12a+4]."""
+    value = exponent & 0xF
+    for index, mantissa in enumerate(mantissas):
+        value |= (mantissa & 0xFFF) << (MANTISSA_BITS * index + 4)
+    return value
+
+
+def unpack_block_float(value):
+    """(exponent, signed mantissas) of a 124-bit value S."""
+    return value & 0xF, [to_signed(value >> (MANTISSA_BITS * index + 4), MANTISSA_BITS) for index in range(10)]
+
+
+def entry_block_float(entry):
+    """(exponent, signed mantissas) held in a 256-bit entry."""
+    fields = unpack(entry, ENTRY_FIELDS)
+    return unpack_block_float(fields["sums_low"] | fields["sums_high"] << 21)
+
+
+def words_block_float(words):
+    """(exponent, signed mantissas) from entry words 3 to 7 as read on the register port."""
+    entry = 0
+    for index, word in enumerate(words):
+        entry |= (word & 0xFFFFFFFF) << (32 * (3 + index))
+    return entry_block_float(entry)
+
+
+def block_float_values(exponent, mantissas):
+    return [mantissa << exponent for mantissa in mantissas]
+
+
 @dataclass
 class Registers:
     lock_upper: int = 0x000400
@@ -103,8 +160,8 @@ class Measurement:
         return (self.entries[entry] >> (32 * word)) & 0xFFFFFFFF
 
     def write_entry(self, entry, word, data):
-        mask = 0xFFFFFFFF << (32 * word)
-        self.entries[entry] = (self.entries[entry] & ~mask) | ((data & 0xFFFFFFFF) << (32 * word))
+        mask = (0xFFFFFFFF << (32 * word)) & ~ENTRY_READ_ONLY
+        self.entries[entry] = (self.entries[entry] & ~mask) | (((data & 0xFFFFFFFF) << (32 * word)) & mask)
 
     def process(self, dump, context, kept=True):
         """Update the entry of a dump and return its record as a dict of fields.
@@ -212,7 +269,9 @@ class Measurement:
         )
         if entry["locked"] and kept:
             entry["lli_pending"] = 0
-        entry.update(phi_prev=phi, epoch_prev=dump.epoch_count, code_type=code_type, band=band)
+        sums = pack_block_float(*block_float(dump.accumulators))
+        entry.update(phi_prev=phi, epoch_prev=dump.epoch_count, code_type=code_type, band=band,
+                     sums_low=sums & 0x1FFFFF, sums_high=sums >> 21, toggle=entry["toggle"] ^ 1)
         self.entries[entry_index] = pack(entry, ENTRY_FIELDS)
         self.initialized[entry_index] = True
         return record
