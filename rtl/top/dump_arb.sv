@@ -9,7 +9,7 @@ module dump_arb (
   output logic         out_valid,
   input  logic         out_ready,
   output logic [7:0]   out_entry,
-  output logic [23:0]  out_prompt,
+  output logic [239:0] out_sums,
   output logic [15:0]  out_code_phase,
   output logic [20:0]  out_gen_count,
   output logic [15:0]  out_carr_phase,
@@ -59,9 +59,9 @@ module dump_arb (
   end
 
   // beat register, loaded in the cycle that dump_ready is high
-  // only the fields that the measurement unit uses are kept, which are the
-  // prompt in-phase sum of beat 0 and the snapshot of beat 1 below bit 129
-  // without the low halves of the two phases.
+  // it keeps only the snapshot fields of beat 1 that the measurement unit
+  // uses, which lie below bit 129 and leave out the low halves of the two
+  // phases. the ten sums of beat 0 go straight to their own register below.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -133,8 +133,8 @@ module dump_arb (
 
   // whole dump towards the measurement unit
   always_ff @(posedge clk) begin
-    if (state == CHECK && beat_valid && !beat_last) begin
-      out_prompt <= beat_upper[119:96];
+    if (state == ASK && dump_valid[grant] && !dump_last[grant]) begin
+      out_sums <= dump_data[240*grant +: 240];
     end
   end
 

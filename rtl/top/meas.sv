@@ -4,7 +4,7 @@ module meas (
   input  logic         dump_valid,
   output logic         dump_ready,
   input  logic [7:0]   dump_entry,
-  input  logic [23:0]  dump_prompt,
+  input  logic [239:0] dump_sums,
   input  logic [15:0]  dump_code_phase,
   input  logic [20:0]  dump_gen_count,
   input  logic [15:0]  dump_carr_phase,
@@ -170,6 +170,7 @@ module meas (
   end
 
   // stage 1, prompt step and nominal code
+  logic [239:0] s1_sums;
   logic [23:0] s1_prompt;
   logic [15:0] s1_code_phase;
   logic [20:0] s1_gen_count;
@@ -198,7 +199,7 @@ module meas (
 
   always_ff @(posedge clk) begin
     if (take_dump) begin
-      s1_prompt <= dump_prompt;
+      s1_sums <= dump_sums;
       s1_code_phase <= dump_code_phase;
       s1_gen_count <= dump_gen_count;
       s1_phi <= {dump_carr_cycles, dump_carr_phase};
@@ -231,6 +232,8 @@ module meas (
     end
   end
 
+  assign s1_prompt = s1_sums[119:96];
+
   logic [20:0] s1_step_early;
   logic [20:0] s1_step_wrap;
   logic [20:0] s1_step;
@@ -241,6 +244,74 @@ module meas (
   assign s1_step = (s1_gen_count >= 21'd4) ? s1_step_early : s1_step_wrap;
 
   assign s1_strong = $signed(s1_prompt) >= $signed(lock_upper) || $signed(s1_prompt) <= $signed(lock_lower);
+
+  // stage 1, exponents at which all ten sums fit a mantissa
+  // a sum fits at e when (acc + 2^(e-1)) >>> e lies in -2048 .. 2047, which is
+  // when its bits from 11 + e up, sign-extended to 25 bits, are all equal once
+  // the rounding carry out of bits e-1 .. 10+e is added to them.
+  logic [24:0] s1_wide;
+  logic [24:0] s1_field;
+  logic [24:0] s1_high;
+  logic        s1_carry;
+  logic [13:0] s1_fit;
+
+  always_comb begin
+    s1_fit = 14'h3fff;
+    for (int a = 0; a < 10; a++) begin
+      s1_wide = {s1_sums[24*a+23], s1_sums[24*a +: 24]};
+      for (int e = 0; e < 14; e++) begin
+        s1_high = 25'h1ffffff << (11 + e);
+        s1_field = s1_wide & s1_high;
+        if (e == 0) begin
+          s1_carry = 1'b0;
+        end else begin
+          s1_carry = &s1_wide[e-1 +: 12];
+        end
+        if (s1_carry) begin
+          s1_fit[e] = s1_fit[e] && (s1_field == s1_high || s1_field == (s1_high ^ (25'd1 << (11 + e))));
+        end else begin
+          s1_fit[e] = s1_fit[e] && (s1_field == s1_high || s1_field == 25'd0);
+        end
+      end
+    end
+  end
+
+  logic [13:0] s2_fit;
+  logic [3:0]  s2_exponent;
+
+  always_ff @(posedge clk) begin
+    s2_fit <= s1_fit;
+  end
+
+  // stage 2, shared exponent, the smallest that fits
+  always_comb begin
+    s2_exponent = 4'd13;
+    for (int e = 12; e >= 0; e--) begin
+      if (s2_fit[e]) begin
+        s2_exponent = 4'(e);
+      end
+    end
+  end
+
+  logic [3:0] s3_exponent;
+
+  always_ff @(posedge clk) begin
+    s3_exponent <= s2_exponent;
+  end
+
+  // stage 3, mantissas rounded half up
+  // s1_sums holds its dump until the next dump is taken, at least six cycles
+  // later, so it still serves here without a copy.
+  logic [25:0]  s3_scaled [10];
+  logic [123:0] s3_sums;
+
+  always_comb begin
+    s3_sums[3:0] = s3_exponent;
+    for (int a = 0; a < 10; a++) begin
+      s3_scaled[a] = {s1_sums[24*a+23], s1_sums[24*a +: 24], 1'b0} >> s3_exponent;
+      s3_sums[12*a+4 +: 12] = s3_scaled[a][12:1] + {11'd0, s3_scaled[a][0]};
+    end
+  end
 
   logic [47:0] s2_code;
   logic        s2_tenfold;
@@ -363,6 +434,19 @@ module meas (
   // stage 3, entry state, restart and lock detection
   logic [127:0] state_low;
   logic [127:0] state_high;
+  logic [123:0] held_sums;
+  logic         held_toggle;
+
+  // sums and toggle of the dump, held for its write-back in stage 9. the next
+  // dump reaches stage 3 no sooner than six cycles later, in stage 9 of this
+  // one, so a single register is enough.
+  always_ff @(posedge clk) begin
+    if (stage_valid[3] && stage_dump[3]) begin
+      held_sums <= s3_sums;
+      held_toggle <= !state_high[127];
+    end
+  end
+
   logic [47:0]  s3_smooth;
   logic [37:0]  s3_phi_prev;
   logic [15:0]  s3_epoch_prev;
@@ -789,8 +873,9 @@ module meas (
   // a locked record clears the pending loss of lock only if a bank takes it
   assign lli_pending = s9_lli && !(s9_locked && rec_accept);
 
-  assign entry_low = {21'd0, s9_band, s9_code_type, s9_epoch_count, s9_phi, s9_smooth};
-  assign entry_high = {104'd0, lli_pending, s9_half_cycle, s9_locked, s9_weak, s9_lock_count, s9_count};
+  assign entry_low = {held_sums[20:0], s9_band, s9_code_type, s9_epoch_count, s9_phi, s9_smooth};
+  assign entry_high = {held_toggle, held_sums[123:21], lli_pending, s9_half_cycle, s9_locked, s9_weak,
+                       s9_lock_count, s9_count};
 
   assign rec_valid = stage_valid[9];
   assign rec_data = {s9_prompt, s9_carrier, s9_report, s9_shift, s9_weak_epoch, s9_restart, s9_data_bit,
@@ -818,14 +903,20 @@ module meas (
 
   // state memories
   // a register write replaces one 32-bit word of the half read in stage 1 and
-  // writes that half back in stage 3, straight from the read register.
+  // writes that half back in stage 3, straight from the read register. the
+  // sums and the dump toggle are kept as read, so only dumps change them.
+  localparam logic [127:0] WRITABLE_LOW = {21'd0, {107{1'b1}}};
+  localparam logic [127:0] WRITABLE_HIGH = {104'd0, {24{1'b1}}};
+
   logic [127:0] merged;
+  logic [127:0] writable;
 
   always_comb begin
     merged = reg_word[2] ? state_high : state_low;
+    writable = reg_word[2] ? WRITABLE_HIGH : WRITABLE_LOW;
     for (int i = 0; i < 4; i++) begin
       if (reg_word[1:0] == 2'(i)) begin
-        merged[32*i +: 32] = reg_wdata;
+        merged[32*i +: 32] = (reg_wdata & writable[32*i +: 32]) | (merged[32*i +: 32] & ~writable[32*i +: 32]);
       end
     end
   end

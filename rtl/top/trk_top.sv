@@ -68,7 +68,7 @@ module trk_top (
   logic         dump_out_valid;
   logic         dump_out_ready;
   logic [7:0]   dump_entry;
-  logic [23:0]  dump_prompt;
+  logic [239:0] dump_sums;
   logic [15:0]  dump_code_phase;
   logic [20:0]  dump_gen_count;
   logic [15:0]  dump_carr_phase;
@@ -318,7 +318,7 @@ module trk_top (
     .out_valid       (dump_out_valid),
     .out_ready       (dump_out_ready),
     .out_entry       (dump_entry),
-    .out_prompt      (dump_prompt),
+    .out_sums        (dump_sums),
     .out_code_phase  (dump_code_phase),
     .out_gen_count   (dump_gen_count),
     .out_carr_phase  (dump_carr_phase),
@@ -335,7 +335,7 @@ module trk_top (
     .dump_valid       (dump_out_valid),
     .dump_ready       (dump_out_ready),
     .dump_entry       (dump_entry),
-    .dump_prompt      (dump_prompt),
+    .dump_sums        (dump_sums),
     .dump_code_phase  (dump_code_phase),
     .dump_gen_count   (dump_gen_count),
     .dump_carr_phase  (dump_carr_phase),
