@@ -23,7 +23,8 @@
       "+test=l5_mid",
       "+test=obs_stall",
       "+test=codes",
-      "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset"
+      "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset",
+      "+test=turn_edges,lane_edges,dump_overflow,overrun,code_edges"
     ]
   },
   "spec": "doc/plan.rst",

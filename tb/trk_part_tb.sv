@@ -11,6 +11,7 @@ module trk_part_tb;
   // step opcodes, as in tests/gen/bench_case.py
   localparam logic [7:0] PART_WRITE = 8'h10;
   localparam logic [7:0] PART_READ = 8'h11;
+  localparam logic [7:0] PART_READY = 8'h12;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -215,6 +216,7 @@ module trk_part_tb;
 
   // dump bus
   logic [15:0]  ready_lfsr = 16'h5eed;
+  logic [1:0]   ready_mode = 2'd0;
   logic         dump_seen_valid = 1'b0;
   logic         dump_seen_ready = 1'b0;
   logic         dump_seen_last = 1'b0;
@@ -227,7 +229,7 @@ module trk_part_tb;
 
   always @(negedge clk) begin
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
-    dump_ready = ready_lfsr[1:0] != 2'b00;
+    dump_ready = ready_mode == 2'd0 ? ready_lfsr[1:0] != 2'b00 : ready_mode == 2'd2;
   end
 
   task automatic take_dump(input logic [239:0] beat1);
@@ -320,6 +322,7 @@ module trk_part_tb;
     answers = 0;
     answer_data = '0;
     ready_lfsr = 16'h5eed;
+    ready_mode = 2'd0;
     dump_ready = 1'b0;
     dump_seen_valid = 1'b0;
     dump_seen_ready = 1'b0;
@@ -366,6 +369,11 @@ module trk_part_tb;
         cfg_access(1'b0, addr, 32'd0, value);
         if ((value & mask) != (data & mask)) begin
           fail($sformatf("read of %h gave %h, expected %h under mask %h", addr, value, data, mask));
+        end
+      end else if (op == PART_READY) begin
+        ready_mode = data[1:0];
+        if (ready_mode != 2'd0) begin
+          dump_ready = ready_mode == 2'd2;
         end
       end else begin
         fail($sformatf("unknown step opcode %h", op));

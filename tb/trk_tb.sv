@@ -32,6 +32,9 @@ module trk_tb;
   localparam logic [7:0] OP_FIGURE_START = 8'h60;
   localparam logic [7:0] OP_FIGURE_STOP = 8'h61;
 
+  // read flag, as in tests/gen/bench_case.py
+  localparam logic [7:0] FLAG_TOGGLE = 8'h02;
+
   localparam int EVENT_EPOCH = 1;
   localparam int EVENT_READY = 2;
 
@@ -677,6 +680,25 @@ module trk_tb;
     end
   endtask
 
+  // dump toggles of the measurement entries
+  // the toggle after power-up is unknown, so the first read of an entry's toggle in a case fixes its
+  // offset from the model's, and every later read must keep that offset
+  bit toggle_seen [256];
+  bit toggle_offset [256];
+
+  task automatic check_toggle(input logic [15:0] addr, input logic value, input logic expected);
+    int entry;
+
+    entry = addr[10:3];
+    if (!toggle_seen[entry]) begin
+      toggle_seen[entry] = 1'b1;
+      toggle_offset[entry] = value ^ expected;
+    end else if ((value ^ toggle_offset[entry]) != expected) begin
+      fail($sformatf("dump toggle of entry %0d reads %0d, the model's changes from the first read give %0d", entry,
+                     value, expected ^ toggle_offset[entry]));
+    end
+  endtask
+
   // sequencer
   task automatic run_script();
     logic [7:0] op;
@@ -753,6 +775,9 @@ module trk_tb;
           reg_access(1'b0, addr, 32'h0, value);
           if ((value & mask) != (data & mask)) begin
             fail($sformatf("read of %h gave %h, expected %h under mask %h", addr, value, data, mask));
+          end
+          if ((flags & FLAG_TOGGLE) != 0) begin
+            check_toggle(addr, value[31], data[31]);
           end
         end
 
@@ -890,6 +915,9 @@ module trk_tb;
     order_misses = 0;
     order_note = "";
     marker_total = 0;
+    for (int i = 0; i < 256; i++) begin
+      toggle_seen[i] = 1'b0;
+    end
     step = -1;
   endtask
 

@@ -41,6 +41,7 @@ OP_FIGURE_STOP = 0x61
 FLAG_STRICT = 0x01
 FLAG_BASE = 0x01
 FLAG_MARKER = 0x01
+FLAG_TOGGLE = 0x02
 
 EVENT_EPOCH = 1
 EVENT_READY = 2
@@ -219,6 +220,18 @@ class Case:
         value = self.tracker.read(address) if expected is None else expected
         self.emit(OP_READ, 0, 0, address, value, mask)
         self.part_step(PART_READ, address, value, mask)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+        return value
+
+    def read_entry(self, partition, channel, word):
+        """A read of a measurement entry word. Bit 31 of word 7 is the dump toggle, whose value after
+        power-up is unknown, so the bench compares its changes with the model's from the first read on."""
+        address = entry_address(partition, channel, word)
+        if word != 7:
+            return self.read(address)
+        value = self.tracker.read(address)
+        self.emit(OP_READ, FLAG_TOGGLE, 0, address, value, 0x7FFFFFFF)
         if self.now is not None:
             self.now += ACCESS_NS * 1000
         return value
@@ -498,3 +511,155 @@ def channel_setup(satellite, code_type, sample, spacing=16, code_offset=0.0, dop
     target.code_phase = satellite.code_phase + code_offset
     target.doppler = satellite.doppler + doppler_error
     return model.channel_words(target, code_type, sample, spacing=spacing)
+
+
+# partition bench alone
+
+PART_READY = 0x12
+DUMP_READY_RANDOM = 0
+DUMP_READY_LOW = 1
+DUMP_READY_HIGH = 2
+CLK_PS = 943
+# case times sit 300 ps into a clk cycle, so that the bench's waits for a falling edge never meet one
+EDGE_OFFSET_PS = 300
+
+
+class PartitionCase:
+    """A case for tb/trk_part_tb.sv alone, timed in clk cycles.
+
+    A word stepped to cycle k is on smp_valid in cycle k + 1, and a request stepped to cycle k is taken in
+    cycle k + 2 when cfg_ready is high. The model stands in for partition 0 of a Tracker.
+    """
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.seed = seed
+        self.tracker = model.Tracker()
+        self.partition = self.tracker.partitions[0]
+        self.takes = []
+        self.epochs = set()
+        self.steps = []
+        self.pending = {}
+        self.dropped = set()
+        self.now = None
+        self.watchdog_us = 40
+        self.packed = None
+
+    def synthesize(self, satellites, words):
+        bands = model.synthesize(satellites, 8 * words, seed=self.seed)
+        self.packed = np.stack([model.pack_words(i, q) for i, q in bands], axis=1)
+
+    # stream and turns
+
+    def add_block(self, spacing, epoch=None, longer=0, first=200):
+        """256 words, one every spacing cycles and the first longer ones a cycle later, with an optional
+        epoch word at a position."""
+        assert spacing >= 8, "smp_valid pulses are at least 8 cycles apart"
+        take = self.takes[-1] if self.takes else first - spacing
+        if epoch is not None:
+            self.epochs.add(len(self.takes) + epoch)
+        for index in range(256):
+            take += spacing + (index < longer)
+            self.takes.append(take)
+
+    def word_cycle(self, index):
+        return self.takes[index] + 1
+
+    def pass_start(self, block):
+        """Channel 0's turn cycle 0 in the pass over block, for a pass that starts at the swap."""
+        return self.word_cycle(256 * block + 255) + 3
+
+    def turn_start(self, block, channel, enables):
+        return self.pass_start(block) + sum(264 if enabled else 1 for enabled in enables[:channel])
+
+    def pass_end(self, block, enables):
+        return self.turn_start(block, len(enables), enables)
+
+    # model
+
+    def advance(self, word):
+        """Take words into the model up to, not including, this index."""
+        while self.tracker.word_count < word:
+            index = self.tracker.word_count
+            for address, data in self.pending.pop(index, []):
+                self.tracker.write(address, data)
+            values = self.packed[index]
+            self.tracker.take_word(int(values[0]), int(values[1]), int(values[2]), index in self.epochs)
+        for address, data in self.pending.pop(self.tracker.word_count, []):
+            self.tracker.write(address, data)
+
+    def model_write(self, address, data, word=None):
+        """The model takes a write now, or before the given word."""
+        if word is None or word == self.tracker.word_count:
+            self.tracker.write(address, data)
+        else:
+            assert word > self.tracker.word_count, "model write scheduled in the past"
+            self.pending.setdefault(word, []).append((address, data))
+
+    def partition_dumps(self):
+        return [dump for _, dump in self.tracker.result.dumps if dump.partition == 0]
+
+    # steps
+
+    def at(self, cycle):
+        assert self.now is None or self.now <= cycle, f"{self.name}: step at cycle {cycle} comes too late"
+        self.now = cycle
+
+    def at_transfer(self, cycle):
+        """The next request is taken in this cycle."""
+        self.at(cycle - 2)
+
+    def step(self, op, address, data, mask=0xFFFFFFFF, cycles=30):
+        self.steps.append((self.now, op, address, data, mask))
+        if self.now is not None:
+            self.now += cycles
+
+    def write(self, address, data, word=None):
+        self.step(PART_WRITE, address, data)
+        self.model_write(address, data, word)
+
+    def read(self, address, mask=0xFFFFFFFF, expected=None):
+        value = self.tracker.read(address) if expected is None else expected
+        self.step(PART_READ, address, value, mask)
+        return value
+
+    def dump_ready(self, mode):
+        """dump_ready from this cycle on: random, held low or held high."""
+        self.step(PART_READY, 0, mode, cycles=2)
+
+    # files
+
+    def write_files(self, command, records=None, folder=None):
+        folder = (folder or CASES) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        banner = f"// generated by {command}, do not edit\n"
+        words = self.tracker.word_count
+        assert words == len(self.takes), f"{self.name}: the model took {words} of {len(self.takes)} words"
+
+        with open(folder / "part_words.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{words:036x}\n")
+            for index in range(words):
+                values = self.packed[index]
+                data = int(values[0]) | (int(values[1]) << 32) | (int(values[2]) << 64)
+                take = self.takes[index] * CLK_PS + EDGE_OFFSET_PS
+                file.write(f"{(take << 104) | (int(index in self.epochs) << 96) | data:036x}\n")
+
+        with open(folder / "part_script.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{(self.watchdog_us * 1000) << 64 | len(self.steps):036x}\n")
+            for cycle, op, address, data, mask in self.steps:
+                flags = 0 if cycle is None else PART_TIMED
+                time = 0 if cycle is None else cycle * CLK_PS + EDGE_OFFSET_PS
+                value = (flags << 136) | (op << 128) | (time << 80) | (address << 64) | (data << 32) | mask
+                file.write(f"{value:036x}\n")
+
+        kept = [dump for index, dump in enumerate(self.partition_dumps()) if index not in self.dropped]
+        with open(folder / "part_dumps.hex", "w") as file:
+            file.write(banner)
+            file.write(f"{len(kept):0122x}\n")
+            for dump in kept:
+                beat0, beat1 = dump.beats()
+                value = (dump.channel << (2 * PART_BEATS)) | (beat1 << PART_BEATS) | beat0
+                file.write(f"{value:0122x}\n")
+        return kept

@@ -269,9 +269,10 @@ def case_cfg_active():
         case.read(0x8001)
         for address in (bc.LOCK_UPPER, bc.LOCK_LOWER, bc.LOCK_COUNT, bc.SMOOTH, bc.SLIP, bc.STATUS):
             case.read(address)
-        for address in (0x8002, 0x80FF, 0x4800, 0x47FF, 0x5000, 0x9000, 0xC123, 0xFFFF):
+        # the last measurement entry has never been dumped, so its sums are unknown
+        for address in (0x8002, 0x80FF, 0x4800, 0x47FC, 0x5000, 0x9000, 0xC123, 0xFFFF):
             case.write(address, 0xFFFFFFFF)
-            case.read(address)
+            case.read(address, mask=0x00FFFFFF if address == 0x47FC else 0xFFFFFFFF)
         for address in (bc.LOCK_COUNT, bc.SMOOTH, bc.SLIP, bc.LOCK_UPPER):
             case.write(address, 0xFFFFFFFF)
             case.read(address)
@@ -586,7 +587,7 @@ def meas_order_case(order):
             case.write(entry_address(1 + block % 2, channel, 3), value)
         case.window(block + 1)
         for channel in range(channels):
-            case.read(entry_address(1 + block % 2, channel, 3))
+            case.read(entry_address(1 + block % 2, channel, 3), mask=0x7FF)
         case.close_window()
     finish(case, 5, status_checks([0]))
     return case
@@ -1061,6 +1062,375 @@ def case_strobe_adc_reset():
     return case
 
 
+def entry_sums(case, partition, channel):
+    """The model's sums and dump toggle of a measurement entry."""
+    entry = case.tracker.measurement.entries[64 * partition + channel]
+    return model.entry_block_float(entry), entry >> 255
+
+
+def read_entries(case, entries):
+    """Words 2 to 7 of each entry. The window that follows checks that they end in time."""
+    for partition, channel in entries:
+        for word in range(2, 8):
+            case.read_entry(partition, channel, word)
+
+
+def case_sums():
+    """The ten sums of every enabled channel read from the measurement entries after two epochs, register writes
+    that must leave the sums and the dump toggle alone, and the coherent read of one entry across a dump that
+    leaves word 2 as it was."""
+    case = small_case("sums", seed=41, blocks=9)
+    quiet = [model.Satellite(band=band, prn=prn, code_phase=333.3, doppler=-600.0, cn0=0.0)
+             for band, prn in ((L1, 5), (L2, 4), (L5, 3), (L1, 7))]
+    quiet_codes = (codes.CA, codes.L2CM, codes.L5Q, codes.CA)
+    placements = [(index % 4, 4 + 9 * (index // 4), entry) for index, entry in enumerate(case.plan[:12])]
+    placements += [(partition, 40 + partition, (sat, code_type, 10 + partition, 0.0, 0.0))
+                   for partition, (sat, code_type) in enumerate(zip(quiet, quiet_codes))]
+
+    # a carrier rate of 0 holds carr_cycles, so two first dumps in a row leave word 2 as it was
+    coherent = (1, 0)
+    coherent_words = channel_words(case, (case.sats[0], codes.CA, 12, 0.0, 0.0))
+    coherent_words[1] = 0
+    entries = [(partition, channel) for partition, channel, _ in placements] + [coherent]
+    written = ((0, 4), (3, 22))
+    for block in (0, 1, 4, 7):
+        case.epoch(256 * block + 128)
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, entry in placements:
+            load_channel(case, partition, channel, channel_words(case, entry))
+        load_channel(case, *coherent, coherent_words)
+    power_up(case, configure)
+
+    case.after_pass(1)
+    first = {entry: entry_sums(case, *entry) for entry in entries}
+    read_entries(case, entries)
+
+    # writes of words 3 to 7 change only the other fields of words 3 and 4
+    case.window(4)
+    for word in range(3, 8):
+        case.write(entry_address(*written[0], word), 0xFFFFFFFF)
+        case.write(entry_address(*written[1], word), 0)
+    for entry in written:
+        assert entry_sums(case, *entry) == first[entry], f"a register write changed the sums of {entry}"
+        for word in range(2, 8):
+            case.read_entry(*entry, word)
+    case.write(cfg_address(*coherent, 8), 1)
+    case.close_window()
+
+    case.after_pass(4)
+    second = {entry: entry_sums(case, *entry) for entry in entries}
+    read_entries(case, entries)
+    assert all(second[entry][1] != first[entry][1] for entry in entries), "an entry missed the dump at block 4"
+    exponents = sorted({sums[0][0] for sums in list(first.values()) + list(second.values())})
+    assert exponents == [0, 1, 2, 3], f"exponents {exponents} are not those that the case was built to cover"
+
+    # the coherent read: words 2 and 7 before the entry's dump, then words 3 to 6, 7 and 2 after it
+    case.window(7)
+    case.write(cfg_address(*coherent, 8), 1)
+    case.close_window()
+    case.advance(256 * 7 + 255)
+    boundary = case.take_ps(256 * 7 + 255)
+    case.at_ps(boundary - 1500 * 1000, strict=True)
+    before = [case.read_entry(*coherent, word) for word in (2, 7)]
+    assert case.now + bc.MARGIN_NS * 1000 < boundary
+    case.advance(256 * 8)
+    case.at_ps(case.turn_start_ps(7, *coherent) + 1000 * 1000, strict=True)
+    for word in range(3, 7):
+        case.read_entry(*coherent, word)
+    after = [case.read_entry(*coherent, word) for word in (7, 2)]
+    assert before[0] == after[1], "word 2 changed, so this dump would not show the hole that the toggle closes"
+    assert (before[1] ^ after[0]) >> 31 == 1, "the dump toggle did not change"
+    finish(case, 7, status_checks())
+    return case
+
+
+# partition bench alone
+
+PART_STATUS = 16
+PART_PASSES = 17
+STATUS_RUNNING = 0x1
+STATUS_OVERRUN = 0x2
+STATUS_DUMP_OVERFLOW = 0x8
+
+
+def part_words(entry, block):
+    sat, code_type, spacing, code_offset, doppler_error = entry
+    return bc.channel_setup(sat, code_type, bc.WORDS_PER_BLOCK * 8 * block, spacing, code_offset, doppler_error)
+
+
+def read_status(case, value):
+    """Partition status by the interface rules. The model keeps epoch_collision alone, so it must agree on
+    that bit and read 0 in the others."""
+    address = cfg_address(0, 0, PART_STATUS)
+    model_value = case.tracker.read(address)
+    assert model_value == value & 0x4, f"{case.name}: model status {model_value:#x} against {value:#x}"
+    case.read(address, expected=value)
+
+
+# flags of register 8 change in these turn cycles: (channel, turn cycle, data)
+EDGE_WRITES = ((1, 0, 1), (2, 1, 1), (3, 5, 1), (4, 6, 1), (5, 6, 0), (6, 5, 0))
+
+
+def case_turn_edges():
+    """Enable writes whose flags change in turn cycles 0, 1, 5 and 6 of running channels, reads of a live word
+    inside and after its channel's turn, and single-word writes each followed by a read of all eight words."""
+    case = bc.PartitionCase("turn_edges", seed=33)
+    sats = satellites()
+    case.synthesize(sats, 3 * bc.WORDS_PER_BLOCK)
+    for block in range(3):
+        case.add_block(10, epoch=100)
+    plan = channel_plan(sats, 7, seed=33)
+
+    # one word at a time into a disabled channel, which must leave the other seven words alone
+    spare = 10
+    first = [0x13579BDF * (register + 1) & 0xFFFFFFFF for register in range(8)]
+    for register, value in enumerate(first):
+        case.write(cfg_address(0, spare, register), value)
+    for register in range(8):
+        case.write(cfg_address(0, spare, register), ~first[register] & 0xFFFFFFFF)
+        for other in range(8):
+            case.read(cfg_address(0, spare, other))
+
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+    enables = list(case.partition.enable)
+    case.at(0)
+    case.read(cfg_address(0, 0, 18))
+
+    # the writes in the pass over block 1: up to turn cycle 5 the model takes them before the pass,
+    # from turn cycle 6 after it. A write of 0 in turn cycles 1 to 5 runs the turn as a write of 1 does
+    # and leaves the channel disabled.
+    case.advance(256 + 255)
+    for channel, turn_cycle, data in EDGE_WRITES:
+        address = cfg_address(0, channel, 8)
+        case.at_transfer(case.turn_start(1, channel, enables) + turn_cycle - 2)
+        case.step(bc.PART_WRITE, address, data)
+        if turn_cycle <= 5:
+            case.model_write(address, 1)
+        else:
+            case.model_write(address, data, word=512)
+    case.advance(512)
+    case.partition.enable[6] = False
+
+    dumps = {dump.channel: dump for dump in case.partition_dumps()[7:14]}
+    for channel in (1, 2, 3, 6):
+        assert dumps[channel].first_dump == 1 and dumps[channel].epoch_count == 0, dumps[channel]
+    for channel in (0, 4, 5):
+        assert dumps[channel].first_dump == 0 and dumps[channel].epoch_count == 1, dumps[channel]
+
+    case.at(case.pass_end(1, enables) + 60)
+    flags = [case.read(cfg_address(0, channel, 8)) for channel in range(7)]
+    assert flags == [1, 1, 1, 1, 7, 6, 0], flags
+
+    # live carrier phase of channel 0 inside its turn of the pass over block 2, then after it
+    case.advance(512 + 255)
+    enables = list(case.partition.enable)
+    before = case.tracker.read(cfg_address(0, 0, 0))
+    case.at_transfer(case.turn_start(2, 0, enables) + 40)
+    case.read(cfg_address(0, 0, 0))
+    case.read(cfg_address(0, 1, 0))
+    case.advance(768)
+    after = case.tracker.read(cfg_address(0, 0, 0))
+    assert after != before
+    case.at_transfer(case.turn_start(2, 2, enables) + 40)
+    case.read(cfg_address(0, 0, 0), expected=after)
+
+    dumps = {dump.channel: dump for dump in case.partition_dumps()[14:]}
+    assert sorted(dumps) == [0, 1, 2, 3, 4]
+    assert dumps[4].first_dump == 1 and dumps[4].epoch_count == 0, dumps[4]
+    return case
+
+
+# lanes with a tap on a chip edge at spacing 4, for a code phase of 0 and of half a chip
+CHIP_SETS = ({0, 1, 2, 6, 7}, {2, 3, 4, 5, 6})
+
+
+def edge_position(first, prn, fraction, rate, targets):
+    """First prompt step from first on at which each target (lane, cycle, side) has a tap on a chip edge
+    (side 0) or a unit below one (side -1) between two chips that differ."""
+    init = codes.code_init(codes.L5I, prn)
+    for position in range(first, first + 400):
+        sequence = codes.chips(codes.L5I, init, position - 8, 320)
+        found = True
+        for lane, cycle, side in targets:
+            total = fraction + cycle * 8 * rate
+            base = 8 + (total >> 32)
+            edges = []
+            for tap in range(5):
+                x = (total & 0xFFFFFFFF) + lane * rate + (tap - 2) * (4 << 27)
+                if x % (1 << 32) == side % (1 << 32):
+                    edges.append(sequence[base + (x >> 32)] != sequence[base + ((x - 1 - 2 * side) >> 32)])
+            assert edges, f"no tap of lane {lane} at the edge in cycle {cycle}"
+            found = found and any(edges)
+        if found:
+            return position
+    raise AssertionError(f"no prompt step from {first} puts differing chips at the edges {targets}")
+
+
+# (side, step, lanes): side 0 puts a sample exactly on an edge and side -1 a unit below one
+EDGE_GROUPS = ((0, 1, range(8)), (-1, 1, range(8)), (0, 7, (1, 3, 5, 7)), (-1, 8, (1, 3, 5, 7)))
+
+
+def case_lane_edges():
+    """Carrier and code phases of each lane exactly on a boundary of the phase table or of a chip, or a unit
+    below one, so that an error of either sign in any lane offset moves a table index or a tap."""
+    case = bc.PartitionCase("lane_edges", seed=35)
+    case.synthesize(satellites(), bc.WORDS_PER_BLOCK)
+    case.add_block(25, epoch=255)
+
+    # sample n of a turn (lane n mod 8 in cycle n div 8) has carrier phase p + n r. A rate of 2^29 - d puts
+    # the samples d apart below octant boundaries and a rate of d puts them d apart above, so a whole turn
+    # stays within 2,048 d of a boundary, and p puts sample n0 of the chosen lane on the boundary or a unit
+    # below it. The lane offsets (multiples of the rate) have most low bits 1 at 2^29 - d and most low bits
+    # 0 at d, and steps 1 and 7, or 1 and 8, leave no low bit of the offsets 3r, 5r and 7r at one value, so
+    # a stuck offset bit gives an error of the sign that the side catches.
+    # Code rates 2^29 -/+ d with spacing 4 do the same for the taps that sit a whole number of eighth chips
+    # from the prompt, at prompt steps where the two chips at the edge differ.
+    channel = 0
+    for side, step, lanes in EDGE_GROUPS:
+        for lane in lanes:
+            crossing = 1000 + 8 * channel + lane
+            carr_rate = (1 << 29) - step if side == 0 else step
+            carr_phase = side - crossing * carr_rate & 0xFFFFFFFF
+            assert (carr_phase + crossing * carr_rate - side) % (1 << 29) == 0
+
+            code_rate = (1 << 29) - step if side == 0 else (1 << 29) + step
+            eighths = 0 if lane in CHIP_SETS[0] else 4
+            fraction = (eighths << 29) + side + (step * crossing if side == 0 else -step * crossing) & 0xFFFFFFFF
+            prn = 1 + channel % 4
+            position = edge_position(1000 + 37 * channel, prn, fraction, code_rate,
+                                     ((lane, crossing // 8, side),))
+            words = custom_words(codes.L5I, L5, position, code_rate, 4, carr_phase, carr_rate,
+                                 code_fraction=fraction, prn=prn)
+            load_channel(case, 0, channel, words)
+            channel += 1
+    case.at(0)
+    case.read(cfg_address(0, 0, 18))
+    case.advance(bc.WORDS_PER_BLOCK)
+    assert len(case.partition_dumps()) == channel
+    return case
+
+
+def case_dump_overflow():
+    """dump_ready held low over a pass in which four channels dump, except for two cycles that take the first
+    dump while the second waits. The third dump takes the freed entry, the fourth finds both full and is
+    dropped, and dump_overflow holds until it is written with 1. The dropped channel's next dump follows as
+    if the dropped one had been sent."""
+    case = bc.PartitionCase("dump_overflow", seed=37)
+    sats = satellites()
+    case.synthesize(sats, 2 * bc.WORDS_PER_BLOCK)
+    case.add_block(8, epoch=100)
+    case.add_block(8, epoch=100)
+    plan = channel_plan(sats, 4, seed=37)
+    channels = (3, 17, 40, 63)
+    for channel, entry in zip(channels, plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+    enables = list(case.partition.enable)
+    case.at(0)
+    read_status(case, 0)
+
+    case.at(case.word_cycle(200))
+    case.dump_ready(bc.DUMP_READY_LOW)
+    pulse = case.turn_start(0, channels[2], enables) - 60
+    assert pulse > case.turn_start(0, channels[1], enables) + 100 + 40
+    case.at(pulse)
+    case.dump_ready(bc.DUMP_READY_HIGH)
+    case.at(pulse + 2)
+    case.dump_ready(bc.DUMP_READY_LOW)
+    case.advance(bc.WORDS_PER_BLOCK)
+    dumps = case.partition_dumps()
+    assert [dump.channel for dump in dumps] == list(channels)
+    assert all(dump.first_dump == 1 for dump in dumps)
+    case.dropped.add(3)
+
+    case.at(case.pass_end(0, enables) + 100)
+    read_status(case, STATUS_DUMP_OVERFLOW)
+    case.write(cfg_address(0, 0, PART_STATUS), 0x7)
+    read_status(case, STATUS_DUMP_OVERFLOW)
+    case.dump_ready(bc.DUMP_READY_RANDOM)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_DUMP_OVERFLOW)
+    read_status(case, 0)
+    assert case.now + 100 < case.pass_start(1)
+
+    case.advance(2 * bc.WORDS_PER_BLOCK)
+    later = case.partition_dumps()[4:]
+    assert all(dump.first_dump == 0 and dump.epoch_count == 1 for dump in later), later
+    return case
+
+
+def case_overrun():
+    """Halves that swap while the last channels of a pass take their single cycles, after the last ring read
+    of the pass. overrun is set, the next pass starts when the running one ends and processes its own block,
+    and the bit holds until it is written with 1."""
+    case = bc.PartitionCase("overrun", seed=39)
+    sats = satellites()
+    case.synthesize(sats, 4 * bc.WORDS_PER_BLOCK)
+    case.add_block(9, epoch=100)
+    case.add_block(9, epoch=100)
+    # block 2's epoch word arrives early in the pass over block 1, which keeps its own half's index
+    case.add_block(8, epoch=3, longer=90)
+    case.add_block(11, epoch=200)
+    plan = channel_plan(sats, 8, seed=39)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+    enables = list(case.partition.enable)
+    length = case.pass_end(0, enables) - case.pass_start(0)
+
+    # pass 0 ends before the swap after block 1. The swap after block 2 falls between the last ring read of
+    # pass 1 (turn cycle 258 of channel 7) and its end, and pass 2 ends before the swap after block 3.
+    swap = [case.word_cycle(256 * block + 255) for block in range(4)]
+    last_read = case.turn_start(1, 7, enables) + 258
+    late_end = case.pass_end(1, enables)
+    assert case.pass_end(0, enables) + 100 < swap[1]
+    assert last_read + 20 < swap[2] and swap[2] + 20 < late_end
+    assert late_end + length + 300 < swap[3]
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(swap[2] + 10)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    assert swap[2] + 12 < late_end
+
+    case.advance(768 + 10)
+    case.at(late_end + length + 100)
+    read_status(case, STATUS_OVERRUN)
+    case.read(cfg_address(0, 0, PART_PASSES))
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, 0)
+    assert case.now + 100 < swap[3]
+    case.advance(1024)
+    assert case.tracker.read(cfg_address(0, 0, PART_PASSES)) == 4
+    return case
+
+
+def case_code_edges():
+    """Generator steps that the other cases reach with one value only: a two-chip cycle from the last C/A chip
+    for a PRN whose first G2 step after the restart feeds back 0, and L5 channels that slew while their
+    generator stands on the last chip of the period."""
+    case = bc.PartitionCase("code_edges", seed=43)
+    case.synthesize(satellites(), bc.WORDS_PER_BLOCK)
+    case.add_block(8, epoch=255)
+    fast_ca = 0x2F000000
+    fast_l5 = 0x3CCCCCCD
+
+    init = codes.code_init(codes.CA, 5)
+    assert (init >> 1 ^ init >> 2 ^ init >> 5 ^ init >> 7 ^ init >> 8 ^ init >> 9) & 1 == 0
+    fraction = 0x9E3779B9
+    position = two_chip_start(codes.CA, fraction, fast_ca, 1023 - 40, (1022,), bc.WORDS_PER_BLOCK - 1)
+    load_channel(case, 0, 9, custom_words(codes.CA, L1, position, fast_ca, 20, 0x12345678, 0x00ABCDEF,
+                                          code_fraction=fraction, prn=5))
+    for channel, code_type in ((30, codes.L5I), (31, codes.L5Q)):
+        last = codes.PERIOD[code_type] - 1
+        load_channel(case, 0, channel, custom_words(code_type, L5, last - 4, fast_l5, 18, 0x2468ACE0, -0x123456,
+                                                    slew=20, nh_base=3, prn=3))
+    case.at(0)
+    case.read(cfg_address(0, 0, 18))
+    case.advance(bc.WORDS_PER_BLOCK)
+    assert len(case.partition_dumps()) == 3
+    return case
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "epochs": case_epochs,
@@ -1078,6 +1448,12 @@ CASE_BUILDERS = {
     "epoch_spacing": case_epoch_spacing,
     "empty_epochs": case_empty_epochs,
     "strobe_adc_reset": case_strobe_adc_reset,
+    "sums": case_sums,
+    "turn_edges": case_turn_edges,
+    "lane_edges": case_lane_edges,
+    "dump_overflow": case_dump_overflow,
+    "overrun": case_overrun,
+    "code_edges": case_code_edges,
 }
 
 
@@ -1104,8 +1480,11 @@ def main():
         if variant:
             command += f" --first-sample {FIRST_SAMPLE} --restart-sample {RESTART_SAMPLE}"
         records = case.write_files(command, records=getattr(case, "merged", None), folder=arguments.out)
-        print(f"{name}: {len(case.script)} script lines, {len(case.events)} events, {len(records)} records, "
-              f"{time.time() - start:.1f} s")
+        if isinstance(case, bc.PartitionCase):
+            print(f"{name}: {len(case.steps)} partition steps, {len(records)} dumps, {time.time() - start:.1f} s")
+        else:
+            print(f"{name}: {len(case.script)} script lines, {len(case.events)} events, {len(records)} records, "
+                  f"{time.time() - start:.1f} s")
 
 
 if __name__ == "__main__":
