@@ -503,6 +503,29 @@ processing.
      - ``spacing``
      - tap spacing in 1/32 chip
 
+A read of register 16 returns the status as it stands in the cycle after the
+transfer, and a write clears the sticky bits written with 1 at the end of that
+cycle. Bit 0 is 1 from channel 0's turn cycle 0 to the last cycle of the pass.
+Each sticky bit is set at the end of the cycle given below, so a read whose
+transfer falls in that cycle or later returns it set. A clear whose transfer
+falls one cycle earlier meets the event and leaves the bit set (Requests that
+meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Set at the end of
+   * - ``overrun``
+     - cycle P + 3, where P is the cycle of the ``smp_valid`` pulse of word 255
+       whose swap finds a pass running (Channel turns, Overrun)
+   * - ``epoch_collision``
+     - cycle P + 2, where P is the cycle of the ``smp_valid`` pulse of an
+       epoch word after the first in one half
+   * - ``dump_overflow``
+     - turn cycle 6 + e of the dropped dump (Dump bus)
+
 
 Channel turns
 -------------
@@ -550,8 +573,35 @@ The cycles of an enabled channel's turn are numbered from 0.
 
 A configuration access uses SRAM A only in quiet cycles, which are turn cycles
 4 to 256 of every enabled channel and every cycle in which no pass is running
-or about to start. If a pass is still running when the halves swap, the sticky
-overrun bit is set and the next pass starts when the running one ends.
+or about to start.
+
+Overrun
+~~~~~~~
+
+Let P be the cycle of the ``smp_valid`` pulse of word 255. The halves swap in
+cycle P + 2, and the next pass starts then if the running pass has ended. If
+the last cycle of the running pass is P + 2 or later, the sticky ``overrun``
+bit is set and the next pass waits. Channel 0's turn of the waiting pass then
+starts two cycles after the last cycle of the running pass, with no wait for a
+configuration access, so bit 0 of register 16 is 0 in the one cycle between
+the passes. The waiting pass processes the block of the most recent swap,
+counting a swap in the cycle between the passes. When two or more blocks
+complete during one pass, the earlier ones are therefore skipped. A skipped
+block gives no turn to any channel, so no state advances over it, an epoch
+word in it makes no dump, and it is not counted in register 17.
+
+The running pass goes on reading its own half, which the next block now fills.
+A turn of that pass whose ring reads all fall in cycle P + 1 or earlier is
+processed exactly as without the overrun. For a turn with a ring read in cycle
+P + 2 or later, the sums, whether and at which word the channel dumps, and the
+contents of such a dump are unspecified. Such a read can return a word of the
+next block or an invalid word, and the half's epoch index is cleared at the swap
+and can be set again by an epoch word of the next block. The channel's NCO and
+code state (words 0 to 7) stays exact, because it does not depend on the
+samples. The channel's next dump after that turn is also unspecified. From the
+dump after it, the sums and ``first_dump`` are exact again, but the epoch count
+can stay offset by the dumps gained or lost until register 8 of the channel is
+written. When no block is skipped, all other dumps are exact.
 
 
 Configuration bus
@@ -615,11 +665,21 @@ is high and ``dump_ready`` is low. The bit layout of both beats is given in
 Signal processing (Accumulation and dump).
 
 The partition buffers two whole dumps, so ``dump_ready`` may stay low for any
-time without stalling the pass. A channel dumps at most once a turn, so dumps
-leave a partition at least 264 cycles apart. A dump that finds both buffer
-entries full is dropped whole, sets the sticky ``dump_overflow`` bit and still
-acts on the channel's fresh flag as a dump that is sent does. The top counts the loss at that channel's next
-dump.
+time without stalling the pass. A channel dumps at most once a turn, and every
+channel of a pass dumps at the same epoch position e, so the partition makes
+dumps at least 264 cycles apart within a pass. Across the end of a pass they
+can be as few as 10 cycles apart (e = 255 in one block and 0 in the next).
+
+A dump claims the next buffer entry with its snapshot in turn cycle 5 + e and
+writes its sums there in turn cycle 8 + e. An entry is free again from the
+cycle after the one in which the dump's beat 0 is taken, since beat 1 then
+waits in the output register. A dump that finds both entries holding dumps in
+turn cycle 5 + e is dropped whole. It sets the sticky ``dump_overflow`` bit
+(Partition registers) and still acts on the channel's fresh flag and epoch
+count as a dump that is sent does. The top counts the loss at that
+channel's next dump. Beat 0 of a stored dump is offered in turn cycle 10 + e
+or in the cycle after beat 1 of the dump ahead of it is taken, whichever is
+later.
 
 The top raises ``dump_ready`` for single cycles at least two cycles apart. It
 serves the partitions round robin, starting from the one after the partition
