@@ -4,8 +4,9 @@ set site asap7sc7p5t
 set core_margin 2.16
 set macro_halo {1.08 0.54}
 # at 50 um the strips between the partition pin edges and the SRAM columns were 9.6 um wide
-# and detailed routing stalled there, so the spine keeps 15 um on each side
-set spine_least 64.0
+# and detailed routing stalled there. at 64 um the strips (15.3 um) stalled again once all four
+# dump buses reached dump_arb, so the spine keeps 19 um on each side.
+set spine_least 72.0
 set channel_least 8.0
 set channel_most 12.0
 set partition_step 0.96
