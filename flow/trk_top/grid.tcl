@@ -36,7 +36,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # overhang the strap and its neighbour. on the spine side they keep 21.6 um off, because the
 # dump buses run along that edge on M7 and detoured once half its tracks were taken. they join
 # the top's M6 straps, the partitions' M6 pins and the M8 mesh through single cuts; two cuts
-# on V6 stand 78 nm apart for the deck's cut spacing.
+# on V6 stand 78 nm apart for the deck's cut spacing. the sparse straps keep the same 1.08 um
+# off the partitions, since one 0.12 um from a partition's edge took vias whose M6 enclosure
+# passed the end of the top's M6 strap there, which the router reported as 32 markers.
 proc grid_finish {} {
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [[ord::get_db_block] getCoreArea]
@@ -51,14 +53,14 @@ proc grid_finish {} {
   set centre [expr {double([$core xMin] + [$core xMax]) / 2 / $scale}]
   foreach column [lsort -real -index 0 -unique $columns] {
     lassign $column left right
-    add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5 6 [list $sparse_from $left]
+    add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5 6 [list $sparse_from [expr {$left - $::m7_dense_margin}]]
     if {($left + $right) / 2 < $centre} {
       set dense [list [expr {$left + $::m7_dense_margin}] [expr {$right - $::m7_spine_margin}]]
     } else {
       set dense [list [expr {$left + $::m7_spine_margin}] [expr {$right - $::m7_dense_margin}]]
     }
     add_track_straps M7 0.016 0.064 $::m7_dense_pitch 1 5 $dense
-    set sparse_from $right
+    set sparse_from [expr {$right + $::m7_dense_margin}]
   }
   add_track_straps M7 0.016 0.064 $::m7_strap_pitch 5 6 [list $sparse_from [expr {double([$core xMax]) / $scale}]]
   add_strap_vias M6 M7 VIA67 0.078 1
