@@ -5,7 +5,9 @@ import re
 import sys
 
 def_path, out = sys.argv[1], sys.argv[2]
-die_w, die_h = 285.768, 206.01
+with open(def_path) as f:
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", f.read(), re.M)
+die_w, die_h = int(die.group(1)) / 1000, int(die.group(2)) / 1000
 pitch, pad, square = 21.6, 10.8, 1.6
 cols, rows = 13, 9
 x0 = round((die_w - (cols - 1) * pitch) / 2, 3)
