@@ -5,10 +5,9 @@ The tracking correlator is handed to chip integration as one hard block,
 ``trk_top``, which contains four placed copies of the hardened partition
 ``trk_part`` and 36 SRAMs. It has one supply pair, three asynchronous clocks
 and 274 pins besides the supplies. The outline is to be about 1.6:1, wider
-than tall. The routed ``trk_top`` is 285.768 x 206.010 um (1.39:1) with a 64 um
-spine (the first floorplan was 273.078 x 206.010 um),
-and the width that meets the outline is an open point of the design plan
-(Outline). The block's function and ports are specified in the design plan and
+than tall. The routed ``trk_top`` is 312.876 x 192.240 um (1.63:1, 60,147 um²)
+with a 72 um spine, and each partition is 118.260 x 89.100 um (design plan,
+Outline). The block's function and ports are specified in the design plan and
 in Interface of the tracking correlator.
 
 

@@ -432,8 +432,9 @@ margin of 2.16 um on each side, the die is::
 
    W = 2 w + s + 4.32 um,   H = 2 h + c + 4.32 um,   w h = 10,540 um²
 
-With the spine at its least width of 64 um (Macro placement) and a channel of
-8.8 um, ``W / H = 1.6`` gives ``h = 89.2 um`` and ``w = 118.2 um``. The
+With a spine of 64 um, the width that routed before every sum reached the
+spine, and a channel of 8.8 um, ``W / H = 1.6`` gives ``h = 89.2 um`` and
+``w = 118.2 um``. The
 partition's core height is therefore set to 326 rows of 0.27 um (88.02 um), and
 its width follows from the area::
 
@@ -465,11 +466,13 @@ with 3,262 flops, about half of the estimate of 24,000 cells.
 
 At the top the partitions are placed on a 0.96 um step, which leaves a channel
 of 8.82 um between the two partitions of a column. The spine is as wide as the
-top's cells need at 52% of its rows and at least 64 um, so that the strips
-between the partition pin edges and the spine SRAM columns route (runs 10 and
-11). The floorplan of ``trk_top`` in run 14 has a spine of 64.044 um and a die
-of 304.884 x 192.240 um (58,611 um²), 1.59:1. The floorplan check in CI holds
-the die to 1.55 to 1.65:1 and each channel to at most 12 um.
+top's cells need at 52% of its rows and at least 72 um, so that the strips
+between the partition pin edges and the spine SRAM columns route. At 50 um they
+stalled detailed routing (runs 10 and 11), and at 64 um they stalled it again
+once all four 240-bit dump buses reached the dump arbiter (run 15). With the
+72 um spine the die is 312.876 x 192.240 um (60,147 um²), 1.63:1. The
+floorplan check in CI holds the die to 1.55 to 1.65:1 and each channel to at
+most 12 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -509,10 +512,12 @@ column of two pairs (168 um tall). The measurement state SRAMs face west and
 the observation banks face east, so each faces a strip of logic and none faces
 another macro. The broadcast stage stands at the level of the west channel,
 the register bridge at the north end and the clock entry at the south end.
-Across the 64.04 um spine, M5 offers 1,334 vertical tracks and M7 offers 750
+Across the 72.04 um spine, M5 offers 1,500 vertical tracks and M7 offers 844
 after the reserved ones. The partitions on one side of the middle bring about
 870 nets that run vertically in the spine (two dump buses, two configuration
-buses and two broadcast copies), about 42% of those 2,084 tracks.
+buses and two broadcast copies), about 37% of those 2,344 tracks. The dump
+arbiter takes all four dump buses whole, so its registers gather these nets
+from both sides.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~
