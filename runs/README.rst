@@ -160,3 +160,23 @@ runs they show.
      - 0
      - 0
      - 2,473.8 and 3,960.4 um2 of cells, 15,675 and 28,782 cells
+   * - `14 <14-outline.rst>`__
+     - 7e296d7
+     - trk_part
+     - three arrangements placed, two routed, partition sign-off
+     - +29.9 to +35.8 placed, +48.1 and +59.8 routed
+     - 0
+     - +10.3 and +10.9 routed
+     - 1 to 4 tracks after placement
+     - 0
+     - 2,359 to 2,383 um2 placed
+   * - `15 <15-top-outline-sums.rst>`__
+     - 0d47deb
+     - both
+     - whole sign-off of both levels on the 1.6:1 outline
+     - +66.2 (part), +85.5 (top)
+     - 0
+     - +7.0 (part), +9.1 (top)
+     - 0
+     - 0 (980 at the top with the 64 um spine)
+     - 2,442.3 and 4,750.2 um2 of cells, 15,510 and 35,443 cells

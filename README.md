@@ -13,51 +13,53 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top (run 13) without its M8/M9 mesh: partitions 2x2 around the
-64 um spine with its four SRAMs, east copies mirrored, and the dense M7 power
+The routed top (run 15) without its M8/M9 mesh: partitions 2x2 around the
+72 um spine with its four SRAMs, east copies mirrored, and the dense M7 power
 straps over the partitions.
 
 ## Status
 
-Both levels give SIGNOFF PASS on the layout of 543f275 (run 13, partition and
-top), and the project's target scripts pass on those runs. `make signoff` from a
-clean checkout of 8f7dd99 rebuilt both levels with DEF and GDS identical to
-run 13's, gave SIGNOFF PASS at both levels and passed every target script.
-Figures name the run and commit in [runs/](runs/README.rst), and
-`signoff/pending` is empty.
+Both levels give SIGNOFF PASS on the 1.6:1 outline with every sum of every dump
+at the register port (run 15, tree of 0d47deb), and the project's target
+scripts pass on those runs. Figures name the run and commit in
+[runs/](runs/README.rst), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 346.8 ps | run 13, 543f275 |
-| Core clock skew over all flops of the block | at most 100 ps | 58.0 ps | run 13, 543f275 |
-| SLVT share of cells | at most 35% | 7.3% over the block (trk_part 7.0%, trk_top 7.8%) | run 13, 543f275 |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.00% VDD, 2.09% VSS (top 1.42% and 1.49%, partition 0.58% and 0.60%), estimate | run 13, 543f275 |
-| Hold buffers | under 10% of cell area | trk_part 3.2%, trk_top 0.9%, block 2.5% | run 13, 543f275 |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 13, 543f275 |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 13 |
-| Setup and hold, every mode and corner | not negative | trk_part +55.7 / +9.7 ps, trk_top +59.8 / +8.9 ps | run 13, 543f275 |
-| Partition utilization | 52% | 52.0% at the floorplan | run 13, 543f275 |
-| Outline | about 1.6:1 | 1.40:1 (287.6 x 206.0 um) | run 13, open |
-| Cells a partition (plan) | about 24,000 | 13,097 after synthesis, 15,675 placed | run 13, 543f275 |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 15, 0d47deb |
+| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 15, 0d47deb |
+| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 15, 0d47deb |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 15, 0d47deb |
+| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 15, 0d47deb |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 15, 0d47deb |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 15 |
+| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 15, 0d47deb |
+| Partition utilization | 52% | 52.0% at the floorplan | run 15, 0d47deb |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 15, 0d47deb |
+| Cells a partition (plan) | about 24,000 | 13,097 after synthesis, 15,510 routed | run 15, 0d47deb |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 
-RTL freeze: the RTL was frozen at ba49e32 and changed once after it, at
-3a9d14a, for three faults that directed tests of a second review showed (run
-12, and the review table in doc/design_review.rst). The die is 287.604 x
-206.010 um (59,249 um2) and each partition 109.620 x 96.120 um (10,537 um2) at
-52.0% utilization.
+RTL freeze: the RTL was frozen at ba49e32 and changed after it at 3a9d14a, for
+three faults that directed tests of a second review showed (run 12), and at
+e1654ad, which writes all ten sums of each dump into its measurement entry
+after an outside review of that change (review table C1 to C12 in
+doc/design_review.rst). This release builds eight lanes only. Each partition
+is 118.260 x 89.100 um (10,537 um2) at 52.0% utilization, with its two state
+SRAMs staggered (run 14).
 
 Closed: the trial netlist, the first full pass (scan, clock trees, routing,
 GDS, hand-off views, the RTL freeze), the cases of the second review, the
-top's IR drop and the M4 spacing markers beside the partition's SRAM pins.
+top's IR drop, the M4 spacing markers beside the partition's SRAM pins, the
+outline of about 1.6:1, every sum at a port, and directed runs of the
+partition's `dump_overflow` and `overrun` bits.
 
-Open: the outline. The partition came out at half its planned size, so at 52%
-utilization its height is set by the two stacked state SRAMs and the die is
-1.40:1 rather than about 1.6:1 (runs 02 and 13). The four-lane mode is not
-implemented, and an assertion stops a build at any lane count but 8. Nine of
-the ten sums of a dump do not reach a top port, and the partition's
-`dump_overflow` and `overrun` bits are not exercised by the benches.
+Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
+1.63:1. The top bench reaches only exponents 0 to 3 of the sums' block
+floating point, and the partition's overrun across ring reads is not run.
+Mutants that survive are listed with their arguments in run 15; one of them
+(a stuck bit of the threefold carrier rate) is killed by the partition bench
+but not by the top bench.
 
 ## Repository
 
@@ -86,5 +88,6 @@ Verilator, and the `signoff` command, which is the project's sign-off.
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
 at both levels, the partition's flow through global placement, the equivalence of its netlist with
-the RTL, the early sign-off runs of both levels and the floorplan check. The
-testbench alone runs with `sh tb/run.sh`.
+the RTL, the early sign-off runs of both levels, the floorplan check of the
+placed partition and the outline check of the top's floorplan (ratio 1.55 to
+1.65, channels of at most 12 um). The testbench alone runs with `sh tb/run.sh`.
