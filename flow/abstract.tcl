@@ -16,25 +16,37 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $abstract_dir/$level.v
 
-# the reserved layer is closed except along its reserved tracks, which the top may use. the
-# closed stripes count as wires one track wide, so the top keeps only the plain spacing to them.
+# the reserved layer is closed except along its reserved tracks, which the level above may use.
+# the closed stripes count as wires one track wide, so the level above keeps only the plain
+# spacing to them. the stripes run along the layer, east-west on M6 and north-south on M7.
 lassign $reserved_tracks($level) layer period
 set track_pitch 0.064
 set track_offset 0.016
 set die [[ord::get_db_block] getDieArea]
 set width [microns [$die xMax]]
 set height [microns [$die yMax]]
-set keep [expr {$track_pitch - [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] / 2}]
+set tech_layer [[ord::get_db_tech] findLayer $layer]
+set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+set across [expr {$vertical ? $width : $height}]
+set keep [expr {$track_pitch - [microns [$tech_layer getWidth]] / 2}]
+
+proc stripe {from to} {
+  if {$::vertical} {
+    return [format "      RECT %.3f 0 %.3f %.3f ;" $from $to $::height]
+  }
+  return [format "      RECT 0 %.3f %.3f %.3f ;" $from $::width $to]
+}
+
 set stripes {}
 set from 0.0
-for {set centre $track_offset} {$centre < $height} {set centre [expr {$centre + $period * $track_pitch}]} {
+for {set centre $track_offset} {$centre < $across} {set centre [expr {$centre + $period * $track_pitch}]} {
   if {$centre - $keep > $from} {
-    lappend stripes [format "      RECT 0 %.3f %.3f %.3f ;" $from $width [expr {$centre - $keep}]]
+    lappend stripes [stripe $from [expr {$centre - $keep}]]
   }
   set from [expr {$centre + $keep}]
 }
-if {$from < $height} {
-  lappend stripes [format "      RECT 0 %.3f %.3f %.3f ;" $from $width $height]
+if {$from < $across} {
+  lappend stripes [stripe $from $across]
 }
 
 set in [open $abstract_dir/$level.full.lef]
@@ -50,7 +62,7 @@ foreach line $lines {
   if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
     set skip [expr {$name eq $layer}]
     if {$skip} {
-      puts $out "    LAYER $layer DESIGNRULEWIDTH [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] ;"
+      puts $out "    LAYER $layer DESIGNRULEWIDTH [microns [$tech_layer getWidth]] ;"
       puts $out [join $stripes \n]
       continue
     }
