@@ -18,6 +18,7 @@ include mk/kit.mk
 include tools/tools.mk
 include mk/checks.mk
 include mk/targets.mk
+include mk/handoff.mk
 
 PART := $(BUILD)/trk_part
 TOP := $(BUILD)/trk_top
@@ -266,33 +267,48 @@ top-gds: $(TOP)/final.gds
 top-signoff: $(TOP)/final.gds
 	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS)
 
-# the block's views for chip integration, written as the partition's are
+# the block's views for chip integration, written as the partition's are, and its constraints
+# of each mode and corner with the clock arrivals of the routed layout as numbers
 
 $(TOP)/abstract.key: $(TOP)/final.odb FORCE
-	$(call update_key,$@,$(TOP)/final.odb flow/abstract.tcl flow/timing_model.tcl $(TOP_SDC) $(FLOW_TOP))
+	$(call update_key,$@,$(TOP)/final.odb flow/abstract.tcl flow/timing_model.tcl flow/handoff_sdc.tcl \
+	  $(TOP_SDC) constraints/trk_top.shift.sdc $(FLOW_TOP))
 
 $(TOP)/abstract/trk_top.lef: $(TOP)/abstract.key
 	@mkdir -p $(TOP)/abstract
 	@grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP)/abstract/trk_top.sdc
 	@echo '$(PNR) $@'
 	@$(TOP_ENV) $(call run_pnr,flow/abstract.tcl,$(TOP)/abstract.log)
-	@for corner in ss tt ff; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	  $(TOP_ENV) VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.sdc \
 	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_$$corner.log) || exit 1; \
 	done
-
-HANDOFF := $(BUILD)/handoff
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner SDC=constraints/trk_top.$$mode.sdc \
+	    $(call run_pnr,flow/handoff_sdc.tcl,$(TOP)/abstract_$${mode}_$$corner.log) || exit 1; \
+	done; done
 
 .PHONY: top-abstract handoff
 top-abstract: $(TOP)/abstract/trk_top.lef
 
-# gds, lef, liberty and spef of each corner, netlist and the constraints of both modes
-handoff: $(TOP)/final.gds $(TOP)/abstract/trk_top.lef
+# gds and lef of both levels, their netlists and the parasitics of each corner, the top's liberty
+# and constraints of each mode and corner, the scan chains and the rule reports of both levels
+handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)/abstract/trk_top.lef
 	@mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/trk_top.gds
-	cp $(TOP)/abstract/trk_top.lef $(TOP)/abstract/trk_top.v $(HANDOFF)/
-	cp $(foreach corner,ss tt ff,$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_$(corner).spef) $(HANDOFF)/
-	cp constraints/trk_top.func.sdc constraints/trk_top.shift.sdc $(HANDOFF)/
+	cp $(PART)/final.gds $(HANDOFF)/trk_part.gds
+	cp $(TOP)/abstract/trk_top.lef $(TOP)/abstract/trk_top.v $(PART)/abstract/trk_part.lef $(PART)/abstract/trk_part.v $(HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_$(corner).spef \
+	  $(PART)/abstract/trk_part_$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top.$(mode).$(corner).sdc)) $(HANDOFF)/
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_part --netlist $(HANDOFF)/trk_part.v \
+	  --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_part) \
+	  --order $(HANDOFF)/trk_part.scan.csv --report $(HANDOFF)/trk_part.scan.txt
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_top --netlist $(HANDOFF)/trk_top.v \
+	  --block trk_part $(HANDOFF)/trk_part.v --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_top) \
+	  --order $(HANDOFF)/trk_top.scan.csv --report $(HANDOFF)/trk_top.scan.txt
+	$(MAKE) --no-print-directory targets-part-rules targets-top-rules
+	cp $(TARGETS_DIR)/trk_part_rules.txt $(TARGETS_DIR)/trk_top_rules.txt $(HANDOFF)/
 
 # every level from a clean checkout to gds, its whole sign-off and the project's own target scripts
 .PHONY: signoff

@@ -14,7 +14,8 @@ in Interface of the tracking correlator.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None is committed.
+The Makefile builds every view from a clean checkout with ``make handoff``,
+into ``build/handoff``. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -25,30 +26,61 @@ The Makefile builds every view from a clean checkout. None is committed.
      - Corners and modes
    * - GDS
      - full layout of ``trk_top`` with the four partitions and the standard
-       cells merged in
+       cells merged in, and the layout of ``trk_part`` alone
      - one
    * - LEF
      - outline, signal pins with layer and position, power pins on M9,
-       obstructions on M1 to M7 except the free M7 tracks
+       obstructions on M1 to M7 except the reserved M7 tracks, and M8 and M9
+       closed. The LEF of ``trk_part`` is the one that the top was built with.
      - one
    * - Liberty
-     - timing model of ``trk_top`` with its port arcs and clock latency
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - timing model of ``trk_top`` with its port arcs, and the insertion
+       delay of each clock as ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` arcs on its pin
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - netlist
-     - structural Verilog of ``trk_top`` and ``trk_part`` after routing, scan
+     - structural Verilog of ``trk_top`` and, in a file of its own,
+       ``trk_part``, after routing and without fill and tap cells, scan
        chains included
      - one
    * - SPEF
-     - parasitics of both levels, the partition's read once for each instance
-     - maximum RC with SS, minimum RC with FF
+     - parasitics of both levels. The partition's file is read once for each
+       instance (``read_spef -path``).
+     - one extraction, written for SS, TT and FF
    * - SDC
-     - clocks, port budgets and crossings of ``trk_top``
-     - ``func``, ``shift``
+     - clocks, port budgets and crossings of ``trk_top``, standing alone
+     - ``func`` and ``shift``, each at SS, TT and FF
+   * - scan chains
+     - ports, length and every flop in shift order for both levels (CSV),
+       and a summary of the chains
+     - ``shift``
+   * - rule report
+     - wires on reserved tracks, padding and clock trunk layers of each
+       routed level
+     - one
 
 Each Liberty view is written in a timing session that has only its own corner
 loaded, from an SDC without the clock port's driving cell. With several corners
 loaded every view would get the slow clock-to-output, and with the driving cell
 every arc would include about 25 ps of driver delay.
+
+The project's constraints count each port budget from the mean clock arrival
+at the block's own registers, which a sign-off helper finds in the routed
+layout, and take the register nearest that mean as the reference of each
+input and output delay. The hand-off constraints are written from the routed
+database instead, one file for each mode and corner, with the reference
+register's early and late arrival added into each delay as a number and the
+mean given in a comment. Input slack is the same as with the project's
+constraints. Outputs lose the clock reconvergence credit between the launching
+register and the reference register, so their slack is up to about 30 ps
+smaller than at sign-off.
+
+``make handoff-check`` reads every view back with the tool that uses it. The
+GDS is read by KLayout, the LEF by OpenROAD (pins on the outline, obstructions,
+each reserved M7 track open and every other one closed), and the Liberty, the
+netlists with the SPEF and the SDC by OpenSTA. The port slack of the Liberty
+model at SS and FF is compared with flat timing of the netlists and parasitics
+at a few ports of each interface.
 
 The kit ships no layout for the SRAMs (``fakeram7_256x32``,
 ``fakeram7_64x256``, ``fakeram_256x128``), only abstracts and typical-only

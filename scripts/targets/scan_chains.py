@@ -1,4 +1,5 @@
 import argparse
+import csv
 import os
 import re
 
@@ -158,21 +159,25 @@ class Level:
             raise Failure(f"{master} has no pin {pin} of {count} bits")
         return cell.pins[names[0]].direction, names
 
+    # members are the level's own flops. cells are every flop of the chain, those inside a block
+    # named by their path through it, each with the parity of the inversions up to the output.
     def trace(self, output):
         net = self.find(output)
         flops = 0
         invert = 0
         members = []
+        cells = []
         for _ in range(10 ** 6):
             if net not in self.driver:
                 raise Failure(f"the chain to {output} stops at {net}, which nothing drives")
             master, name, pin = self.driver[net]
             if master == "PORT":
-                return name, flops, invert, members
+                return name, flops, invert, members, cells
             if SCAN_FLOPS.match(master) and pin == "QN":
                 flops += 1
                 invert ^= 1
                 members.append(name)
+                cells.append((name, invert))
                 net = self.pins[name]["SI"]
             elif BUFFERS.match(master):
                 net = self.pins[name]["A"]
@@ -181,6 +186,7 @@ class Level:
                 net = self.pins[name]["A"]
             elif master in self.blocks:
                 inner = self.blocks[master].chains[pin.replace("scan_out", "scan_in")]
+                cells.extend((f"{name}/{cell}", parity ^ invert) for cell, parity in inner[2])
                 flops += inner[0]
                 invert ^= inner[1]
                 net = self.pins[name][pin.replace("scan_out", "scan_in")]
@@ -192,10 +198,10 @@ class Level:
         self.chains = {}
         self.order = []
         for source, sink in zip(inputs, outputs):
-            start, flops, invert, members = self.trace(sink)
+            start, flops, invert, members, cells = self.trace(sink)
             if start != source:
                 raise Failure(f"{sink} is reached from {start}, not from {source}")
-            self.chains[source] = (flops, invert)
+            self.chains[source] = (flops, invert, cells)
             self.order.append((source, sink, flops, invert, members))
 
 
@@ -226,6 +232,19 @@ def write_bench(level, clocks, out):
         file.write(f"{level.module.name} dut (\n" + ",\n".join(connections) + "\n);\n")
 
 
+# one row a flop in shift order, position 1 next to scan_in. inverted tells whether the flop's
+# state reaches scan_out inverted.
+def write_order(level, path):
+    with open(path, "w", newline="") as file:
+        table = csv.writer(file)
+        table.writerow(["chain", "scan_in", "scan_out", "length", "inverting", "position", "flop", "inverted"])
+        for source, sink, flops, invert, _ in level.order:
+            chain = source[source.index("[") + 1:-1]
+            cells = level.chains[source][2][::-1]
+            for position, (cell, parity) in enumerate(cells, 1):
+                table.writerow([chain, source, sink, flops, invert, position, cell, parity])
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -234,13 +253,13 @@ def main(argv):
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow-report", nargs=2, action="append", default=[], metavar=("MODULE", "REPORT"))
     parser.add_argument("--clocks", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--order", metavar="CSV")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args(argv)
 
     report = Report(arguments.report, f"scan chains of {arguments.level} in {arguments.netlist}")
     library = Library(arguments.lef)
-    os.makedirs(arguments.out, exist_ok=True)
 
     # each hardened block first, so that the level passes its chains through
     levels = {}
@@ -257,9 +276,11 @@ def main(argv):
         for source, sink, flops, invert, _ in level.order:
             report.line(f"  {source} to {sink}: {flops} flops{', inverting' if invert else ''}")
         levels[name] = level
-        text = re.sub(r"(\w)_ASAP7_75t_S?L\b", r"\1_ASAP7_75t_R", read_text(path))
-        with open(os.path.join(arguments.out, f"{name}.v"), "w") as file:
-            file.write(text)
+        if arguments.out:
+            os.makedirs(arguments.out, exist_ok=True)
+            text = re.sub(r"(\w)_ASAP7_75t_S?L\b", r"\1_ASAP7_75t_R", read_text(path))
+            with open(os.path.join(arguments.out, f"{name}.v"), "w") as file:
+                file.write(text)
 
     # the flow's own record of the chains, for comparison
     for name, path in arguments.flow_report:
@@ -269,7 +290,10 @@ def main(argv):
             note = "agrees" if traced == int(flops) else f"differs from the {traced} traced"
             report.line(f"  flow report of {name}: {clock} chain {port} with {flops} flops, {note}")
 
-    write_bench(levels[arguments.level], arguments.clocks, arguments.out)
+    if arguments.out:
+        write_bench(levels[arguments.level], arguments.clocks, arguments.out)
+    if arguments.order:
+        write_order(levels[arguments.level], arguments.order)
     return report.close()
 
 

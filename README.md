@@ -73,7 +73,7 @@ but not by the top bench.
 | `flow/` | layout scripts, one per stage |
 | `tools/` | the tool include, synthesis script and tool notes ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configuration of each level, locked limits, open items |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | floorplan check, target scripts and hand-off read-back |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building and testing
@@ -84,7 +84,8 @@ Verilator, and the `signoff` command, which is the project's sign-off.
 
     make ci                       # the test command that CI runs
     make signoff                  # every level to GDS, its sign-off and the target scripts
-    make handoff                  # GDS, LEF, Liberty, SPEF, netlist and SDC of the block
+    make handoff                  # GDS, LEF, Liberty, SPEF, netlists, SDC and scan chains of the block
+    make handoff-check            # every hand-off view read back by the tool that uses it
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
 at both levels, the partition's flow through global placement, the equivalence of its netlist with
