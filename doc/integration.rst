@@ -102,19 +102,21 @@ Clock latency
    * - ``clk`` to flops
      - 540 ps
      - 590 ps
-     - *from the routed run*
+     - at most 339.9 ps at SS over the 18,588 flops of the block (flat
+       timing); the top's own registers 316.6 to 341.8 ps late at SS and
+       164.3 to 178.2 ps early at FF
    * - ``clk`` skew over all flops
      - 
      - 100 ps
-     - *from the routed run*
-   * - ``clk`` to SRAM clock pins
+     - 43.3 ps (flat timing, SS)
+   * - ``clk`` to the top's SRAM clock pins
      - 490 to 510 ps
      - 590 ps
-     - *from the routed run*
+     - 280.0 to 286.5 ps late at SS, 146.5 to 151.4 ps early at FF
    * - ``clk_adc``, ``clk_reg`` to flops
      - 
      - none
-     - *from the routed run*
+     - 220.8 to 235.4 ps and 69.0 to 70.3 ps late at SS
 
 The 590 ps limit on ``clk`` lets the chip balance the block with the time-base
 and filter blocks on the same clock. Budgets at the ``clk`` ports
@@ -156,10 +158,9 @@ Port placement
      - 45
      - at the south end of the spine
 
-The channels are 8.52 um wide in the first floorplan of ``trk_top``. Along that
-span there are 177 M4 and 133 M6 track positions, enough for the 130
-observation pins. The spine is 52.11 um wide, with 1,085 M5 positions along its
-end for the 85 register pins.
+The channels are 8.82 um wide. Along that span there are 183 M4 and 137 M6
+track positions, enough for the 130 observation pins. The spine is 72.04 um
+wide, with 1,500 M5 positions along its end for the 85 register pins.
 
 
 Reserved tracks
@@ -167,8 +168,7 @@ Reserved tracks
 
 One M7 track in four stays free across the whole block for the chip's routing.
 M7 runs vertically at a 64 nm pitch, so one free track comes every 256 nm, about
-3.9 per um of block width and about 1,066 at the width of 273.078 um of the
-first floorplan. The LEF leaves these tracks without obstruction, and neither the
+3.9 per um of block width and 1,223 across the 312.876 um of the block. The LEF leaves these tracks without obstruction, and neither the
 block's signals nor its power straps use them. The chip may route north-south
 signals over the block on them. M1 to M7 are otherwise obstructed, and M8 and
 M9 carry the block's power mesh.
@@ -189,8 +189,13 @@ feed points from the routed DEF.
 The block's static IR limit is 3% per rail from the M9 connection points to any
 cell, shared as 2% for the top level and 1% inside each partition. The chip's
 own drop ahead of those points is outside this budget. SRAM power is 72 mW in
-all (15 mW in each partition and 12 mW at the top). Cell power comes from the
-workload run and is *entered from the routed run*.
+all (15 mW in each partition and 12 mW at the top). The workload run gives
+206.1 mW for the block at TT with the SRAMs at those figures, 43.1 mW of it in
+each partition (run 15). The static drop from the bump points was 1.79% (VDD)
+and 1.80% (VSS) at the top and 0.58% and 0.60% in the partition, 2.36% and
+2.40% summed, so the chip's grid may add up to about 0.6% ahead of the bump
+points within a 3% budget for the whole path. These figures rest on
+typical-only SRAM views and are estimates.
 
 
 Scan
@@ -222,7 +227,7 @@ while shifting and 0 for capture. The scan ports have 3 ns of input and output
 delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
 so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
 ``scan_mode`` must be tied to 0. The chains are stitched at global placement,
-and the first global placement of each level gave the lengths below.
+and the routed layouts of run 15 have the lengths below.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +235,9 @@ and the first global placement of each level gave the lengths below.
    * - Chains
      - Flops per chain
    * - partition, ``scan_in[4p+3:4p]``
-     - 820, 821, 821, 821 (3,283 per partition)
+     - 837, 837, 837, 838 (3,349 per partition)
    * - top, 16 and 17 (``clk``)
-     - 2,309 each
+     - 2,596 each
    * - top, 18 (``clk_adc``)
      - 186
    * - top, 19 (``clk_reg``)

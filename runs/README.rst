@@ -180,3 +180,13 @@ runs they show.
      - 0
      - 0 (980 at the top with the 64 um spine)
      - 2,442.3 and 4,750.2 um2 of cells, 15,510 and 35,443 cells
+   * - `16 <16-handoff-views.rst>`__
+     - e0d6c43
+     - both
+     - hand-off views read back, on the databases of run 15
+     - +57.2 flat (own extraction)
+     - 0
+     - +9.3 flat (FF)
+     - not run
+     - not run
+     - as run 15
