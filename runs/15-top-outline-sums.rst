@@ -111,7 +111,10 @@ Both levels were signed off whole on the tree of 0d47deb, the partition with
 every check but ``levels``, which read the partition's earlier run of the same
 layout (made before its figures were recorded, so its ``record`` check had
 failed). With the recorded partition run in its place, ``levels`` passed
-(``--only levels``). ``make signoff`` from a clean checkout repeats both whole.
+(``--only levels``). ``make signoff`` from a clean checkout of 0d47deb then
+rebuilt both levels with DEF and GDS identical byte for byte to these, gave
+SIGNOFF PASS at ``trk_part`` (27 passed) and ``trk_top`` (29 passed) with the
+same figures, passed every target script and ended with exit 0.
 
 .. list-table::
    :header-rows: 1

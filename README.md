@@ -21,7 +21,10 @@ straps over the partitions.
 
 Both levels give SIGNOFF PASS on the 1.6:1 outline with every sum of every dump
 at the register port (run 15, tree of 0d47deb), and the project's target
-scripts pass on those runs. Figures name the run and commit in
+scripts pass on those runs. `make signoff` from a clean checkout of 0d47deb
+rebuilt both levels with DEF and GDS identical to run 15's, gave SIGNOFF PASS
+at both levels and passed every target script. The hand-off views are built
+and read back by `make handoff` and `make handoff-check` (run 16). Figures name the run and commit in
 [runs/](runs/README.rst), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
