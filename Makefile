@@ -6,6 +6,8 @@ BUILD := build
 # placement and repair results follow the thread count, so a stage runs at a fixed one
 THREADS ?= 8
 ROUTE_THREADS ?= 8
+# --release for the release bars (nothing may be open)
+SIGNOFF_FLAGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -314,10 +316,16 @@ handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)
 .PHONY: signoff
 signoff: $(PART)/final.gds $(PART)/abstract/trk_part.lef $(TOP)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_final -j $(ROUTE_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_final -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
+
+# release: every level signed off with the release bars, then the hand-off views and their read-back
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff handoff-check
 
 # pictures, drawn by OpenROAD from the DEF
 
