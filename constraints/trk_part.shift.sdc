@@ -19,8 +19,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# shift mode selects the scan inputs, opens every clock gate and passes rst_n past its register
-set_case_analysis 1 [get_ports scan_en]
+# test mode: scan_mode passes rst_n past its register for the whole test, and scan_en toggles
+# between shift (scan inputs selected, every clock gate open) and capture, both at the test
+# clock. scan_en is timed as an input rather than held at 1: a constant 1 on the clock gates'
+# test enable leaves the timer only the gates' fall-only conditional arc, so the flops behind
+# them would see no rising clock edge and get no check in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 # boundary
@@ -39,9 +42,9 @@ set_output_delay {*}$outside -max 3000 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # scan pins
-# the chains run from the top's south pins to this partition without a register, so 500 ps of
-# top wiring is added to the 3 ns that the tester takes at those pins.
-set_input_delay {*}$outside -max 3500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# the chains and scan_en run from the top's south pins to this partition without a register, so
+# 500 ps of top wiring is added to the 3 ns that the tester takes at those pins.
+set_input_delay {*}$outside -max 3500 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 3500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -19,8 +19,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# shift mode selects the scan inputs, opens every clock gate and bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# test mode: scan_mode bypasses the reset synchronizers for the whole test, and scan_en toggles
+# between shift (scan inputs selected, every clock gate open) and capture, both at the test
+# clock. scan_en is timed as an input rather than held at 1: a constant 1 on the clock gates'
+# test enable leaves the timer only the gates' fall-only conditional arc, so the flops behind
+# them would see no rising clock edge and get no check in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 # boundary
@@ -30,9 +33,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # core clock
+# scan_en reaches the registers of all three clocks, so it is timed against each
 # chains 0 to 15 run through the partitions and 16 and 17 through the spine's core registers
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {epoch_strobe obs_ready}]
+set core_inputs [get_ports {epoch_strobe obs_ready scan_en}]
 set core_outputs [get_ports {obs_valid obs_data*}]
 for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
@@ -48,6 +52,8 @@ set outside [at_mean_arrival clk_adc]
 set sample_inputs [get_ports {adc_* scan_in[18]}]
 set_input_delay {*}$outside -max 3000 $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
+set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[18]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[18]}]
 
@@ -57,6 +63,8 @@ set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[1
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[19]}]
 set_input_delay {*}$outside -max 3000 $register_inputs
 set_input_delay {*}$outside -min 0 $register_inputs
+set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$outside -max 3000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
