@@ -157,7 +157,8 @@ $(PART)/final.gds: $(PART)/final.odb flow/gds.py
 # corner, each written in a session of its own from constraints without a driving cell
 
 $(PART)/abstract.key: $(PART)/final.odb FORCE
-	$(call update_key,$@,$(PART)/final.odb flow/abstract.tcl flow/timing_model.tcl $(PART_SDC) $(FLOW_PART))
+	$(call update_key,$@,$(PART)/final.odb flow/abstract.tcl flow/timing_model.tcl $(PART_SDC) \
+	  constraints/trk_part.shift.sdc $(FLOW_PART))
 
 $(PART)/abstract/trk_part.lef: $(PART)/abstract.key
 	@mkdir -p $(PART)/abstract
@@ -167,6 +168,13 @@ $(PART)/abstract/trk_part.lef: $(PART)/abstract.key
 	@for corner in ss tt ff; do \
 	  $(PART_ENV) VIEW_CORNER=$$corner SDC=$(PART)/abstract/trk_part.sdc \
 	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
+	done
+	@# the shift mode's view, whose scan pins have arcs, for the top's shift-mode view alone: the
+	@# functional view holds scan_in at 0, and the top's layout and sign-off read that one
+	@grep -v '^ *set_driving_cell' constraints/trk_part.shift.sdc > $(PART)/abstract/trk_part.shift_model.sdc
+	@for corner in ss tt ff; do \
+	  $(PART_ENV) VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(PART)/abstract/trk_part.shift_model.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_shift_model_$$corner.log) || exit 1; \
 	done
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-gds part-abstract
@@ -274,7 +282,8 @@ top-signoff: $(TOP)/final.gds
 
 $(TOP)/abstract.key: $(TOP)/final.odb FORCE
 	$(call update_key,$@,$(TOP)/final.odb flow/abstract.tcl flow/timing_model.tcl flow/handoff_sdc.tcl \
-	  $(TOP_SDC) constraints/trk_top.shift.sdc $(FLOW_TOP))
+	  $(TOP_SDC) constraints/trk_top.shift.sdc $(foreach corner,ss tt ff,$(PART)/abstract/trk_part_shift_$(corner).lib) \
+	  $(FLOW_TOP))
 
 $(TOP)/abstract/trk_top.lef: $(TOP)/abstract.key
 	@mkdir -p $(TOP)/abstract
@@ -284,6 +293,13 @@ $(TOP)/abstract/trk_top.lef: $(TOP)/abstract.key
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(TOP_ENV) VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.sdc \
 	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_$$corner.log) || exit 1; \
+	done
+	@grep -v '^ *set_driving_cell' constraints/trk_top.shift.sdc > $(TOP)/abstract/trk_top.shift_model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_ENV) BLOCK_LIBS_SS=$(PART)/abstract/trk_part_shift_ss.lib BLOCK_LIBS_TT=$(PART)/abstract/trk_part_shift_tt.lib \
+	    BLOCK_LIBS_FF=$(PART)/abstract/trk_part_shift_ff.lib \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.shift_model.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_shift_model_$$corner.log) || exit 1; \
 	done
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(TOP_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner SDC=constraints/trk_top.$$mode.sdc \
@@ -300,7 +316,8 @@ handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)
 	cp $(TOP)/final.gds $(HANDOFF)/trk_top.gds
 	cp $(PART)/final.gds $(HANDOFF)/trk_part.gds
 	cp $(TOP)/abstract/trk_top.lef $(TOP)/abstract/trk_top.v $(PART)/abstract/trk_part.lef $(PART)/abstract/trk_part.v $(HANDOFF)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_$(corner).spef \
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_shift_$(corner).lib \
+	  $(TOP)/abstract/trk_top_$(corner).spef \
 	  $(PART)/abstract/trk_part_$(corner).spef) $(HANDOFF)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top.$(mode).$(corner).sdc)) $(HANDOFF)/
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_part --netlist $(HANDOFF)/trk_part.v \

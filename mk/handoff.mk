@@ -17,8 +17,10 @@ HANDOFF_LAYERS_trk_top := M1 M2 M3 M4 M5 M6 M7
 # ports of each interface whose timing in the Liberty model is held against flat timing, and how
 # far the model's slack may stray from flat timing (ps). the model may be pessimistic where it
 # merges arcs, but barely optimistic, since the chip closes its timing on it.
-HANDOFF_PORTS := adc_l1_i[0] adc_l5_q[1] reg_req reg_wdata[7] reg_ack reg_rdata[5] obs_ready obs_valid \
+HANDOFF_PORTS_func := adc_l1_i[0] adc_l5_q[1] reg_req reg_wdata[7] reg_ack reg_rdata[5] obs_ready obs_valid \
   obs_data[0] obs_data[127] epoch_strobe
+# shift mode adds a scan chain of each clock: 0 through a partition, 18 on clk_adc, 19 on clk_reg
+HANDOFF_PORTS_shift := $(HANDOFF_PORTS_func) scan_in[0] scan_out[0] scan_in[18] scan_out[18] scan_in[19] scan_out[19]
 HANDOFF_OPTIMISM_PS := 2
 HANDOFF_PESSIMISM_PS := 10
 
@@ -59,12 +61,12 @@ handoff-check-lef:
 	$(call handoff_lef,trk_top) || failed=1; \
 	test $$failed -eq 0
 
-# static timing: the Liberty model with the constraints of each mode and corner, and the
-# netlists with the parasitics of both levels in the functional mode at SS and FF, one session each
+# static timing: the Liberty model of each mode with its constraints at each corner, and the
+# netlists with the parasitics of both levels in the same modes and corners, one session each
 # $(1) model or flat, $(2) mode, $(3) corner
 handoff_timing = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF) \
   HANDOFF_LEVEL=trk_top HANDOFF_BLOCKS=trk_part HANDOFF_LIBS="$(call target_libs,$(shell echo $(3) | tr a-z A-Z))" \
-  HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_WORK=$(HANDOFF_CHECK) \
+  HANDOFF_PORTS="$(HANDOFF_PORTS_$(2))" HANDOFF_WORK=$(HANDOFF_CHECK) \
   HANDOFF_REPORT=$(HANDOFF_CHECK)/trk_top_$(1)_$(2)_$(3).txt HANDOFF_TABLE=$(HANDOFF_CHECK)/trk_top_$(1)_$(2)_$(3).tsv \
   $(HANDOFF_STA) -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPTS)/port_timing.tcl \
   > $(HANDOFF_CHECK)/trk_top_$(1)_$(2)_$(3).log 2>&1 || { failed=$$((failed + 1)); \
@@ -76,10 +78,11 @@ handoff-check-timing:
 	@rm -f $(HANDOFF_CHECK)/trk_top_model_* $(HANDOFF_CHECK)/trk_top_flat_* $(HANDOFF_CHECK)/trk_top_ports.txt
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,model,$(mode),$(corner)))) \
-	$(foreach corner,ss ff,$(call handoff_timing,flat,func,$(corner))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,flat,$(mode),$(corner)))) \
 	$(TARGETS_PYTHON) $(HANDOFF_SCRIPTS)/compare_ports.py \
-	  $(foreach corner,ss ff,--corner $(corner) $(HANDOFF_CHECK)/trk_top_model_func_$(corner).tsv \
-	    $(HANDOFF_CHECK)/trk_top_flat_func_$(corner).tsv $(HANDOFF)/trk_top_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--corner $(mode)/$(corner) \
+	    $(HANDOFF_CHECK)/trk_top_model_$(mode)_$(corner).tsv $(HANDOFF_CHECK)/trk_top_flat_$(mode)_$(corner).tsv \
+	    $(HANDOFF)/trk_top_$(if $(filter shift,$(mode)),shift_)$(corner).lib)) \
 	  --optimism $(HANDOFF_OPTIMISM_PS) --pessimism $(HANDOFF_PESSIMISM_PS) \
 	  --report $(HANDOFF_CHECK)/trk_top_ports.txt || failed=$$((failed + 1)); \
 	test $$failed -eq 0

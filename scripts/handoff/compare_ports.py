@@ -36,7 +36,7 @@ def tree_paths(path, clock):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", nargs=4, action="append", required=True,
-                        metavar=("CORNER", "MODEL_TABLE", "FLAT_TABLE", "LIBERTY"))
+                        metavar=("MODE/CORNER", "MODEL_TABLE", "FLAT_TABLE", "LIBERTY"))
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--optimism", type=float, required=True)
     parser.add_argument("--pessimism", type=float, required=True)
@@ -46,7 +46,7 @@ def main():
     lines = [f"port timing of the Liberty model against flat timing of the netlists and parasitics, "
              f"slack in ps, difference model less flat (more than {arguments.optimism:g} ps optimistic "
              f"or {arguments.pessimism:g} ps pessimistic fails)", ""]
-    lines.append(f"{'corner':<7}{'port':<16}{'direction':<10}{'check':<7}{'model':>10}{'flat':>10}"
+    lines.append(f"{'mode/corner':<12}{'port':<16}{'direction':<10}{'check':<7}{'model':>10}{'flat':>10}"
                  f"{'difference':>12}")
     failures = 0
     for corner, model_path, flat_path, liberty in arguments.corner:
@@ -59,13 +59,13 @@ def main():
             continue
         for key, (direction, flat_slack) in flat.items():
             if key not in model:
-                lines.append(f"{corner:<7}{key[0]:<16}{direction:<10}{key[1]:<7}{'none':>10}{flat_slack:>10.1f}: FAIL")
+                lines.append(f"{corner:<12}{key[0]:<16}{direction:<10}{key[1]:<7}{'none':>10}{flat_slack:>10.1f}: FAIL")
                 failures += 1
                 continue
             difference = model[key][1] - flat_slack
             ok = -arguments.pessimism <= difference <= arguments.optimism
             failures += 0 if ok else 1
-            lines.append(f"{corner:<7}{key[0]:<16}{direction:<10}{key[1]:<7}{model[key][1]:>10.1f}"
+            lines.append(f"{corner:<12}{key[0]:<16}{direction:<10}{key[1]:<7}{model[key][1]:>10.1f}"
                          f"{flat_slack:>10.1f}{difference:>12.1f}{'' if ok else ': FAIL'}")
         if not flat:
             lines.append(f"{corner}: no port in {flat_path}: FAIL")

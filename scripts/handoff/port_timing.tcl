@@ -69,9 +69,10 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 
 if {$view eq "model"} {
-  # the timing model stands in a wrapper with the level's ports
-  read_liberty [input $views/${level}_$corner.lib]
-  set wrapper $::env(HANDOFF_WORK)/${level}_model_$corner.v
+  # the timing model of the mode stands in a wrapper with the level's ports
+  set model [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+  read_liberty [input $views/$model.lib]
+  set wrapper $::env(HANDOFF_WORK)/${level}_model_${mode}_$corner.v
   set file [open $wrapper w]
   puts $file "module ${level}_model ([join [dict keys $ports] {, }]);"
   puts $file [join [dict values $ports] \n]
@@ -86,7 +87,7 @@ if {$view eq "model"} {
       lappend missing $bit
     }
   }
-  verdict "liberty: ${level}_$corner.lib has [expr {[llength $bits] - [llength $missing]}] of the [llength $bits] port bits of $level.v[expr {[llength $missing] ? ", not [lrange $missing 0 4]" : ""}]" \
+  verdict "liberty: $model.lib has [expr {[llength $bits] - [llength $missing]}] of the [llength $bits] port bits of $level.v[expr {[llength $missing] ? ", not [lrange $missing 0 4]" : ""}]" \
     [expr {[llength $missing] == 0}]
   read_sdc $sdc
 } else {
@@ -136,12 +137,24 @@ proc arrivals {clock pins} {
   set late_port [get_property $port arrival_max_rise]
   set early {}
   set late {}
+  set missing 0
   foreach pin $pins {
-    lappend early [expr {[get_property $pin arrival_min_rise] - $early_port}]
-    lappend late [expr {[get_property $pin arrival_max_rise] - $late_port}]
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    # a rising-edge register without a rising clock arrival gets no check in this mode
+    if {![string is double -strict $min] || ![string is double -strict $max] || abs($min) > 1e9 || abs($max) > 1e9} {
+      incr missing
+      continue
+    }
+    lappend early [expr {$min - $early_port}]
+    lappend late [expr {$max - $late_port}]
   }
-  return [list [llength $pins] [tcl::mathfunc::min {*}$early] \
-    [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}] \
+  set count [llength $early]
+  if {$count == 0} {
+    return [list 0 $missing 0 0 0]
+  }
+  return [list $count $missing [tcl::mathfunc::min {*}$early] \
+    [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * $count)}] \
     [tcl::mathfunc::max {*}$late]]
 }
 
@@ -158,7 +171,12 @@ if {$view eq "flat"} {
       dict lappend groups $group $pin
     }
     dict for {group pins} $groups {
-      lassign [arrivals $clock $pins] count early mean late
+      lassign [arrivals $clock $pins] count missing early mean late
+      verdict "clock: $missing of the [llength $pins] register clock pins of $clock ($group) have no rising arrival" \
+        [expr {$missing == 0}]
+      if {$count == 0} {
+        continue
+      }
       puts $table [format "clock\t%s\t%s\t%d\t%.2f\t%.2f\t%.2f" $clock $group $count $early $mean $late]
       figure [format "  %s to %d flops (%s): %.1f ps early, %.1f ps mean, %.1f ps late" \
         $clock $count $group $early $mean $late]
