@@ -36,8 +36,10 @@ into ``build/handoff``. None is committed.
    * - Liberty
      - timing model of ``trk_top`` with its port arcs, and the insertion
        delay of each clock as ``min_clock_tree_path`` and
-       ``max_clock_tree_path`` arcs on its pin
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+       ``max_clock_tree_path`` arcs on its pin: ``trk_top_<corner>.lib`` for
+       the functional mode, and ``trk_top_shift_<corner>.lib`` for the test
+       mode, whose scan ports have arcs
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), each mode
    * - netlist
      - structural Verilog of ``trk_top`` and, in a file of its own,
        ``trk_part``, after routing and without fill and tap cells, scan
@@ -60,7 +62,10 @@ into ``build/handoff``. None is committed.
      - one
 
 Each Liberty view is written in a timing session that has only its own corner
-loaded, from an SDC without the clock port's driving cell. With several corners
+and mode loaded, from an SDC without the clock port's driving cell. The
+functional view holds the scan inputs at 0, so it has no arcs on ``scan_in``;
+the test-mode view is written with the partitions' own test-mode views, so the
+chains that run through the partitions have arcs too. With several corners
 loaded every view would get the slow clock-to-output, and with the driving cell
 every arc would include about 25 ps of driver delay.
 
@@ -79,8 +84,10 @@ smaller than at sign-off.
 GDS is read by KLayout, the LEF by OpenROAD (pins on the outline, obstructions,
 each reserved M7 track open and every other one closed), and the Liberty, the
 netlists with the SPEF and the SDC by OpenSTA. The port slack of the Liberty
-model at SS and FF is compared with flat timing of the netlists and parasitics
-at a few ports of each interface.
+model of each mode at SS, TT and FF is compared with flat timing of the
+netlists and parasitics at a few ports of each interface and, in the test
+mode, at one scan chain of each clock. The flat sessions also check that the
+clock reaches every register with a rising edge.
 
 The kit ships no layout for the SRAMs (``fakeram7_256x32``,
 ``fakeram7_64x256``, ``fakeram_256x128``), only abstracts and typical-only
@@ -125,6 +132,65 @@ mean clock arrival at the block's registers, and the Liberty arcs include the
 block's insertion delay. The block was timed with every input driven by
 ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. A weaker driver or a
 larger load needs its own check at chip level.
+
+
+Port budgets
+------------
+
+The constraints give each port a share of its clock's period, counted from the
+mean clock arrival at the block's own registers (``at_mean_arrival``). The
+hand-off SDC writes the same budgets as numbers. Budgets are the outside
+logic's share: an input delay is the time the chip takes before the port, and
+an output delay is the time the chip needs after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Ports
+     - Clock
+     - ``func`` mode
+     - ``shift`` (test) mode
+   * - ``epoch_strobe``, ``obs_ready`` (in)
+     - ``clk``
+     - 420 ps of 943 ps, hold from 0
+     - 3,000 ps of 10 ns, hold from 0
+   * - ``obs_valid``, ``obs_data`` (out)
+     - ``clk``
+     - 380 ps, hold from 0
+     - 3,000 ps, hold from 0
+   * - ``adc_*`` (in)
+     - ``clk_adc``
+     - 5,500 ps of 12,219 ps, hold from 0
+     - 3,000 ps of 10 ns, hold from 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in);
+       ``reg_ack``, ``reg_rdata`` (out)
+     - ``clk_reg``
+     - 5,000 ps of 10 ns each way, hold from 0
+     - 3,000 ps each way, hold from 0
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - ``scan_in`` held at 0; ``scan_out`` bounded by 10 ns, not read
+     - 3,000 ps each way, hold from 0
+   * - ``scan_en``
+     - all three
+     - held at 0
+     - 3,000 ps against each clock, hold from 0
+   * - ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``rst_adc_n``, ``rst_reg_n``
+     - none
+     - at most one period of their domain (943, 12,219 and 10,000 ps) to the
+       synchronizer, no hold check
+     - at most 10 ns, no hold check
+
+The register port and the sample inputs have wide margins. The tight budgets
+are the ``clk`` ports on the south and east edges. With the hand-off SDC and the
+delivered parasitics, flat timing gave ``obs_ready`` +101.8 ps of setup slack at
+SS and ``obs_data[0]`` +94.2 ps (runs 16 and 17). The chip's wiring to these pins has
+to fit in the 420 ps and 380 ps that the budgets leave outside.
 
 
 Port placement
@@ -221,9 +287,11 @@ Scan
      - 1
      - ``clk_reg``, the register side of the register port
 
-In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all three clock ports
-run at 10 ns. ``scan_mode`` stays 1 for the whole test, and ``scan_en`` is 1
-while shifting and 0 for capture. The scan ports have 3 ns of input and output
+In ``shift`` (test) mode all three clock ports run at 10 ns (100 MHz shift
+rate). ``scan_mode`` stays 1 for the whole test, and ``scan_en`` is 1 while
+shifting and 0 for capture. The test-mode constraints time ``scan_en`` as an
+input with a 3 ns budget against each clock, so that both shift and capture
+paths are timed at the test clock. The scan ports have 3 ns of input and output
 delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
 so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
 ``scan_mode`` must be tied to 0. The chains are stitched at global placement,
@@ -242,6 +310,15 @@ and the routed layouts of run 15 have the lengths below.
      - 186
    * - top, 19 (``clk_reg``)
      - 92
+
+
+Register map
+------------
+
+The register map, the access protocol of the register port and the coherent
+read order of the measurement entries are given in Interface of the tracking
+correlator (Register port, Register map, Reading the sums). They are not
+repeated here.
 
 
 Reset requirements
@@ -263,3 +340,41 @@ After power-up all three resets are asserted. They may be released in any
 order, and each may later be asserted alone, with the outcomes given in
 Interface of the tracking correlator (Resets). Reset does not clear the
 SRAMs.
+
+
+Estimates
+---------
+
+The kit has typical-only timing views and no layout for the SRAMs. Every
+figure that a path or a power sum through an SRAM takes part in is an estimate:
+
+* timing: the SRAM paths carry a 10% derate on the typical view at every
+  corner (the constraints' on-chip variation section), so SS and FF slack at
+  SRAM pins, the SRAM clock pins' insertion, and the Liberty model's arcs that
+  pass through them rest on that derate;
+* power and IR drop: the SRAM power (72 mW over the block) is an assumed
+  figure, and the IR drop of both levels rests on it;
+* GDS: the SRAMs are empty cells of their names.
+
+Figures without SRAMs in them, such as the port paths of the register port or
+the clock skew over the flops, do not rest on these views.
+
+
+Not checked
+-----------
+
+* The block was timed alone with the boundary above (``BUFx2_ASAP7_75t_R``
+  drivers, 5 fF loads). Chip-level timing with the chip's own drivers, loads
+  and clock arrivals was not run.
+* The scan chain files were read by the project's own scripts only, not by a
+  test tool, and no test patterns were generated.
+* The hand-off GDS is a copy of the signed-off GDS. DRC and LVS ran on the
+  signed-off layout without SRAM layout, which the kit does not have.
+* The LEF carries no antenna data (the kit has no antenna rules), and no
+  Liberty view of the partition alone is delivered.
+* IR drop is static only, from the bump positions given above. Dynamic drop
+  and electromigration were not analysed.
+* The Liberty model is up to about 6 ps pessimistic against flat timing at
+  ``obs_ready`` (setup) and ``reg_req`` (hold). The flat paths and the model's
+  tables were traced (run 17), and the cause inside the model writer was not
+  found.

@@ -160,8 +160,10 @@ A reset of one domain alone is contained in that domain.
        every partition. Enables are clear, fresh flags are set and both banks
        are free. SRAM A keeps its old contents.
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``scan_mode`` are 1 and all three clock ports run at 10 ns. Every flop is a scan
+There are two modes, ``func`` and ``shift`` (the test mode). In ``shift``,
+``scan_mode`` is 1 and all three clock ports run at 10 ns; ``scan_en`` is 1
+while shifting and 0 for capture, so the constraints time it as an input and
+both shift and capture paths are timed at the test clock. Every flop is a scan
 flop and no chain mixes clock domains. Each partition has 18 clock gates
 (``ICGx1_ASAP7_75t_R`` behind ``clk_gate``), which take ``scan_en`` on their test
 enable, and the top has none. In ``scan_mode`` the reset synchronizers pass

@@ -190,3 +190,13 @@ runs they show.
      - not run
      - not run
      - as run 15
+   * - `17 <17-release.rst>`__
+     - 487b0fb
+     - both
+     - release 1.0: clean checkout to GDS, sign-off with the release bars, hand-off views read back
+     - +66.2 (part), +85.5 (top)
+     - 0
+     - +7.0 (part), +9.1 (top)
+     - 0
+     - 0
+     - as run 15 (layouts identical)

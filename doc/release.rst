@@ -1,0 +1,158 @@
+Release 1.0
+===========
+
+Release 1.0 hands the tracking correlator ``trk_top`` to chip integration as
+one hard block: four placed copies of the partition ``trk_part``, 36 SRAMs,
+one supply pair and 274 signal pins, in ASAP7 at 1.06 GHz. The README names
+the release commit. The figures below come from run 17:
+``make release`` in a clean checkout, which rebuilds both levels from the
+RTL, signs them off with the release bars, and builds and reads back the
+hand-off views. No design change went into the release after the closure of
+run 15: the layouts of run 17 are byte for byte those of run 15.
+
+
+Contents
+--------
+
+Committed, in the repository:
+
+* the RTL of both levels (``rtl/``), frozen at e1654ad, and the bit-exact
+  reference model (``model/``);
+* the self-checking testbench and its generated cases (``tb/``, ``tests/``);
+* the constraints of both levels in the functional and test modes
+  (``constraints/``), the layout flow (``flow/``) and the tool include and
+  synthesis script (``tools/``);
+* the sign-off configuration, the specification's locked limits and the
+  recorded figures (``signoff/``, ``runs/signoff.csv``);
+* the specification, the interface, the signal processing, the review table
+  and the integration notes (``doc/``), and the run records (``runs/``).
+
+Built by ``make handoff`` into ``build/handoff``, not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Files
+   * - GDS
+     - ``trk_top.gds`` (the block, the four partitions merged in, SRAMs as
+       empty cells of their names), ``trk_part.gds``
+   * - LEF
+     - ``trk_top.lef`` (pins on the edges, M1 to M7 obstructed except the
+       1,223 reserved M7 tracks), ``trk_part.lef`` as the top uses it
+   * - Liberty
+     - ``trk_top_ss.lib``, ``_tt``, ``_ff`` (functional mode) and
+       ``trk_top_shift_ss.lib``, ``_tt``, ``_ff`` (test mode), with port arcs
+       and the clock insertion delays as clock tree path arcs
+   * - netlist
+     - ``trk_top.v`` and ``trk_part.v``
+   * - SPEF
+     - ``trk_top_<corner>.spef`` and ``trk_part_<corner>.spef`` at SS, TT, FF
+   * - SDC
+     - ``trk_top.<mode>.<corner>.sdc`` for ``func`` and ``shift`` at SS, TT,
+       FF, standing alone
+   * - scan chains
+     - ``trk_top.scan.csv``, ``trk_part.scan.csv`` (chain, ports, length,
+       every flop in shift order) and their summaries
+   * - rule reports
+     - ``trk_top_rules.txt``, ``trk_part_rules.txt``
+
+The integration notes say how to use them.
+
+
+Figures
+-------
+
+All from run 17 unless marked. Timing and power rest on the SRAMs'
+typical-only views and are estimates where an SRAM takes part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst over modes and corners
+     - +66.2 ps (SS)
+     - +85.5 ps (SS)
+   * - hold slack, worst over modes and corners
+     - +7.0 ps (FF)
+     - +9.1 ps (FF)
+   * - cells after synthesis / routed
+     - 13,097 / 15,510
+     - 21,747 / 35,443
+   * - power at TT (workload run)
+     - 43.1 mW
+     - 206.1 mW for the block
+   * - static IR drop, VDD / VSS
+     - 0.58% / 0.60%
+     - 1.79% / 1.80%
+   * - line and branch coverage
+     - 100% / 99.6%
+     - 99.0% / 98.1%
+   * - mutants killed, all / control
+     - 29 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - outline
+     - 118.260 x 89.100 um, 52.0%
+     - 312.876 x 192.240 um, 1.63:1, 60,147 um²
+
+Targets of the block (the project's target scripts, run 17): core clock
+insertion at most 339.9 ps (590 ps allowed), skew 43.3 ps (100 ps), flat setup
++66.2 ps and hold +8.8 ps, SLVT 7.4% of cells (35%), hold buffers 1.5% of cell
+area (10%), static IR summed over the levels 2.36% VDD and 2.40% VSS (3%), no
+wire on a reserved track, no padding fault, no clock trunk off its layers, and
+all 20 scan chains shift with 0 mismatches.
+
+
+Known limits
+------------
+
+* Size. The plan first estimated about 24,000 cells a partition. The
+  partition has 13,097 cells after synthesis and 15,510 after routing. The
+  planned sizes were corrected to the synthesized figures, and the design is
+  neither padded nor cut to meet the estimate (design plan, Sizing parameter).
+  The outline was sized again for the real partition (run 14).
+* Eight lanes. This release builds the partition with eight lanes only. Four
+  lanes stay an option of the reference model, with no RTL build.
+* Spine. The top's spine is 72 um, wider than the plan's 50 um, to route every
+  sum to the register port. The die is 1.63:1, inside the 1.55 to 1.65 of the
+  outline check and the 62,000 um² goal.
+* SRAMs. The kit has typical-only SRAM timing and no SRAM layout. Timing
+  through SRAMs carries a 10% derate, SRAM power is an assumed figure, and the
+  GDS holds the SRAMs as empty cells.
+* Sums. The top bench reaches exponents 0 to 3 of the sums' block floating
+  point only; larger exponents and rounding edges were checked only by a
+  scratch test outside the repository.
+* Partition cases. The partition's overrun across ring reads and two swaps
+  within one pass are not run, and the reference model has no ``overrun`` or
+  ``dump_overflow``.
+* Mutants. Two mutants survive at each level; run 15 gives each with its
+  argument. One of the top's (a stuck bit of the threefold carrier rate) is
+  killed by the partition bench but not by the top bench.
+* Test-mode timing. Until this release the test-mode constraints held
+  ``scan_en`` at 1, which left the flops behind the clock gates without a
+  rising clock edge in the timer, so sign-off did not check their test-mode
+  paths (the project's flat timing script did, with the scan inputs
+  selected). The constraints now time ``scan_en`` as an input (run 17); the
+  layouts did not change, since the layout reads only the functional and flow
+  constraints.
+* Liberty model. Up to about 6 ps pessimistic against flat timing at
+  ``obs_ready`` and ``reg_req``; at most 0.3 ps optimistic.
+
+
+Not run
+-------
+
+* Chip-level timing with the chip's own drivers, loads and clock arrivals.
+* Test pattern generation and fault coverage; the scan chain files were read
+  by the project's scripts only.
+* Dynamic IR drop and electromigration.
+* DRC and LVS with SRAM layout, which the kit does not have.
+* Gate-level simulation with delays. Sign-off runs the bench on the
+  synthesized and the final netlists of both levels without delays.

@@ -13,35 +13,41 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top (run 15) without its M8/M9 mesh: partitions 2x2 around the
-72 um spine with its four SRAMs, east copies mirrored, and the dense M7 power
-straps over the partitions.
+The routed top (run 17, identical to run 15) without its M8/M9 mesh:
+partitions 2x2 around the 72 um spine with its four SRAMs, east copies
+mirrored, and the dense M7 power straps over the partitions.
 
-## Status
+## Release 1.0
 
-Both levels give SIGNOFF PASS on the 1.6:1 outline with every sum of every dump
-at the register port (run 15, tree of 0d47deb), and the project's target
-scripts pass on those runs. `make signoff` from a clean checkout of 0d47deb
-rebuilt both levels with DEF and GDS identical to run 15's, gave SIGNOFF PASS
-at both levels and passed every target script. The hand-off views are built
-and read back by `make handoff` and `make handoff-check` (run 16). Figures name the run and commit in
-[runs/](runs/README.rst), and `signoff/pending` is empty.
+Release 1.0 is the commit that adds doc/release.rst and run 17's record. Its
+figures come from run 17: `make release`
+in a clean checkout of 487b0fb rebuilt both levels from the RTL (DEF and
+GDS byte for byte those of run 15), gave SIGNOFF PASS with the release bars
+(`signoff run --release`) at `trk_part` (27 passed) and `trk_top`
+(29 passed), passed every target script, and built the hand-off views
+and read each back (0 of 3 read-back checks failed). Commits after 487b0fb
+change documents only. What the release holds, its figures, known limits and
+what was not run are in [doc/release.rst](doc/release.rst); the chip
+integrator's notes are in [doc/integration.rst](doc/integration.rst).
+`signoff/pending` is empty. Figures name their run in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 15, 0d47deb |
-| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 15, 0d47deb |
-| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 15, 0d47deb |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 15, 0d47deb |
-| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 15, 0d47deb |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 15, 0d47deb |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 15 |
-| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 15, 0d47deb |
-| Partition utilization | 52% | 52.0% at the floorplan | run 15, 0d47deb |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 15, 0d47deb |
-| Cells a partition (plan) | about 24,000 | 13,097 after synthesis, 15,510 routed | run 15, 0d47deb |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 17, 487b0fb |
+| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 17, 487b0fb |
+| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 17, 487b0fb |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 17, 487b0fb |
+| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 17, 487b0fb |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 17, 487b0fb |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 17 |
+| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 17, 487b0fb |
+| Partition utilization | 52% | 52.0% at the floorplan | run 17, 487b0fb |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 17, 487b0fb |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 17, 487b0fb |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
+The tools that build the block are named, with their versions and the steps
+each runs, in [tools/README.rst](tools/README.rst).
 
 RTL freeze: the RTL was frozen at ba49e32 and changed after it at 3a9d14a, for
 three faults that directed tests of a second review showed (run 12), and at
@@ -54,21 +60,26 @@ SRAMs staggered (run 14).
 Closed: the trial netlist, the first full pass (scan, clock trees, routing,
 GDS, hand-off views, the RTL freeze), the cases of the second review, the
 top's IR drop, the M4 spacing markers beside the partition's SRAM pins, the
-outline of about 1.6:1, every sum at a port, and directed runs of the
-partition's `dump_overflow` and `overrun` bits.
+outline of about 1.6:1, every sum at a port, directed runs of the partition's
+`dump_overflow` and `overrun` bits, the hand-off views with a Liberty model of
+each mode and their read-back at every mode and corner (runs 16 and 17), the
+test-mode timing of the flops behind the clock gates (run 17), and release 1.0.
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. The top bench reaches only exponents 0 to 3 of the sums' block
 floating point, and the partition's overrun across ring reads is not run.
 Mutants that survive are listed with their arguments in run 15; one of them
 (a stuck bit of the threefold carrier rate) is killed by the partition bench
-but not by the top bench.
+but not by the top bench. The Liberty model is up to 6.2 ps pessimistic
+against flat timing at `reg_req` and `obs_ready`, and the cause inside the
+model writer was not found (run 17). What the release did not run is listed in
+[doc/release.rst](doc/release.rst).
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), signal processing, interface, review table, integration notes |
+| `doc/` | specification (`plan.rst`), signal processing, interface, review table, integration notes, release notes |
 | `model/` | bit-exact reference model of the partition and the measurement unit |
 | `rtl/` | SystemVerilog RTL, one module per file, wrappers in `rtl/lib/`, macro models in `rtl/models/` |
 | `tb/`, `tests/` | self-checking testbench and its model-generated cases |
@@ -87,6 +98,7 @@ Verilator, and the `signoff` command, which is the project's sign-off.
 
     make ci                       # the test command that CI runs
     make signoff                  # every level to GDS, its sign-off and the target scripts
+    make release                  # make signoff with the release bars, then make handoff and handoff-check
     make handoff                  # GDS, LEF, Liberty, SPEF, netlists, SDC and scan chains of the block
     make handoff-check            # every hand-off view read back by the tool that uses it
 
