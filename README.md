@@ -19,8 +19,7 @@ mirrored, and the dense M7 power straps over the partitions.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds doc/release.rst and run 17's record. Its
-figures come from run 17: `make release`
+Release 1.0 is commit 320db06. Its figures come from run 17: `make release`
 in a clean checkout of 487b0fb rebuilt both levels from the RTL (DEF and
 GDS byte for byte those of run 15), gave SIGNOFF PASS with the release bars
 (`signoff run --release`) at `trk_part` (27 passed) and `trk_top`
