@@ -19,6 +19,7 @@ comma := ,
 include mk/kit.mk
 include tools/tools.mk
 include mk/checks.mk
+include mk/formal.mk
 include mk/targets.mk
 include mk/handoff.mk
 
