@@ -25,6 +25,8 @@ module dump_bus_formal (
   end
 
   // partitions
+  // their free inputs are ports of the harness, because the reader ties an
+  // undriven wire marked anyseq to x and the prover then sees it as constant.
   logic [3:0]   dump_valid;
   logic [3:0]   dump_last;
   logic [23:0]  dump_chan;
