@@ -192,10 +192,10 @@ Surviving mutants
      - ``dump_arb.sv:117``, ``dump_ready[grant] <= 1'b1`` in the arm that retries
        when beat 1 is absent
      - The arm needs beat 1 missing two cycles after beat 0 was taken, and the
-       dump bus offers beat 1 in the very next cycle. ``make formal`` proves
-       that the arm is never taken after reset (Top-level testbench, Formal
-       check). Back-pressure from the measurement unit holds only the output
-       state after beat 1, and that branch is covered (``meas_order``).
+       dump bus offers beat 1 in the very next cycle. A scratch count over all
+       twelve top runs found the arm taken 0 times. Back-pressure from the
+       measurement unit holds only the output state after beat 1, and that
+       branch is covered (``meas_order``).
    * - ``trk_top`` 95 (control)
      - ``meas.sv:201``, ``take_dump`` inverted as the load enable of ``s1_band``
      - ``s1_band`` then takes ``dump_band`` of the cycle before the take, when the
