@@ -519,28 +519,39 @@ PART_READY = 0x12
 DUMP_READY_RANDOM = 0
 DUMP_READY_LOW = 1
 DUMP_READY_HIGH = 2
+READY_LEVELS = {DUMP_READY_RANDOM: model.cycles.RANDOM, DUMP_READY_LOW: model.cycles.LOW,
+                DUMP_READY_HIGH: model.cycles.HIGH}
+# the random dump_ready of tb/trk_part_tb.sv is low when two bits of a maximal 16-bit LFSR are both 0,
+# so for at most 14 cycles in a row
+READY_LOW_RUN = 14
+PART_LEVEL_SHIFT = 486
 CLK_PS = 943
 # case times sit 300 ps into a clk cycle, so that the bench's waits for a falling edge never meet one
 EDGE_OFFSET_PS = 300
+# cycles from a word access's transfer to the bench's next step, at worst a held write and the longest
+# stretch of cycles that are not quiet
+WORD_ACCESS_CYCLES = 400
+REGISTER_ACCESS_CYCLES = 8
 
 
 class PartitionCase:
     """A case for tb/trk_part_tb.sv alone, timed in clk cycles.
 
     A word stepped to cycle k is on smp_valid in cycle k + 1, and a request stepped to cycle k is taken in
-    cycle k + 2 when cfg_ready is high. The model stands in for partition 0 of a Tracker.
+    cycle k + 2 when cfg_ready is high. model.PartitionCycles stands in for partition 0.
     """
 
     def __init__(self, name, seed=1):
         self.name = name
         self.seed = seed
-        self.tracker = model.Tracker()
-        self.partition = self.tracker.partitions[0]
         self.takes = []
+        self.pulses = []
+        self.ports = model.PartitionCycles(self.pulses, random_low_run=READY_LOW_RUN)
+        self.partition = self.ports.partition
         self.epochs = set()
         self.steps = []
+        self.status_reads = []
         self.pending = {}
-        self.dropped = set()
         self.now = None
         self.watchdog_us = 40
         self.packed = None
@@ -561,43 +572,48 @@ class PartitionCase:
         for index in range(256):
             take += spacing + (index < longer)
             self.takes.append(take)
+            self.pulses.append(take + 1)
 
     def word_cycle(self, index):
-        return self.takes[index] + 1
+        return self.pulses[index]
 
     def pass_start(self, block):
-        """Channel 0's turn cycle 0 in the pass over block, for a pass that starts at the swap."""
-        return self.word_cycle(256 * block + 255) + 3
+        """Channel 0's turn cycle 0 in the pass over block, with the current enables if it is ahead."""
+        return self.ports.pass_timing(block).first
 
-    def turn_start(self, block, channel, enables):
-        return self.pass_start(block) + sum(264 if enabled else 1 for enabled in enables[:channel])
+    def turn_start(self, block, channel):
+        return self.ports.pass_timing(block).turn_start(channel)
 
-    def pass_end(self, block, enables):
-        return self.turn_start(block, len(enables), enables)
+    def pass_end(self, block):
+        """The first cycle after the pass over block."""
+        return self.ports.pass_timing(block).last + 1
 
     # model
 
     def advance(self, word):
         """Take words into the model up to, not including, this index."""
-        while self.tracker.word_count < word:
-            index = self.tracker.word_count
+        while self.ports.word_count < word:
+            index = self.ports.word_count
+            self.ports.settle(self.pulses[index] + 2)
             for address, data in self.pending.pop(index, []):
-                self.tracker.write(address, data)
+                self.ports.write(address, data)
             values = self.packed[index]
-            self.tracker.take_word(int(values[0]), int(values[1]), int(values[2]), index in self.epochs)
-        for address, data in self.pending.pop(self.tracker.word_count, []):
-            self.tracker.write(address, data)
+            self.ports.take_word(int(values[0]), int(values[1]), int(values[2]), index in self.epochs)
+        if self.ports.word_count < len(self.pulses):
+            self.ports.settle(self.pulses[self.ports.word_count] + 2)
+        for address, data in self.pending.pop(self.ports.word_count, []):
+            self.ports.write(address, data)
 
     def model_write(self, address, data, word=None):
         """The model takes a write now, or before the given word."""
-        if word is None or word == self.tracker.word_count:
-            self.tracker.write(address, data)
+        if word is None or word == self.ports.word_count:
+            self.ports.write(address, data)
         else:
-            assert word > self.tracker.word_count, "model write scheduled in the past"
+            assert word > self.ports.word_count, "model write scheduled in the past"
             self.pending.setdefault(word, []).append((address, data))
 
     def partition_dumps(self):
-        return [dump for _, dump in self.tracker.result.dumps if dump.partition == 0]
+        return list(self.ports.dumps)
 
     # steps
 
@@ -609,31 +625,73 @@ class PartitionCase:
         """The next request is taken in this cycle."""
         self.at(cycle - 2)
 
+    def timed_cycle(self):
+        """Transfer cycle of the next request, which the bench starts on time only once the previous
+        request has been answered."""
+        assert self.now is not None, f"{self.name}: a status access or dump_ready step needs a cycle"
+        for cycle, op, address, _, _ in reversed(self.steps):
+            if op == PART_READY:
+                continue
+            gap = WORD_ACCESS_CYCLES if address & 0x3F < 8 else REGISTER_ACCESS_CYCLES
+            assert cycle is None or cycle + gap <= self.now, \
+                f"{self.name}: step at cycle {self.now} may wait for the request at cycle {cycle}"
+            break
+        return self.now + 2
+
     def step(self, op, address, data, mask=0xFFFFFFFF, cycles=30):
         self.steps.append((self.now, op, address, data, mask))
         if self.now is not None:
             self.now += cycles
 
     def write(self, address, data, word=None):
+        if address & 0x3F == 16:
+            self.ports.write(address, data, self.timed_cycle())
+            self.step(PART_WRITE, address, data)
+            return
         self.step(PART_WRITE, address, data)
         self.model_write(address, data, word)
 
-    def read(self, address, mask=0xFFFFFFFF, expected=None):
-        value = self.tracker.read(address) if expected is None else expected
+    def read(self, address, mask=0xFFFFFFFF, expected=None, outcome=None):
+        """A read compared with the model's value, or with expected. A read of register 16 or 17 takes its
+        value from the model's cycles once the case is complete, and outcome is what the case requires."""
+        if address & 0x3F in (16, 17):
+            self.status_reads.append((len(self.steps), address, self.timed_cycle(), outcome))
+            self.step(PART_READ, address, 0, mask)
+            return None
+        value = self.ports.read(address) if expected is None else expected
         self.step(PART_READ, address, value, mask)
         return value
 
     def dump_ready(self, mode):
         """dump_ready from this cycle on: random, held low or held high."""
+        self.ports.dump_ready(self.timed_cycle() - 2, READY_LEVELS[mode])
         self.step(PART_READY, 0, mode, cycles=2)
+
+    # outcomes, once every word is taken
+
+    def finish(self):
+        self.advance(len(self.pulses))
+        self.ports.settle()
+        for index, address, cycle, outcome in self.status_reads:
+            value = self.ports.read(address, cycle)
+            assert outcome is None or value == outcome, \
+                f"{self.name}: register {address & 0x3F} in cycle {cycle} reads {value:#x}, the case needs {outcome:#x}"
+            cycle_step, op, _, _, mask = self.steps[index]
+            self.steps[index] = (cycle_step, op, address, value, mask)
+        self.status_reads = []
+
+    def slots(self):
+        self.finish()
+        return self.ports.slots()
 
     # files
 
     def write_files(self, command, records=None, folder=None):
+        self.finish()
         folder = (folder or CASES) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         banner = f"// generated by {command}, do not edit\n"
-        words = self.tracker.word_count
+        words = self.ports.word_count
         assert words == len(self.takes), f"{self.name}: the model took {words} of {len(self.takes)} words"
 
         with open(folder / "part_words.hex", "w") as file:
@@ -654,12 +712,28 @@ class PartitionCase:
                 value = (flags << 136) | (op << 128) | (time << 80) | (address << 64) | (data << 32) | mask
                 file.write(f"{value:036x}\n")
 
-        kept = [dump for index, dump in enumerate(self.partition_dumps()) if index not in self.dropped]
+        kept = [slot for slot in self.ports.slots() if not slot.dropped]
+        check_optional(self.name, kept)
         with open(folder / "part_dumps.hex", "w") as file:
             file.write(banner)
             file.write(f"{len(kept):0122x}\n")
-            for dump in kept:
-                beat0, beat1 = dump.beats()
-                value = (dump.channel << (2 * PART_BEATS)) | (beat1 << PART_BEATS) | beat0
+            for slot in kept:
+                beat0, beat1 = slot.dump.beats() if slot.dump is not None else (0, 0)
+                value = ((slot.level << PART_LEVEL_SHIFT) | (slot.channel << (2 * PART_BEATS)) | (beat1 << PART_BEATS)
+                         | beat0)
                 file.write(f"{value:0122x}\n")
         return kept
+
+
+def check_optional(name, slots):
+    """The bench passes over an optional dump whose channel differs from the dump that arrives. That
+    match is unique only if a compared dump of another channel comes before the channel's next slot."""
+    for index, slot in enumerate(slots):
+        if slot.level != model.cycles.OPTIONAL:
+            continue
+        separated = False
+        for later in slots[index + 1:]:
+            if later.channel == slot.channel:
+                assert separated, f"{name}: optional dump of channel {slot.channel} is not separated from the next"
+                break
+            separated = separated or later.level != model.cycles.OPTIONAL

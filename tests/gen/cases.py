@@ -1161,12 +1161,8 @@ def part_words(entry, block):
 
 
 def read_status(case, value):
-    """Partition status by the interface rules. The model keeps epoch_collision alone, so it must agree on
-    that bit and read 0 in the others."""
-    address = cfg_address(0, 0, PART_STATUS)
-    model_value = case.tracker.read(address)
-    assert model_value == value & 0x4, f"{case.name}: model status {model_value:#x} against {value:#x}"
-    case.read(address, expected=value)
+    """Register 16 as the model's cycles give it, which must equal the value that the case is built for."""
+    case.read(cfg_address(0, 0, PART_STATUS), outcome=value)
 
 
 # flags of register 8 change in these turn cycles: (channel, turn cycle, data)
@@ -1195,7 +1191,6 @@ def case_turn_edges():
 
     for channel, entry in enumerate(plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
     case.at(0)
     case.read(cfg_address(0, 0, 18))
 
@@ -1205,7 +1200,7 @@ def case_turn_edges():
     case.advance(256 + 255)
     for channel, turn_cycle, data in EDGE_WRITES:
         address = cfg_address(0, channel, 8)
-        case.at_transfer(case.turn_start(1, channel, enables) + turn_cycle - 2)
+        case.at_transfer(case.turn_start(1, channel) + turn_cycle - 2)
         case.step(bc.PART_WRITE, address, data)
         if turn_cycle <= 5:
             case.model_write(address, 1)
@@ -1220,21 +1215,20 @@ def case_turn_edges():
     for channel in (0, 4, 5):
         assert dumps[channel].first_dump == 0 and dumps[channel].epoch_count == 1, dumps[channel]
 
-    case.at(case.pass_end(1, enables) + 60)
+    case.at(case.pass_end(1) + 60)
     flags = [case.read(cfg_address(0, channel, 8)) for channel in range(7)]
     assert flags == [1, 1, 1, 1, 7, 6, 0], flags
 
     # live carrier phase of channel 0 inside its turn of the pass over block 2, then after it
     case.advance(512 + 255)
-    enables = list(case.partition.enable)
-    before = case.tracker.read(cfg_address(0, 0, 0))
-    case.at_transfer(case.turn_start(2, 0, enables) + 40)
+    before = case.ports.read(cfg_address(0, 0, 0))
+    case.at_transfer(case.turn_start(2, 0) + 40)
     case.read(cfg_address(0, 0, 0))
     case.read(cfg_address(0, 1, 0))
     case.advance(768)
-    after = case.tracker.read(cfg_address(0, 0, 0))
+    after = case.ports.read(cfg_address(0, 0, 0))
     assert after != before
-    case.at_transfer(case.turn_start(2, 2, enables) + 40)
+    case.at_transfer(case.turn_start(2, 2) + 40)
     case.read(cfg_address(0, 0, 0), expected=after)
 
     dumps = {dump.channel: dump for dump in case.partition_dumps()[14:]}
@@ -1327,14 +1321,13 @@ def case_dump_overflow():
     channels = (3, 17, 40, 63)
     for channel, entry in zip(channels, plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
     case.at(0)
     read_status(case, 0)
 
     case.at(case.word_cycle(200))
     case.dump_ready(bc.DUMP_READY_LOW)
-    pulse = case.turn_start(0, channels[2], enables) - 60
-    assert pulse > case.turn_start(0, channels[1], enables) + 100 + 40
+    pulse = case.turn_start(0, channels[2]) - 60
+    assert pulse > case.turn_start(0, channels[1]) + 100 + 40
     case.at(pulse)
     case.dump_ready(bc.DUMP_READY_HIGH)
     case.at(pulse + 2)
@@ -1343,9 +1336,8 @@ def case_dump_overflow():
     dumps = case.partition_dumps()
     assert [dump.channel for dump in dumps] == list(channels)
     assert all(dump.first_dump == 1 for dump in dumps)
-    case.dropped.add(3)
 
-    case.at(case.pass_end(0, enables) + 100)
+    case.at(case.pass_end(0) + 100)
     read_status(case, STATUS_DUMP_OVERFLOW)
     case.write(cfg_address(0, 0, PART_STATUS), 0x7)
     read_status(case, STATUS_DUMP_OVERFLOW)
@@ -1357,6 +1349,8 @@ def case_dump_overflow():
     case.advance(2 * bc.WORDS_PER_BLOCK)
     later = case.partition_dumps()[4:]
     assert all(dump.first_dump == 0 and dump.epoch_count == 1 for dump in later), later
+    dropped = [(slot.block, slot.channel) for slot in case.slots() if slot.dropped]
+    assert dropped == [(0, channels[3])], dropped
     return case
 
 
@@ -1375,33 +1369,30 @@ def case_overrun():
     plan = channel_plan(sats, 8, seed=39)
     for channel, entry in enumerate(plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
-    length = case.pass_end(0, enables) - case.pass_start(0)
 
-    # pass 0 ends before the swap after block 1. The swap after block 2 falls between the last ring read of
-    # pass 1 (turn cycle 258 of channel 7) and its end, and pass 2 ends before the swap after block 3.
+    # only the swap after block 2 finds a pass running, after the last ring read of that pass (turn cycle
+    # 258 of channel 7), and the pass over block 2 waits for it
     swap = [case.word_cycle(256 * block + 255) for block in range(4)]
-    last_read = case.turn_start(1, 7, enables) + 258
-    late_end = case.pass_end(1, enables)
-    assert case.pass_end(0, enables) + 100 < swap[1]
-    assert last_read + 20 < swap[2] and swap[2] + 20 < late_end
-    assert late_end + length + 300 < swap[3]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [] and overruns == [swap[2] + 3], (skipped, overruns)
+    assert case.turn_start(1, 7) + 258 + 20 < swap[2] and swap[2] + 20 < passes[1].last
+    assert passes[2].first == passes[1].last + 2
 
     case.at(0)
     read_status(case, 0)
     case.at_transfer(swap[2] + 10)
     read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
-    assert swap[2] + 12 < late_end
 
     case.advance(768 + 10)
-    case.at(late_end + length + 100)
+    case.at(passes[2].last + 100)
     read_status(case, STATUS_OVERRUN)
-    case.read(cfg_address(0, 0, PART_PASSES))
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=3)
     case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
     read_status(case, 0)
     assert case.now + 100 < swap[3]
     case.advance(1024)
-    assert case.tracker.read(cfg_address(0, 0, PART_PASSES)) == 4
+    slots = case.slots()
+    assert len(case.ports.passes) == 4 and all(slot.level == model.cycles.EXACT for slot in slots)
     return case
 
 
