@@ -50,6 +50,7 @@ class Slot:
     level: int = EXACT
     dropped: bool = False
     overflow: int = None
+    beat1: tuple = None
 
 
 class PartitionCycles:
@@ -320,4 +321,5 @@ class PartitionCycles:
             late = max([claim[1] + 5] + [entry[2][1] + 1 for entry in kept])
             beat0 = (self.take(early)[0], self.take(late)[1])
             beat1 = (self.take(beat0[0] + 1)[0], self.take(beat0[1] + 1)[1])
+            slot.beat1 = beat1
             kept.append((certain, beat0, beat1))

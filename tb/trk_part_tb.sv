@@ -13,6 +13,13 @@ module trk_part_tb;
   localparam logic [7:0] PART_READ = 8'h11;
   localparam logic [7:0] PART_READY = 8'h12;
 
+  // how much of an expected dump is compared, as in model/cycles.py
+  localparam logic [1:0] LEVEL_EXACT = 2'd0;
+  localparam logic [1:0] LEVEL_COUNT_OPEN = 2'd1;
+  localparam logic [1:0] LEVEL_CONTENTS_OPEN = 2'd2;
+  localparam logic [1:0] LEVEL_OPTIONAL = 2'd3;
+  localparam logic [239:0] COUNT_FIELD = 240'hffff << 107;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         smp_valid = 1'b0;
@@ -66,11 +73,12 @@ module trk_part_tb;
   string case_dir;
   logic [143:0] words [MAX_WORDS + 1];
   logic [143:0] steps [MAX_STEPS + 1];
-  logic [487:0] expected [MAX_DUMPS + 1];
+  logic [527:0] expected [MAX_DUMPS + 1];
 
   int word_total = 0;
   int step_total = 0;
   int dump_total = 0;
+  int required_total = 0;
   longint watchdog_ns = 0;
   int clk_ps = 943;
   int errors = 0;
@@ -104,6 +112,10 @@ module trk_part_tb;
     step_total = steps[0][31:0];
     watchdog_ns = steps[0][127:64];
     dump_total = expected[0][31:0];
+    required_total = 0;
+    for (int i = 1; i <= dump_total && i <= MAX_DUMPS; i++) begin
+      required_total += expected[i][487:486] != LEVEL_OPTIONAL;
+    end
 
     if (word_total == 0 || step_total == 0 || watchdog_ns == 0) begin
       fail({"partition case files missing or unreadable under ", case_dir});
@@ -113,8 +125,8 @@ module trk_part_tb;
       fail("case larger than the bench tables");
       return;
     end
-    $display("test %s: %0d words, %0d accesses, %0d expected dumps, clk %0d ps", test_name, word_total,
-             step_total, dump_total, clk_ps);
+    $display("test %s: %0d words, %0d accesses, %0d expected dumps (%0d optional), clk %0d ps", test_name,
+             word_total, step_total, dump_total, dump_total - required_total, clk_ps);
     ok = 1'b1;
   endtask
 
@@ -226,28 +238,47 @@ module trk_part_tb;
   logic [5:0]   beat0_chan = '0;
   bit           have_beat0 = 1'b0;
   int           dumps_received = 0;
+  int           required_received = 0;
+  int           next_dump = 1;
 
   always @(negedge clk) begin
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
     dump_ready = ready_mode == 2'd0 ? ready_lfsr[1:0] != 2'b00 : ready_mode == 2'd2;
   end
 
+  // An optional dump may be absent, so it is passed over when the dump that arrives is of another
+  // channel or comes after its time limit.
   task automatic take_dump(input logic [239:0] beat1);
-    logic [487:0] want;
+    logic [527:0] want;
+    logic [239:0] compared;
+    realtime      now_ps;
 
     dumps_received++;
-    if (dumps_received > dump_total) begin
+    now_ps = ($realtime - origin) * 1000.0;
+    while (next_dump <= dump_total && expected[next_dump][487:486] == LEVEL_OPTIONAL
+           && (expected[next_dump][485:480] != beat0_chan || now_ps > expected[next_dump][527:488])) begin
+      next_dump++;
+    end
+    if (next_dump > dump_total) begin
       fail($sformatf("dump %0d of channel %0d beyond the %0d expected", dumps_received, beat0_chan, dump_total));
       return;
     end
-    want = expected[dumps_received];
+    want = expected[next_dump];
+    next_dump++;
+    if (want[487:486] != LEVEL_OPTIONAL) begin
+      required_received++;
+    end
+
+    compared = want[487:486] == LEVEL_COUNT_OPEN ? ~COUNT_FIELD : '1;
     if (beat0_chan != want[485:480]) begin
       fail($sformatf("dump %0d from channel %0d, expected channel %0d", dumps_received, beat0_chan,
                      want[485:480]));
+    end else if (want[487:486] == LEVEL_CONTENTS_OPEN || want[487:486] == LEVEL_OPTIONAL) begin
+      return;
     end else if (beat0 != want[239:0]) begin
       fail($sformatf("dump %0d of channel %0d: sums %h, expected %h", dumps_received, beat0_chan, beat0,
                      want[239:0]));
-    end else if (beat1 != want[479:240]) begin
+    end else if ((beat1 & compared) != (want[479:240] & compared)) begin
       fail($sformatf("dump %0d of channel %0d: snapshot %h, expected %h", dumps_received, beat0_chan, beat1,
                      want[479:240]));
     end
@@ -333,6 +364,8 @@ module trk_part_tb;
     beat0_chan = '0;
     have_beat0 = 1'b0;
     dumps_received = 0;
+    required_received = 0;
+    next_dump = 1;
     reset_age = 0;
   endtask
 
@@ -385,15 +418,17 @@ module trk_part_tb;
     end
     wait (words_sent == word_total);
     cycles = 0;
-    while (dumps_received < dump_total && cycles < DRAIN_CYCLES) begin
+    while (required_received < required_total && cycles < DRAIN_CYCLES) begin
       @(negedge clk);
       cycles++;
     end
     repeat (600) @(negedge clk);
 
-    $display("dumps: %0d received, %0d expected", dumps_received, dump_total);
-    if (dumps_received < dump_total) begin
-      fail($sformatf("only %0d of %0d dumps left the partition", dumps_received, dump_total));
+    $display("dumps: %0d received, %0d of %0d expected that must come", dumps_received, required_received,
+             required_total);
+    if (required_received < required_total) begin
+      fail($sformatf("only %0d of %0d dumps that must come left the partition", required_received,
+                     required_total));
     end
   endtask
 

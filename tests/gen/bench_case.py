@@ -525,6 +525,10 @@ READY_LEVELS = {DUMP_READY_RANDOM: model.cycles.RANDOM, DUMP_READY_LOW: model.cy
 # so for at most 14 cycles in a row
 READY_LOW_RUN = 14
 PART_LEVEL_SHIFT = 486
+PART_LIMIT_SHIFT = 488
+# cycles between the latest take of an optional dump and its limit in the bench, which counts cycles
+# from its own origin to within a cycle or two
+OPTIONAL_MARGIN = 20
 CLK_PS = 943
 # case times sit 300 ps into a clk cycle, so that the bench's waits for a falling edge never meet one
 EDGE_OFFSET_PS = 300
@@ -714,26 +718,33 @@ class PartitionCase:
 
         kept = [slot for slot in self.ports.slots() if not slot.dropped]
         check_optional(self.name, kept)
+        optional = any(slot.level == model.cycles.OPTIONAL for slot in kept)
+        digits = 132 if optional else 122
         with open(folder / "part_dumps.hex", "w") as file:
             file.write(banner)
-            file.write(f"{len(kept):0122x}\n")
+            file.write(f"{len(kept):0{digits}x}\n")
             for slot in kept:
                 beat0, beat1 = slot.dump.beats() if slot.dump is not None else (0, 0)
                 value = ((slot.level << PART_LEVEL_SHIFT) | (slot.channel << (2 * PART_BEATS)) | (beat1 << PART_BEATS)
                          | beat0)
-                file.write(f"{value:0122x}\n")
+                if slot.level == model.cycles.OPTIONAL:
+                    limit = (slot.beat1[1] + OPTIONAL_MARGIN) * CLK_PS + EDGE_OFFSET_PS
+                    value |= limit << PART_LIMIT_SHIFT
+                file.write(f"{value:0{digits}x}\n")
         return kept
 
 
 def check_optional(name, slots):
-    """The bench passes over an optional dump whose channel differs from the dump that arrives. That
-    match is unique only if a compared dump of another channel comes before the channel's next slot."""
+    """The bench passes over an optional dump when the dump that arrives is of another channel or comes
+    after the optional one's limit. The match is unique only if the channel's next slot comes after a
+    dump of another channel that must come, or cannot be taken before that limit."""
     for index, slot in enumerate(slots):
         if slot.level != model.cycles.OPTIONAL:
             continue
         separated = False
         for later in slots[index + 1:]:
             if later.channel == slot.channel:
+                separated = separated or later.beat1[0] > slot.beat1[1] + 2 * OPTIONAL_MARGIN
                 assert separated, f"{name}: optional dump of channel {slot.channel} is not separated from the next"
                 break
             separated = separated or later.level != model.cycles.OPTIONAL

@@ -1396,6 +1396,90 @@ def case_overrun():
     return case
 
 
+def add_block_at(case, pulse, epoch=None):
+    """A block of words 8 cycles apart, the first ones a cycle later, whose word 255 pulses in a cycle."""
+    longer = pulse - case.word_cycle(len(case.takes) - 1) - 8 * bc.WORDS_PER_BLOCK
+    assert 0 <= longer <= bc.WORDS_PER_BLOCK, f"{case.name}: no block of 8 or 9 cycle words ends in {pulse}"
+    case.add_block(8, epoch=epoch, longer=longer)
+
+
+def slot_levels(case):
+    return [(slot.block, slot.channel, slot.level) for slot in case.slots() if slot.level != model.cycles.EXACT]
+
+
+def case_overrun_edges():
+    """Swaps on either side of the two overrun edges. A running pass whose last cycle is P + 1 lets the next
+    pass start at the swap, and one whose last cycle is P + 2 sets overrun. A turn whose last ring read, on
+    the epoch word at position 255, falls in P + 1 dumps exactly, and one whose read falls in P + 2 leaves
+    that turn, the channel's next dump and later epoch counts unspecified, but not its words 0 to 7."""
+    case = bc.PartitionCase("overrun_edges", seed=45)
+    sats = satellites()
+    case.synthesize(sats, 6 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 8, seed=45)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+    watched = 7
+
+    # the swap after block 1 in the last cycle of pass 0 plus one, the swap after block 2 in the last
+    # cycle of pass 1, then channel 7's last ring read in P + 1 of the swap after block 3 and in P + 2 of
+    # the swap after block 4
+    case.add_block(9, epoch=255)
+    add_block_at(case, case.ports.pass_timing(0).last - 1, epoch=255)
+    add_block_at(case, case.ports.pass_timing(1).last - 2, epoch=255)
+    add_block_at(case, case.turn_start(2, watched) + model.cycles.LAST_READ - 1, epoch=255)
+    add_block_at(case, case.turn_start(3, watched) + model.cycles.LAST_READ - 2, epoch=255)
+    case.add_block(9, epoch=255)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(6)]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [] and overruns == [pulse[2] + 3, pulse[3] + 3, pulse[4] + 3], overruns
+    assert passes[1].first == pulse[1] + 3 and passes[2].first == pulse[2] + 4
+    assert passes[5].first == pulse[5] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[1] + 100)
+    read_status(case, STATUS_RUNNING)
+
+    # the cycle between passes 1 and 2, then overrun from the end of P + 3
+    case.at_transfer(pulse[2] + 2)
+    read_status(case, 0)
+    case.at_transfer(pulse[2] + 32)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+
+    case.at_transfer(pulse[3] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[4] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+
+    # words 0 to 7 of the channel after its unspecified turn, read in the turn of channel 1 of pass 4
+    case.advance(4 * bc.WORDS_PER_BLOCK + 200)
+    assert 3 in case.ports.passes and 4 not in case.ports.passes
+    case.at_transfer(case.turn_start(4, 1) + 20)
+    for register in range(8):
+        case.read(cfg_address(0, watched, register))
+
+    case.advance(6 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(5) + 100)
+    read_status(case, STATUS_OVERRUN)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=6)
+    for register in range(8):
+        case.read(cfg_address(0, watched, register))
+
+    levels = slot_levels(case)
+    assert levels == [(3, watched, model.cycles.OPTIONAL), (4, watched, model.cycles.CONTENTS_OPEN),
+                      (5, watched, model.cycles.COUNT_OPEN)], levels
+    exact = [slot for slot in case.slots() if (slot.block, slot.channel) == (2, watched)]
+    assert len(exact) == 1 and exact[0].epoch == 255 and exact[0].dump is not None
+    return case
+
+
 def case_code_edges():
     """Generator steps that the other cases reach with one value only: a two-chip cycle from the last C/A chip
     for a PRN whose first G2 step after the restart feeds back 0, and L5 channels that slew while their
@@ -1445,6 +1529,7 @@ CASE_BUILDERS = {
     "dump_overflow": case_dump_overflow,
     "overrun": case_overrun,
     "code_edges": case_code_edges,
+    "overrun_edges": case_overrun_edges,
 }
 
 
