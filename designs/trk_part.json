@@ -24,7 +24,7 @@
       "+test=obs_stall",
       "+test=codes",
       "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset",
-      "+test=turn_edges,lane_edges,dump_overflow,overrun,code_edges,overrun_edges"
+      "+test=turn_edges,lane_edges,dump_overflow,overrun,code_edges,overrun_edges,two_swaps,late_swap"
     ]
   },
   "spec": "doc/plan.rst",

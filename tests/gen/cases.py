@@ -1397,10 +1397,10 @@ def case_overrun():
 
 
 def add_block_at(case, pulse, epoch=None):
-    """A block of words 8 cycles apart, the first ones a cycle later, whose word 255 pulses in a cycle."""
-    longer = pulse - case.word_cycle(len(case.takes) - 1) - 8 * bc.WORDS_PER_BLOCK
-    assert 0 <= longer <= bc.WORDS_PER_BLOCK, f"{case.name}: no block of 8 or 9 cycle words ends in {pulse}"
-    case.add_block(8, epoch=epoch, longer=longer)
+    """A block of evenly spaced words, the first ones a cycle later, whose word 255 pulses in a cycle."""
+    spacing, longer = divmod(pulse - case.word_cycle(len(case.takes) - 1), bc.WORDS_PER_BLOCK)
+    assert spacing >= 8, f"{case.name}: no block ends in cycle {pulse}"
+    case.add_block(spacing, epoch=epoch, longer=longer)
 
 
 def slot_levels(case):
@@ -1480,6 +1480,154 @@ def case_overrun_edges():
     return case
 
 
+def read_words(case, channel):
+    for register in range(8):
+        case.read(cfg_address(0, channel, register))
+
+
+def case_two_swaps():
+    """Sixteen channels, so that a pass outlasts a block of words 8 cycles apart. Two swaps fall inside
+    pass 0, and later a second swap falls in the cycle between pass 4 and the waiting pass. Each time the
+    earlier waiting block is skipped, with its epoch word, and the waiting pass takes the latest block."""
+    case = bc.PartitionCase("two_swaps", seed=47)
+    sats = satellites()
+    case.synthesize(sats, 8 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 16, seed=47)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+
+    # blocks 1 and 2 complete in pass 0, block 3 waits for the pass over block 2 to end
+    case.add_block(9, epoch=20)
+    case.add_block(8, epoch=50)
+    case.add_block(8, epoch=200)
+    add_block_at(case, case.ports.pass_timing(2).last + 40, epoch=100)
+    # block 5 completes in pass 4 and block 6 swaps in the cycle after it
+    add_block_at(case, case.ports.pass_timing(3).last + 40, epoch=20)
+    case.add_block(8, epoch=50, longer=88)
+    add_block_at(case, case.ports.pass_timing(4).last - 1, epoch=230)
+    add_block_at(case, case.ports.pass_timing(6).last + 40, epoch=100)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(8)]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [1, 5], skipped
+    assert overruns == [pulse[1] + 3, pulse[2] + 3, pulse[5] + 3], overruns
+    timing = {run.block: run for run in passes}
+    assert pulse[2] + 2 <= timing[0].last and timing[2].first == timing[0].last + 2
+    assert pulse[6] + 2 == timing[4].last + 1 and timing[6].first == pulse[6] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[2] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.at_transfer(timing[0].last)
+    read_status(case, STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+
+    # words 0 to 7 after the pass over block 2, which follows the pass over block 0
+    case.advance(3 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 2]
+    case.at_transfer(case.turn_start(2, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(timing[2].last + 20)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=2)
+    case.at_transfer(case.turn_start(3, 1) + 20)
+    read_words(case, 15)
+
+    # the swap after block 6 in the cycle between the passes sets no overrun
+    case.at_transfer(pulse[5] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    case.at_transfer(timing[4].last)
+    read_status(case, 0)
+    case.at_transfer(timing[4].last + 32)
+    read_status(case, STATUS_RUNNING)
+
+    case.advance(7 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 2, 3, 4, 6]
+    case.at_transfer(case.turn_start(6, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(case.turn_start(7, 1) + 20)
+    read_words(case, 15)
+    case.advance(8 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(7) + 100)
+    read_status(case, 0)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=6)
+
+    slots = case.slots()
+    assert not any(slot.block in (1, 5) for slot in slots)
+    assert {slot.epoch for slot in slots if slot.block == 2} == {200}
+    assert {slot.epoch for slot in slots if slot.block == 6} == {230}
+    levels = {(slot.block, slot.channel): slot.level for slot in slots}
+    for running, waiting, first in ((0, 2, 7), (4, 6, 8)):
+        assert [channel for channel in range(16) if levels[(running, channel)] == model.cycles.OPTIONAL] == \
+            list(range(first, 16)), levels
+        assert all(levels[(waiting, channel)] == model.cycles.CONTENTS_OPEN for channel in range(first, 16))
+    assert all(slot.level == model.cycles.EXACT for slot in slots if slot.channel < 7)
+    assert all(not slot.dropped for slot in slots)
+    return case
+
+
+def case_late_swap():
+    """A second swap two cycles after the last cycle of pass 0, one cycle too late to count. The waiting
+    pass takes block 1 and starts at once, the swap after block 2 sets overrun in its first cycle and every
+    turn of it is unspecified. No block is skipped, and the channels' words 0 to 7 and the dumps after the
+    next stay exact."""
+    case = bc.PartitionCase("late_swap", seed=49)
+    sats = satellites()
+    case.synthesize(sats, 4 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 16, seed=49)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+
+    case.add_block(9, epoch=20)
+    case.add_block(8, epoch=50, longer=88)
+    add_block_at(case, case.ports.pass_timing(0).last, epoch=200)
+    add_block_at(case, case.ports.pass_timing(2).last + 40, epoch=100)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(4)]
+    passes, skipped, overruns = case.ports.schedule()
+    timing = {run.block: run for run in passes}
+    assert skipped == [] and overruns == [pulse[1] + 3, pulse[2] + 3], (skipped, overruns)
+    assert timing[1].first == timing[0].last + 2 == pulse[2] + 2
+    assert timing[2].first == timing[1].last + 2 and timing[3].first == pulse[3] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(timing[0].last)
+    read_status(case, 0)
+    case.at_transfer(timing[0].last + 32)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+
+    # words 0 to 7 after the unspecified turns of pass 1
+    case.advance(3 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 1]
+    case.at_transfer(case.turn_start(1, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(case.turn_start(2, 1) + 20)
+    read_words(case, 15)
+
+    case.advance(4 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(3) + 100)
+    read_status(case, STATUS_OVERRUN)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=4)
+
+    slots = case.slots()
+    levels = {(slot.block, slot.channel): slot.level for slot in slots}
+    assert all(levels[(1, channel)] == model.cycles.OPTIONAL for channel in range(16))
+    assert all(levels[(2, channel)] == model.cycles.CONTENTS_OPEN for channel in range(16))
+    assert all(levels[(3, channel)] == model.cycles.COUNT_OPEN for channel in range(16))
+    assert [channel for channel in range(16) if levels[(0, channel)] == model.cycles.OPTIONAL] == list(range(8, 16))
+    return case
+
+
 def case_code_edges():
     """Generator steps that the other cases reach with one value only: a two-chip cycle from the last C/A chip
     for a PRN whose first G2 step after the restart feeds back 0, and L5 channels that slew while their
@@ -1530,6 +1678,8 @@ CASE_BUILDERS = {
     "overrun": case_overrun,
     "code_edges": case_code_edges,
     "overrun_edges": case_overrun_edges,
+    "two_swaps": case_two_swaps,
+    "late_swap": case_late_swap,
 }
 
 
