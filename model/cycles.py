@@ -259,9 +259,9 @@ class PartitionCycles:
             randoms = randoms + 1 if level == RANDOM else 0
             if level == HIGH or randoms > self.random_low_run:
                 late = cycle
-            cycle += 1
-            if cycle - offered > 10_000_000:
+            if level == LOW and cycle > self.ready_steps[-1][0]:
                 raise ValueError(f"a dump beat offered in cycle {offered} is never taken")
+            cycle += 1
         return early, late
 
     def slots(self):
