@@ -1161,12 +1161,8 @@ def part_words(entry, block):
 
 
 def read_status(case, value):
-    """Partition status by the interface rules. The model keeps epoch_collision alone, so it must agree on
-    that bit and read 0 in the others."""
-    address = cfg_address(0, 0, PART_STATUS)
-    model_value = case.tracker.read(address)
-    assert model_value == value & 0x4, f"{case.name}: model status {model_value:#x} against {value:#x}"
-    case.read(address, expected=value)
+    """Register 16 as the model's cycles give it, which must equal the value that the case is built for."""
+    case.read(cfg_address(0, 0, PART_STATUS), outcome=value)
 
 
 # flags of register 8 change in these turn cycles: (channel, turn cycle, data)
@@ -1195,7 +1191,6 @@ def case_turn_edges():
 
     for channel, entry in enumerate(plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
     case.at(0)
     case.read(cfg_address(0, 0, 18))
 
@@ -1205,7 +1200,7 @@ def case_turn_edges():
     case.advance(256 + 255)
     for channel, turn_cycle, data in EDGE_WRITES:
         address = cfg_address(0, channel, 8)
-        case.at_transfer(case.turn_start(1, channel, enables) + turn_cycle - 2)
+        case.at_transfer(case.turn_start(1, channel) + turn_cycle - 2)
         case.step(bc.PART_WRITE, address, data)
         if turn_cycle <= 5:
             case.model_write(address, 1)
@@ -1220,21 +1215,20 @@ def case_turn_edges():
     for channel in (0, 4, 5):
         assert dumps[channel].first_dump == 0 and dumps[channel].epoch_count == 1, dumps[channel]
 
-    case.at(case.pass_end(1, enables) + 60)
+    case.at(case.pass_end(1) + 60)
     flags = [case.read(cfg_address(0, channel, 8)) for channel in range(7)]
     assert flags == [1, 1, 1, 1, 7, 6, 0], flags
 
     # live carrier phase of channel 0 inside its turn of the pass over block 2, then after it
     case.advance(512 + 255)
-    enables = list(case.partition.enable)
-    before = case.tracker.read(cfg_address(0, 0, 0))
-    case.at_transfer(case.turn_start(2, 0, enables) + 40)
+    before = case.ports.read(cfg_address(0, 0, 0))
+    case.at_transfer(case.turn_start(2, 0) + 40)
     case.read(cfg_address(0, 0, 0))
     case.read(cfg_address(0, 1, 0))
     case.advance(768)
-    after = case.tracker.read(cfg_address(0, 0, 0))
+    after = case.ports.read(cfg_address(0, 0, 0))
     assert after != before
-    case.at_transfer(case.turn_start(2, 2, enables) + 40)
+    case.at_transfer(case.turn_start(2, 2) + 40)
     case.read(cfg_address(0, 0, 0), expected=after)
 
     dumps = {dump.channel: dump for dump in case.partition_dumps()[14:]}
@@ -1327,14 +1321,13 @@ def case_dump_overflow():
     channels = (3, 17, 40, 63)
     for channel, entry in zip(channels, plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
     case.at(0)
     read_status(case, 0)
 
     case.at(case.word_cycle(200))
     case.dump_ready(bc.DUMP_READY_LOW)
-    pulse = case.turn_start(0, channels[2], enables) - 60
-    assert pulse > case.turn_start(0, channels[1], enables) + 100 + 40
+    pulse = case.turn_start(0, channels[2]) - 60
+    assert pulse > case.turn_start(0, channels[1]) + 100 + 40
     case.at(pulse)
     case.dump_ready(bc.DUMP_READY_HIGH)
     case.at(pulse + 2)
@@ -1343,9 +1336,8 @@ def case_dump_overflow():
     dumps = case.partition_dumps()
     assert [dump.channel for dump in dumps] == list(channels)
     assert all(dump.first_dump == 1 for dump in dumps)
-    case.dropped.add(3)
 
-    case.at(case.pass_end(0, enables) + 100)
+    case.at(case.pass_end(0) + 100)
     read_status(case, STATUS_DUMP_OVERFLOW)
     case.write(cfg_address(0, 0, PART_STATUS), 0x7)
     read_status(case, STATUS_DUMP_OVERFLOW)
@@ -1357,6 +1349,8 @@ def case_dump_overflow():
     case.advance(2 * bc.WORDS_PER_BLOCK)
     later = case.partition_dumps()[4:]
     assert all(dump.first_dump == 0 and dump.epoch_count == 1 for dump in later), later
+    dropped = [(slot.block, slot.channel) for slot in case.slots() if slot.dropped]
+    assert dropped == [(0, channels[3])], dropped
     return case
 
 
@@ -1375,33 +1369,262 @@ def case_overrun():
     plan = channel_plan(sats, 8, seed=39)
     for channel, entry in enumerate(plan):
         load_channel(case, 0, channel, part_words(entry, 0))
-    enables = list(case.partition.enable)
-    length = case.pass_end(0, enables) - case.pass_start(0)
 
-    # pass 0 ends before the swap after block 1. The swap after block 2 falls between the last ring read of
-    # pass 1 (turn cycle 258 of channel 7) and its end, and pass 2 ends before the swap after block 3.
+    # only the swap after block 2 finds a pass running, after the last ring read of that pass (turn cycle
+    # 258 of channel 7), and the pass over block 2 waits for it
     swap = [case.word_cycle(256 * block + 255) for block in range(4)]
-    last_read = case.turn_start(1, 7, enables) + 258
-    late_end = case.pass_end(1, enables)
-    assert case.pass_end(0, enables) + 100 < swap[1]
-    assert last_read + 20 < swap[2] and swap[2] + 20 < late_end
-    assert late_end + length + 300 < swap[3]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [] and overruns == [swap[2] + 3], (skipped, overruns)
+    assert case.turn_start(1, 7) + 258 + 20 < swap[2] and swap[2] + 20 < passes[1].last
+    assert passes[2].first == passes[1].last + 2
 
     case.at(0)
     read_status(case, 0)
     case.at_transfer(swap[2] + 10)
     read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
-    assert swap[2] + 12 < late_end
 
     case.advance(768 + 10)
-    case.at(late_end + length + 100)
+    case.at(passes[2].last + 100)
     read_status(case, STATUS_OVERRUN)
-    case.read(cfg_address(0, 0, PART_PASSES))
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=3)
     case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
     read_status(case, 0)
     assert case.now + 100 < swap[3]
     case.advance(1024)
-    assert case.tracker.read(cfg_address(0, 0, PART_PASSES)) == 4
+    slots = case.slots()
+    assert len(case.ports.passes) == 4 and all(slot.level == model.cycles.EXACT for slot in slots)
+    return case
+
+
+def add_block_at(case, pulse, epoch=None):
+    """A block of evenly spaced words, the first ones a cycle later, whose word 255 pulses in a cycle."""
+    spacing, longer = divmod(pulse - case.word_cycle(len(case.takes) - 1), bc.WORDS_PER_BLOCK)
+    assert spacing >= 8, f"{case.name}: no block ends in cycle {pulse}"
+    case.add_block(spacing, epoch=epoch, longer=longer)
+
+
+def slot_levels(case):
+    return [(slot.block, slot.channel, slot.level) for slot in case.slots() if slot.level != model.cycles.EXACT]
+
+
+def case_overrun_edges():
+    """Swaps on either side of the two overrun edges. A running pass whose last cycle is P + 1 lets the next
+    pass start at the swap, and one whose last cycle is P + 2 sets overrun. A turn whose last ring read, on
+    the epoch word at position 255, falls in P + 1 dumps exactly, and one whose read falls in P + 2 leaves
+    that turn, the channel's next dump and later epoch counts unspecified, but not its words 0 to 7."""
+    case = bc.PartitionCase("overrun_edges", seed=45)
+    sats = satellites()
+    case.synthesize(sats, 6 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 8, seed=45)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+    watched = 7
+
+    # the swap after block 1 in the last cycle of pass 0 plus one, the swap after block 2 in the last
+    # cycle of pass 1, then channel 7's last ring read in P + 1 of the swap after block 3 and in P + 2 of
+    # the swap after block 4
+    case.add_block(9, epoch=255)
+    add_block_at(case, case.ports.pass_timing(0).last - 1, epoch=255)
+    add_block_at(case, case.ports.pass_timing(1).last - 2, epoch=255)
+    add_block_at(case, case.turn_start(2, watched) + model.cycles.LAST_READ - 1, epoch=255)
+    add_block_at(case, case.turn_start(3, watched) + model.cycles.LAST_READ - 2, epoch=255)
+    case.add_block(9, epoch=255)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(6)]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [] and overruns == [pulse[2] + 3, pulse[3] + 3, pulse[4] + 3], overruns
+    assert passes[1].first == pulse[1] + 3 and passes[2].first == pulse[2] + 4
+    assert passes[5].first == pulse[5] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[1] + 100)
+    read_status(case, STATUS_RUNNING)
+
+    # the cycle between passes 1 and 2, then overrun from the end of P + 3
+    case.at_transfer(pulse[2] + 2)
+    read_status(case, 0)
+    case.at_transfer(pulse[2] + 32)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+
+    case.at_transfer(pulse[3] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[4] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+
+    # words 0 to 7 of the channel after its unspecified turn, read in the turn of channel 1 of pass 4
+    case.advance(4 * bc.WORDS_PER_BLOCK + 200)
+    assert 3 in case.ports.passes and 4 not in case.ports.passes
+    case.at_transfer(case.turn_start(4, 1) + 20)
+    for register in range(8):
+        case.read(cfg_address(0, watched, register))
+
+    case.advance(6 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(5) + 100)
+    read_status(case, STATUS_OVERRUN)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=6)
+    for register in range(8):
+        case.read(cfg_address(0, watched, register))
+
+    levels = slot_levels(case)
+    assert levels == [(3, watched, model.cycles.OPTIONAL), (4, watched, model.cycles.CONTENTS_OPEN),
+                      (5, watched, model.cycles.COUNT_OPEN)], levels
+    exact = [slot for slot in case.slots() if (slot.block, slot.channel) == (2, watched)]
+    assert len(exact) == 1 and exact[0].epoch == 255 and exact[0].dump is not None
+    return case
+
+
+def read_words(case, channel):
+    for register in range(8):
+        case.read(cfg_address(0, channel, register))
+
+
+def case_two_swaps():
+    """Sixteen channels, so that a pass outlasts a block of words 8 cycles apart. Two swaps fall inside
+    pass 0, and later a second swap falls in the cycle between pass 4 and the waiting pass. Each time the
+    earlier waiting block is skipped, with its epoch word, and the waiting pass takes the latest block."""
+    case = bc.PartitionCase("two_swaps", seed=47)
+    sats = satellites()
+    case.synthesize(sats, 8 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 16, seed=47)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+
+    # blocks 1 and 2 complete in pass 0, block 3 waits for the pass over block 2 to end
+    case.add_block(9, epoch=20)
+    case.add_block(8, epoch=50)
+    case.add_block(8, epoch=200)
+    add_block_at(case, case.ports.pass_timing(2).last + 40, epoch=100)
+    # block 5 completes in pass 4 and block 6 swaps in the cycle after it
+    add_block_at(case, case.ports.pass_timing(3).last + 40, epoch=20)
+    case.add_block(8, epoch=50, longer=88)
+    add_block_at(case, case.ports.pass_timing(4).last - 1, epoch=230)
+    add_block_at(case, case.ports.pass_timing(6).last + 40, epoch=100)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(8)]
+    passes, skipped, overruns = case.ports.schedule()
+    assert skipped == [1, 5], skipped
+    assert overruns == [pulse[1] + 3, pulse[2] + 3, pulse[5] + 3], overruns
+    timing = {run.block: run for run in passes}
+    assert pulse[2] + 2 <= timing[0].last and timing[2].first == timing[0].last + 2
+    assert pulse[6] + 2 == timing[4].last + 1 and timing[6].first == pulse[6] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(pulse[2] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.at_transfer(timing[0].last)
+    read_status(case, STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+
+    # words 0 to 7 after the pass over block 2, which follows the pass over block 0
+    case.advance(3 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 2]
+    case.at_transfer(case.turn_start(2, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(timing[2].last + 20)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=2)
+    case.at_transfer(case.turn_start(3, 1) + 20)
+    read_words(case, 15)
+
+    # the swap after block 6 in the cycle between the passes sets no overrun
+    case.at_transfer(pulse[5] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    case.at_transfer(timing[4].last)
+    read_status(case, 0)
+    case.at_transfer(timing[4].last + 32)
+    read_status(case, STATUS_RUNNING)
+
+    case.advance(7 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 2, 3, 4, 6]
+    case.at_transfer(case.turn_start(6, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(case.turn_start(7, 1) + 20)
+    read_words(case, 15)
+    case.advance(8 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(7) + 100)
+    read_status(case, 0)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=6)
+
+    slots = case.slots()
+    assert not any(slot.block in (1, 5) for slot in slots)
+    assert {slot.epoch for slot in slots if slot.block == 2} == {200}
+    assert {slot.epoch for slot in slots if slot.block == 6} == {230}
+    levels = {(slot.block, slot.channel): slot.level for slot in slots}
+    for running, waiting, first in ((0, 2, 7), (4, 6, 8)):
+        assert [channel for channel in range(16) if levels[(running, channel)] == model.cycles.OPTIONAL] == \
+            list(range(first, 16)), levels
+        assert all(levels[(waiting, channel)] == model.cycles.CONTENTS_OPEN for channel in range(first, 16))
+    assert all(slot.level == model.cycles.EXACT for slot in slots if slot.channel < 7)
+    assert all(not slot.dropped for slot in slots)
+    return case
+
+
+def case_late_swap():
+    """A second swap two cycles after the last cycle of pass 0, one cycle too late to count. The waiting
+    pass takes block 1 and starts at once, the swap after block 2 sets overrun in its first cycle and every
+    turn of it is unspecified. No block is skipped, and the channels' words 0 to 7 and the dumps after the
+    next stay exact."""
+    case = bc.PartitionCase("late_swap", seed=49)
+    sats = satellites()
+    case.synthesize(sats, 4 * bc.WORDS_PER_BLOCK)
+    plan = channel_plan(sats, 16, seed=49)
+    for channel, entry in enumerate(plan):
+        load_channel(case, 0, channel, part_words(entry, 0))
+
+    case.add_block(9, epoch=20)
+    case.add_block(8, epoch=50, longer=88)
+    add_block_at(case, case.ports.pass_timing(0).last, epoch=200)
+    add_block_at(case, case.ports.pass_timing(2).last + 40, epoch=100)
+
+    pulse = [case.word_cycle(256 * block + 255) for block in range(4)]
+    passes, skipped, overruns = case.ports.schedule()
+    timing = {run.block: run for run in passes}
+    assert skipped == [] and overruns == [pulse[1] + 3, pulse[2] + 3], (skipped, overruns)
+    assert timing[1].first == timing[0].last + 2 == pulse[2] + 2
+    assert timing[2].first == timing[1].last + 2 and timing[3].first == pulse[3] + 3
+
+    case.at(0)
+    read_status(case, 0)
+    case.at_transfer(pulse[1] + 3)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
+    read_status(case, STATUS_RUNNING)
+    case.at_transfer(timing[0].last)
+    read_status(case, 0)
+    case.at_transfer(timing[0].last + 32)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+
+    # words 0 to 7 after the unspecified turns of pass 1
+    case.advance(3 * bc.WORDS_PER_BLOCK + 10)
+    assert sorted(case.ports.passes) == [0, 1]
+    case.at_transfer(case.turn_start(1, 2) + 20)
+    read_words(case, 0)
+    case.at_transfer(case.turn_start(2, 1) + 20)
+    read_words(case, 15)
+
+    case.advance(4 * bc.WORDS_PER_BLOCK)
+    case.at(case.pass_end(3) + 100)
+    read_status(case, STATUS_OVERRUN)
+    case.read(cfg_address(0, 0, PART_PASSES), outcome=4)
+
+    slots = case.slots()
+    levels = {(slot.block, slot.channel): slot.level for slot in slots}
+    assert all(levels[(1, channel)] == model.cycles.OPTIONAL for channel in range(16))
+    assert all(levels[(2, channel)] == model.cycles.CONTENTS_OPEN for channel in range(16))
+    assert all(levels[(3, channel)] == model.cycles.COUNT_OPEN for channel in range(16))
+    assert [channel for channel in range(16) if levels[(0, channel)] == model.cycles.OPTIONAL] == list(range(8, 16))
     return case
 
 
@@ -1454,6 +1677,9 @@ CASE_BUILDERS = {
     "dump_overflow": case_dump_overflow,
     "overrun": case_overrun,
     "code_edges": case_code_edges,
+    "overrun_edges": case_overrun_edges,
+    "two_swaps": case_two_swaps,
+    "late_swap": case_late_swap,
 }
 
 
