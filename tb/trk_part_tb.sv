@@ -246,7 +246,7 @@ module trk_part_tb;
     dump_ready = ready_mode == 2'd0 ? ready_lfsr[1:0] != 2'b00 : ready_mode == 2'd2;
   end
 
-  // An optional dump may be absent, so it is passed over when the dump that arrives is of another
+  // an optional dump may be absent, so it is passed over when the dump that arrives is of another
   // channel or comes after its time limit.
   task automatic take_dump(input logic [239:0] beat1);
     logic [527:0] want;
