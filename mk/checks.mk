@@ -13,9 +13,9 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(CHECK_LEF_DIR)/fakeram7_256x32.lef $(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(SIGNOFF_CORES)
 
-CI_STEPS = signoff-fb signoff-mutants ci-flow equiv signoff-early check-floorplan check-outline-top
+CI_STEPS = signoff-fb signoff-mutants sums-unit ci-flow equiv signoff-early check-floorplan check-outline-top
 
-.PHONY: check-floorplan check-floorplan-top check-outline-top signoff-early signoff-fb signoff-mutants ci
+.PHONY: check-floorplan check-floorplan-top check-outline-top signoff-early signoff-fb signoff-mutants sums-unit ci
 
 # floorplan and scan targets
 check-floorplan: part-place
@@ -55,6 +55,10 @@ signoff-mutants:
 	wait $$top || status=1; \
 	tail -n 4 build/signoff_part_mutants.log build/signoff_top_mutants.log; \
 	exit $$status
+
+# block floating point of the measurement unit, on the RTL and on a copy with the rounding bit inverted
+sums-unit:
+	sh tb/meas_run.sh
 
 # every step runs, so that one failure does not hide the next
 ci:
