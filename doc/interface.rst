@@ -866,6 +866,42 @@ Waits in the pipeline occur only during the pass that holds the epoch's dumps
 (at most 15.9 us an epoch). A failed check adds eight reads. The rates are
 those of the port alone, and the NCO writes of the software's loops share it.
 
+Range of the sums
+~~~~~~~~~~~~~~~~~
+
+A sample is ±1 or ±3 and a carrier table entry ±1 or ±2, with a 2 and a 1 in
+every octant, so one sample adds at most 9 to a sum and one word at most 72
+(design plan, Accumulator width). At the 1 ms epoch strobe the kept epoch
+words are 10,230 words apart, or 10,231 with the clock offset (Signal
+processing, Code and carrier in cycles), so a dump over one epoch holds sums
+within ±736,632. A first dump after an enable ends at the first kept epoch
+word after the start of its first turn and so covers less. An epoch strobe
+swallowed by a sample domain reset (Epoch strobe) makes the next dump span two
+epochs less the words that were not taken, with sums within ±1,473,264. A
+single reset that swallows more strobes takes at least a whole epoch of words
+out of the span, so it never gives more.
+
+An exponent e holds a sum when ``-2^(11+e) - 2^(e-1) <= acc < 2^(11+e) -
+2^(e-1)`` (Signal processing, Sums in the entry):
+
+=== ============= ==============
+e   largest sum   smallest sum
+=== ============= ==============
+8   524,159       -524,416
+9   1,048,319     -1,048,832
+10  2,096,639     -2,097,664
+11  4,193,279     -4,195,328
+=== ============= ==============
+
+A dump over one epoch therefore has ``E`` at most 9, and a dump across a
+swallowed strobe ``E`` at most 10. ``E`` = 11 needs a sum beyond 2,096,639,
+more than two epochs of the largest products in one integration. That occurs
+only when two or more separate sample domain resets, each swallowing a strobe,
+fall between two kept epoch words, which this specification does not exclude.
+Each further swallowed strobe adds up to 736,632, so ``E`` = 11 becomes
+possible from three epochs in one span, 12 from six, and from twelve the
+24-bit sums wrap and ``E`` = 13 becomes possible too.
+
 
 Observation port
 ----------------
