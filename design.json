@@ -29,7 +29,7 @@
       "+test=l5_mid",
       "+test=obs_stall",
       "+test=codes",
-      "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset,sums"
+      "+test=drop_slip,reuse,epoch_spacing,empty_epochs,strobe_adc_reset,sums,sums_range"
     ]
   },
   "spec": "doc/plan.rst",

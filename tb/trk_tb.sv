@@ -2,7 +2,7 @@
 
 module trk_tb;
 
-  localparam int MAX_WORDS = 8192;
+  localparam int MAX_WORDS = 32768;
   localparam int MAX_SCRIPT = 4096;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_RECORDS = 2048;

@@ -105,6 +105,7 @@ class Case:
         self.initial_ready = ready
         self.watchdog_us = 0
         self.part_steps = []
+        self.partition_files = True
 
     # stream and word timeline
 
@@ -442,7 +443,7 @@ class Case:
             for order, tag, value in records:
                 file.write(f"{(order << 136) | (tag << 128) | value:038x}\n")
 
-        if not self.core_resets:
+        if not self.core_resets and self.partition_files:
             self.write_partition_files(folder, banner)
         return records
 

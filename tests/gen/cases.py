@@ -1146,6 +1146,246 @@ def case_sums():
     return case
 
 
+# sums over their whole range
+
+EPOCH_SAMPLES = 81840
+SAMPLE_CODE = {1: 0, 3: 1, -1: 2, -3: 3}
+SAMPLE_VALUE = {code: value for value, code in SAMPLE_CODE.items()}
+# sample (I, Q) as multiples of the prompt chip, by how much they take off its product of 9 at octant 0,
+# where the table entry is (2, 1)
+REDUCTIONS = {0: (3, 3), 2: (3, 1), 6: (1, 1), 8: (1, -1)}
+
+
+def prompt_taps(words):
+    """Prompt chip (+1 or -1) of every sample of a turn over one block, (256, 8), for a C/A or I5 channel
+    that does not slew."""
+    state = model.partition.ChannelState(list(words))
+    assert state.slew == 0 and state.code_type in (codes.CA, codes.L5I)
+    cycle = np.arange(bc.WORDS_PER_BLOCK + 1, dtype=np.int64)
+    unwrapped = state.code_phase + cycle * (state.code_rate << 3)
+    advanced = unwrapped >> 32
+    bits, _ = codes.run(state.code_type, state.code_init, state.code_state, state.gen_count, state.nh_index,
+                        int(advanced[-1]))
+    sequence = np.array([(state.window >> i) & 1 for i in range(6)] + bits, dtype=np.int64)
+    position = (unwrapped[:-1] & 0xFFFFFFFF)[:, None] + np.arange(8, dtype=np.int64) * state.code_rate
+    return 1 - 2 * sequence[advanced[:-1, None] + (position >> 32) + 2]
+
+
+def reference_words(words, blocks):
+    """cfg words of a channel at the start of each block's turn, from block 0 on."""
+    silent = (np.zeros((bc.WORDS_PER_BLOCK, 8), dtype=np.int64),) * 2
+    states = [list(words)]
+    for _ in range(blocks - 1):
+        state = model.partition.ChannelState(states[-1])
+        states.append(model.run_turn(state, [0] * 10, 0, False, False, silent, None)[0])
+    return states
+
+
+def spread_reductions(count, reduction):
+    """Reductions (0, 2, 6 or 8) of count samples that take reduction off a sum of 9 a sample."""
+    for eights in range(count + 1):
+        rest = reduction - 8 * eights
+        assert rest >= 0, f"a reduction of {reduction} over {count} samples"
+        sixes = min(count - eights, rest // 6)
+        twos = (rest - 6 * sixes) // 2
+        if eights + sixes + twos <= count and rest % 2 == 0:
+            values = np.zeros(count, dtype=np.int64)
+            for value, number in ((8, eights), (6, sixes), (2, twos)):
+                chosen = np.flatnonzero(values == 0)
+                picks = chosen[np.linspace(0, len(chosen) - 1, number).astype(np.int64)] if number else []
+                values[picks] = value
+            return values
+    raise AssertionError(f"no reductions of {count} samples add to {reduction}")
+
+
+def design_band(case, band, taps, chains):
+    """Set a band's samples so that a channel on the reference code at octant 0 has each target prompt sum.
+    chains holds (end word, [(first word, target)]) with the spans from the shortest, and the words that a
+    span adds to the one inside it add what its target adds."""
+    i_codes, q_codes = case.stream[band]
+    starts = np.array([case.word(index)[0] for index in range(len(taps))], dtype=np.int64)
+    reduction = np.zeros(taps.shape, dtype=np.int64)
+    for end, spans in chains:
+        inner_start, inner_target = end, 0
+        for start, target in spans:
+            count = 8 * (inner_start - start)
+            added = target - inner_target
+            reduction[start:inner_start] = spread_reductions(count, 9 * count - added).reshape(-1, 8)
+            inner_start, inner_target = start, target
+    for index in range(len(taps)):
+        for lane in range(8):
+            magnitude_i, magnitude_q = REDUCTIONS[int(reduction[index, lane])]
+            chip = int(taps[index, lane])
+            i_codes[starts[index] + lane] = SAMPLE_CODE[chip * magnitude_i]
+            q_codes[starts[index] + lane] = SAMPLE_CODE[chip * magnitude_q]
+
+
+def repack(case):
+    pad = (-case.samples) % 8
+    case.packed = np.stack([model.pack_words(np.concatenate([i, np.zeros(pad, np.uint8)]),
+                                             np.concatenate([q, np.zeros(pad, np.uint8)]))
+                            for i, q in case.stream], axis=1)
+
+
+def crossing_words(prn, block_sample, rate, cycle, octant, above, spacing):
+    """A C/A channel on L2, where no signal is, whose lane 3 sample in a cycle of its first turn lies a few
+    units above an octant boundary. 3 x rate has bit 9 set, so that sample falls below the boundary if
+    that bit of the lane offset is lost."""
+    assert (3 * rate) & 0x200, f"3 x {rate} has bit 9 clear"
+    phase = ((octant << 29) + above - 8 * rate * cycle - 3 * rate) & 0xFFFFFFFF
+    sat = model.Satellite(band=L2, prn=prn, code_phase=200.5 + 37 * prn, doppler=0.0, cn0=0.0)
+    words = bc.channel_setup(sat, codes.CA, block_sample, spacing)
+    words[0] = phase
+    words[1] = rate & 0xFFFFFFFF
+    return words
+
+
+def case_sums_range():
+    """Prompt sums on every rounding edge that inputs reach, up to the exponent of 10 that a strobe lost in a
+    sample domain reset gives, and a carrier sample a few units above an octant boundary in every
+    partition, whose sums must read back exactly."""
+    epoch_first = 256 * 8 + 120
+    hold_cycles = 160
+    strobe_first = FIRST_SAMPLE + 8 * epoch_first + 3
+    lost_strobe = strobe_first + EPOCH_SAMPLES
+    hold_at = lost_strobe - hold_cycles // 2
+    segments = [(FIRST_SAMPLE, hold_at + 1), (hold_at + hold_cycles + RESTART_SAMPLE, None)]
+    last_block = 96
+    case = Case("sums_range", adc_ns=1.5, seed=43)
+    case.synthesize([], stream_samples(last_block) + hold_cycles + 16)
+    case.plan_adc(segments)
+    case.build_words(case.samples)
+    case.watchdog_us = 700
+    case.partition_files = False
+    assert case.word(epoch_first)[0] + 3 == strobe_first
+
+    # the kept epoch two strobes later, 2 ms of samples on, less the words lost in the reset
+    strobe_last = strobe_first + 2 * EPOCH_SAMPLES
+    epoch_last = next(index for index, (start, _, _) in enumerate(case.words[0])
+                      if start + 8 > strobe_last - 3)
+    first_block, last_epoch_block = epoch_first // 256, epoch_last // 256
+    case.epoch(epoch_first)
+    case.strobe(lost_strobe)
+    case.epoch(epoch_last)
+    lost_words = 2 * 10230 - (epoch_last - epoch_first)
+    assert 0 < lost_words < 40 and 60 <= epoch_last % 256 <= 120, (lost_words, epoch_last % 256)
+
+    # every channel on L1 or L5 follows one reference code at octant 0 (sigma 1) or 4 (sigma -1), and its
+    # first dump covers the words from its first turn to the next kept epoch word. Targets are the prompt
+    # sums that those dumps must hold, listed from the shortest span, with 0 for the channels that start
+    # at block 0 and take the epoch to epoch span.
+    plans = {
+        L1: ([(first_block, -1, -2048), (7, -1, -8194), (6, 1, 16380), (5, -1, -32776), (0, 1, 65520)],
+             [(last_epoch_block, 1, 2048), (last_epoch_block - 10, 1, 131040),
+              (last_epoch_block - 22, -1, -262208), (last_epoch_block - 42, 1, 524160), (0, 1, 1048320)]),
+        L5: ([(first_block, 1, 4096), (7, 1, 8190), (6, -1, -16388), (5, 1, 32760), (0, -1, -65552)],
+             [(last_epoch_block, -1, -4096), (last_epoch_block - 10, -1, -131104),
+              (last_epoch_block - 22, 1, 262080), (last_epoch_block - 42, -1, -524416), (0, -1, -1048832)]),
+    }
+    references = {
+        L1: custom_words(codes.CA, L1, 300, (1 << 32) // 80, 0, 1 << 28, 0, prn=1),
+        L5: custom_words(codes.L5I, L5, 4000, 1 << 29, 0, 1 << 28, 0, prn=1),
+    }
+    blocks = len(case.words[0]) // 256
+    channels = []
+    for band, (early, late) in plans.items():
+        states = reference_words(references[band], blocks)
+        taps = np.concatenate([prompt_taps(states[block]) for block in range(blocks)])
+        chains = [(epoch_first, [(256 * block, sigma * target) for block, sigma, target in early]),
+                  (epoch_last, [(256 * block if block else epoch_first, sigma * target)
+                                for block, sigma, target in late])]
+        design_band(case, band, taps, chains)
+        for index, (block, sigma, target) in enumerate(early + late[:-1]):
+            words = list(states[block])
+            words[0] = (1 << 28) + (1 << 31 if sigma < 0 else 0)
+            words[7] = (words[7] & ~(0x1F << 27)) | ((4 + index) << 27)
+            channels.append((band, block, sigma, target, words))
+    repack(case)
+
+    placements = [(index % 4, 5 + 7 * (index // 4), block, words)
+                  for index, (_, block, _, _, words) in enumerate(channels)]
+
+    # one channel a partition whose lane 3 sample crosses an octant boundary without bit 9 of 3 x rate
+    crossings = []
+    for partition, (rate, cycle, octant, above) in enumerate(((52482, 17, 3, 200), (-78849, 140, 6, 40),
+                                                              (131243, 201, 1, 511), (-157446, 63, 5, 0))):
+        block = 2 + partition // 2
+        words = crossing_words(2 + 2 * partition, case.block_sample(block), rate, cycle, octant, above,
+                               6 + partition)
+        crossings.append((partition, 60 + partition, block, cycle, words))
+    placements += [(partition, channel, block, words) for partition, channel, block, _, words in crossings]
+
+    def configure():
+        measurement_settings(case)
+        for partition, channel, block, words in placements:
+            load_channel(case, partition, channel, words, enable=block == 0)
+    power_up(case, configure)
+
+    def enable_from(block):
+        starting = [(partition, channel) for partition, channel, start, _ in placements if start == block]
+        if starting:
+            case.window(block)
+            for partition, channel in starting:
+                case.write(cfg_address(partition, channel, 8), 1)
+            case.close_window()
+
+    def read_sums(block):
+        enabled = [(partition, channel) for partition, channel, start, _ in placements if start <= block]
+        for partition, channel in enabled:
+            for word in range(3, 8):
+                case.read_entry(partition, channel, word)
+
+    for block in range(1, first_block + 1):
+        enable_from(block)
+    case.after_pass(first_block)
+    read_sums(first_block)
+
+    # a sample domain reset around the strobe of the middle epoch, which marks no word
+    gap_word = next(index for index, (_, _, gap) in enumerate(case.words[0]) if gap and index > 0)
+    for block in range(first_block + 1, last_epoch_block + 1):
+        if block == gap_word // 256:
+            case.advance(gap_word)
+            case.at_ps(case.edge_ps(hold_at) - case.adc_ps // 2, strict=True)
+            case.emit(bc.OP_ADC_HOLD)
+            case.at_ps(case.edge_ps(hold_at + hold_cycles) - case.adc_ps // 2, strict=True)
+            case.emit(bc.OP_ADC_RELEASE)
+        enable_from(block)
+    case.after_pass(last_epoch_block)
+    read_sums(last_epoch_block)
+    assert last_epoch_block + 6 < last_block, "no room for the reads after the last epoch"
+    finish(case, last_block - 1, status_checks(partitions=()))
+
+    delivered = delivered_epochs(case)
+    assert sorted(delivered) == [epoch_first, epoch_last], f"epochs {sorted(delivered)}"
+    exponents = set()
+    for (band, block, sigma, target, _), (partition, channel, _, _) in zip(channels, placements):
+        dumps = [dump for _, dump in case.tracker.result.dumps
+                 if (dump.partition, dump.channel) == (partition, channel)]
+        assert dumps[0].accumulators[4] == target, \
+            f"channel {partition}.{channel}: {dumps[0].accumulators} for a prompt of {target}"
+        for dump in dumps:
+            exponents.add(model.block_float(dump.accumulators)[0])
+            assert max(abs(value) for value in dump.accumulators) == abs(dump.accumulators[4]), \
+                f"channel {partition}.{channel}: a sum larger than the prompt in {dump.accumulators}"
+    assert exponents == set(range(11)), f"exponents {sorted(exponents)}"
+
+    # the crossing sample changes I or Q of every tap, and the first dump reads back exactly
+    cos, sin = model.partition.COS, model.partition.SIN
+    for partition, channel, block, cycle, words in crossings:
+        phase = (words[0] + 8 * model.partition.to_signed(words[1], 32) * cycle + 3 * words[1]) % (1 << 32)
+        assert phase % (1 << 29) < 512
+        octant, below = phase >> 29, ((phase >> 29) - 1) % 8
+        sample = case.word(256 * block + cycle)[0] + 3
+        value_i, value_q = (SAMPLE_VALUE[int(band_codes[sample])] for band_codes in case.stream[L2])
+        change_i = value_i * (cos[octant] - cos[below]) + value_q * (sin[octant] - sin[below])
+        change_q = value_q * (cos[octant] - cos[below]) - value_i * (sin[octant] - sin[below])
+        assert change_i or change_q, f"channel {partition}.{channel}: the crossing sample changes nothing"
+        first = next(dump for _, dump in case.tracker.result.dumps
+                     if (dump.partition, dump.channel) == (partition, channel))
+        assert model.block_float(first.accumulators)[0] == 0, f"channel {partition}.{channel}: {first.accumulators}"
+    return case
+
+
 # partition bench alone
 
 PART_STATUS = 16
@@ -1449,6 +1689,7 @@ CASE_BUILDERS = {
     "empty_epochs": case_empty_epochs,
     "strobe_adc_reset": case_strobe_adc_reset,
     "sums": case_sums,
+    "sums_range": case_sums_range,
     "turn_edges": case_turn_edges,
     "lane_edges": case_lane_edges,
     "dump_overflow": case_dump_overflow,
