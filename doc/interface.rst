@@ -601,7 +601,8 @@ code state (words 0 to 7) stays exact, because it does not depend on the
 samples. The channel's next dump after that turn is also unspecified. From the
 dump after it, the sums and ``first_dump`` are exact again, but the epoch count
 can stay offset by the dumps gained or lost until register 8 of the channel is
-written. When no block is skipped, all other dumps are exact.
+written. All other dumps are exact, whether or not a block was skipped, and
+the sums of a dump whose integration held a skipped block leave out its words.
 
 
 Configuration bus
