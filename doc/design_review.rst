@@ -332,3 +332,67 @@ hardware, and the others the text of the specification ("text" below).
        ``DUMPS`` matches the enabled channels only with no enable write near
        the epoch.
      - text
+
+Bench gaps of release 1.0
+-------------------------
+
+Release 1.0 listed gaps in its benches. Release 1.0.1 closed them with the
+benches and cases below (run 18). None of them found a fault, so the design
+did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Gap
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - The top bench reaches exponents 0 to 3 of the sums' block floating
+       point, so a fault of the encoder at a larger exponent or at a rounding
+       edge, such as an inverted rounding bit, passes every run.
+     - The largest exponent that inputs can give is derived in the interface
+       (Range of the sums). A unit bench checks the encoder over all 14
+       exponents and every rounding edge, and a top case drives strong,
+       aligned signals onto the edges of exponents 0 to 10.
+     - ``make sums-unit`` in CI, which must also fail on an inverted rounding
+       bit, and ``sums_range`` in the last run of ``tb/runs.txt``
+   * - B2
+     - serious
+     - No partition case lets a swap meet a pass that still reads the ring,
+       or two swaps meet one pass, so a fault in the overrun bit or in the
+       block that a waiting pass takes passes both benches.
+     - Partition cases on each side of the edges that the interface names
+       (Overrun), with the unspecified dumps marked and the rest compared.
+     - ``overrun_edges``, ``two_swaps`` and ``late_swap`` in the last run of
+       ``tb/part_runs.txt``, each seen to fail on planted faults (run 18)
+   * - B3
+     - minor
+     - The model has no ``overrun``, ``dump_overflow`` or dump buffer, so the
+       generator takes those outcomes from its own copy of the interface
+       rules.
+     - The model times the partition's passes, turns and dump buffer, and
+       the generator takes the status bits, register 17, skipped blocks and
+       dropped dumps from it.
+     - every partition case, the 22 earlier ones regenerated bit for bit
+   * - B4
+     - minor
+     - A stuck bit 9 of the threefold carrier rate survives the top bench.
+     - A channel in each partition whose lane 3 sample lies within 512
+       units of an octant boundary and whose sums are read at ``E`` = 0.
+     - ``sums_range``, and the mutant check of CI
+   * - B5
+     - minor
+     - The arbiter's retry arm for a missing beat 1 is argued unreachable
+       from a count over the runs only.
+     - A proof by k-induction over the real ``dump_port`` and ``dump_arb``.
+     - ``make formal`` in CI
+   * - B6
+     - minor
+     - The interface says that dumps are exact when no block is skipped, and
+       not what they are when one is.
+     - Stated: they are exact and leave out the skipped block's words.
+     - ``two_swaps``
