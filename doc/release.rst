@@ -1,5 +1,121 @@
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 closes the bench gaps that release 1.0 listed. The design, its
+layouts and its hand-off views are those of release 1.0. No bench or proof
+found a fault, so no RTL, constraint or layout script changed and no ECO was
+made. The README names the release commit. The figures below come from run
+19, ``make release`` in a clean checkout of e02f4b7, which rebuilt both
+levels from the RTL byte for byte as run 17 and signed them off with the
+release bars and the new benches.
+
+Changes
+~~~~~~~
+
+* Sums. The interface derives the largest exponent of the sums' block
+  floating point that inputs can give (Range of the sums): 9 over one epoch,
+  10 across a strobe lost in a sample domain reset. A unit bench of the
+  measurement unit, run by CI, checks the encoder over exponents 0 to 13 and
+  every rounding edge, and fails on an inverted rounding bit. The top case
+  ``sums_range`` drives strong, aligned signals onto the rounding edges of
+  exponents 0 to 10 and compares all ten sums of every channel.
+* Partition. The reference model times the partition's passes, turns and
+  dump buffer, with ``overrun``, ``dump_overflow``, register 17, skipped
+  blocks and dropped dumps, and the generator takes them from it. Three
+  partition cases run an overrun across ring reads on both sides of each
+  edge that the interface names, two swaps within one pass and a swap one
+  cycle after the cycle between two passes.
+* Mutants. ``sums_range`` kills the top's stuck bit 9 of the threefold
+  carrier rate. ``make formal`` proves that the dump arbiter's retry arm for
+  a missing beat 1 is never taken.
+* Interface. Dumps across a skipped block are stated to be exact.
+
+Run 18 records what each new bench and case covers and how each was seen to
+fail on a bad input.
+
+Figures
+~~~~~~~
+
+All from run 19 unless marked. Every figure of the layouts equals release
+1.0's, since the layouts are byte for byte those of run 17. Timing and power
+rest on the SRAMs' typical-only views and are estimates where an SRAM takes
+part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst over modes and corners
+     - +66.2 ps (SS)
+     - +85.5 ps (SS)
+   * - hold slack, worst over modes and corners
+     - +7.0 ps (FF)
+     - +9.1 ps (FF)
+   * - line and branch coverage
+     - 100% / 99.6%
+     - 99.0% / 98.2%
+   * - mutants killed, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - RTL bench, all runs (sign-off's bench check)
+     - 4.3 s
+     - 25.4 s of the 40 s allowed
+   * - encoder unit bench (run 18)
+     - 
+     - 1,093 vectors, exponents 0 to 13
+   * - dump bus proof (run 18)
+     - 
+     - k-induction, closed at length 6
+
+The targets of the block are those of release 1.0 (run 19 repeats each
+figure of run 17): core clock insertion at most 339.9 ps, skew 43.3 ps, flat
+setup +66.2 ps and hold +8.8 ps, SLVT 7.4% of cells, hold buffers 1.5% of
+cell area, static IR summed over the levels 2.36% VDD and 2.40% VSS, no wire
+on a reserved track, no padding fault, no clock trunk off its layers, and
+all 20 scan chains shift with 0 mismatches.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.0 below stay, except those on the sums, the
+partition cases and the top's mutants, which this release closes. Added or
+changed:
+
+* Sums. Exponents 11 to 13 need two or more separate sample domain resets
+  that each swallow a strobe within one integration, which the specification
+  does not exclude. The top bench does not reach them (at least 29,120 words
+  in one integration), so the unit bench alone checks them. The top case
+  reaches only even sums, so the edges of odd sums are also checked by the
+  unit bench alone.
+* Mutants. One survivor stays at each level besides a control one: the
+  partition's ``code_nco.sv:373`` label and ``ring.sv:35`` reset value
+  (control), and the top's ``dump_arb.sv:117`` retry arm, now proved
+  unreachable, and ``meas.sv:201`` load enable (control), each with the
+  argument of run 15.
+* Interface. Three passages stay open to more than one reading: the cycle in
+  which register 17 steps, whether a register 8 write makes the dump after an
+  unspecified turn exact, and whether unspecified turns keep the 264-cycle
+  spacing of dumps. The model does not time the wait that a configuration
+  access can add to an idle pass start.
+* Bench time. The top bench takes about 28 s of the 40 s that sign-off allows
+  its runs together, measured beside a layout run.
+
+Not run
+~~~~~~~
+
+As for release 1.0, and exponents 11 to 13 at the top.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the tracking correlator ``trk_top`` to chip integration as
 one hard block: four placed copies of the partition ``trk_part``, 36 SRAMs,
@@ -12,7 +128,7 @@ run 15: the layouts of run 17 are byte for byte those of run 15.
 
 
 Contents
---------
+~~~~~~~~
 
 Committed, in the repository:
 
@@ -62,7 +178,7 @@ The integration notes say how to use them.
 
 
 Figures
--------
+~~~~~~~
 
 All from run 17 unless marked. Timing and power rest on the SRAMs'
 typical-only views and are estimates where an SRAM takes part.
@@ -111,7 +227,7 @@ all 20 scan chains shift with 0 mismatches.
 
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Size. The plan first estimated about 24,000 cells a partition. The
   partition has 13,097 cells after synthesis and 15,510 after routing. The
@@ -147,7 +263,7 @@ Known limits
 
 
 Not run
--------
+~~~~~~~
 
 * Chip-level timing with the chip's own drivers, loads and clock arrivals.
 * Test pattern generation and fault coverage; the scan chain files were read

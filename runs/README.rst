@@ -200,3 +200,23 @@ runs they show.
      - 0
      - 0
      - as run 15 (layouts identical)
+   * - `18 <18-bench-gaps.rst>`__
+     - e02f4b7
+     - both
+     - testbenches, unit bench, proof and mutants on the RTL of release 1.0
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - no fault found; top mutants 29/30 and 19/20
+   * - `19 <19-release-1.0.1.rst>`__
+     - e02f4b7
+     - both
+     - release 1.0.1: clean checkout to GDS, sign-off with the release bars, hand-off views read back
+     - +66.2 (part), +85.5 (top)
+     - 0
+     - +7.0 (part), +9.1 (top)
+     - 0
+     - 0
+     - as run 15 (layouts identical)

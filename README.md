@@ -13,36 +13,43 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top (run 17, identical to run 15) without its M8/M9 mesh:
+The routed top (runs 17 and 19, identical to run 15) without its M8/M9 mesh:
 partitions 2x2 around the 72 um spine with its four SRAMs, east copies
 mirrored, and the dense M7 power straps over the partitions.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 320db06. Its figures come from run 17: `make release`
-in a clean checkout of 487b0fb rebuilt both levels from the RTL (DEF and
-GDS byte for byte those of run 15), gave SIGNOFF PASS with the release bars
-(`signoff run --release`) at `trk_part` (27 passed) and `trk_top`
-(29 passed), passed every target script, and built the hand-off views
-and read each back (0 of 3 read-back checks failed). Commits after 487b0fb
-change documents only. What the release holds, its figures, known limits and
-what was not run are in [doc/release.rst](doc/release.rst); the chip
+Release 1.0.1 is commit RELEASE_COMMIT. It closes the bench gaps that release 1.0
+listed and changes no design file: no new bench, case or proof found a fault,
+so the RTL, constraints and layouts are those of release 1.0 (run 18). Its
+figures come from run 19: `make release` in a clean checkout of e02f4b7
+rebuilt both levels from the RTL (netlists, DEF and GDS byte for byte those
+of run 17), gave SIGNOFF PASS with the release bars (`signoff run --release`)
+at `trk_part` (27 passed) and `trk_top` (29 passed) with the new benches,
+passed every target script, and built the hand-off views and read each back
+(0 of 3 read-back checks failed). In the work tree, where the locked limits
+are compared, the same runs gave SIGNOFF PASS with 28 and 30 passed. Commits
+after e02f4b7 change documents only. What changed, the figures, known limits
+and what was not run are in [doc/release.rst](doc/release.rst); the chip
 integrator's notes are in [doc/integration.rst](doc/integration.rst).
 `signoff/pending` is empty. Figures name their run in [runs/](runs/README.rst).
 
+Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
+487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 17, 487b0fb |
-| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 17, 487b0fb |
-| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 17, 487b0fb |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 17, 487b0fb |
-| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 17, 487b0fb |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 17, 487b0fb |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 17 |
-| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 17, 487b0fb |
-| Partition utilization | 52% | 52.0% at the floorplan | run 17, 487b0fb |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 17, 487b0fb |
-| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 17, 487b0fb |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 19, e02f4b7 |
+| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 19, e02f4b7 |
+| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 19, e02f4b7 |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 19, e02f4b7 |
+| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 19, e02f4b7 |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 19, e02f4b7 |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 19 |
+| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 19, e02f4b7 |
+| Partition utilization | 52% | 52.0% at the floorplan | run 19, e02f4b7 |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 19, e02f4b7 |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 19, e02f4b7 |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 The tools that build the block are named, with their versions and the steps
@@ -62,17 +69,23 @@ top's IR drop, the M4 spacing markers beside the partition's SRAM pins, the
 outline of about 1.6:1, every sum at a port, directed runs of the partition's
 `dump_overflow` and `overrun` bits, the hand-off views with a Liberty model of
 each mode and their read-back at every mode and corner (runs 16 and 17), the
-test-mode timing of the flops behind the clock gates (run 17), and release 1.0.
+test-mode timing of the flops behind the clock gates (run 17), release 1.0,
+and in release 1.0.1 the bench gaps of 1.0 (run 18): the sums over exponents
+0 to 10 at the top and 0 to 13 in a unit bench run by CI, the partition's
+overrun across ring reads and two swaps within one pass against a model that
+now times the partition, the top's stuck bit of the threefold carrier rate,
+and a proof that the dump arbiter's retry arm is never taken.
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
-1.63:1. The top bench reaches only exponents 0 to 3 of the sums' block
-floating point, and the partition's overrun across ring reads is not run.
-Mutants that survive are listed with their arguments in run 15; one of them
-(a stuck bit of the threefold carrier rate) is killed by the partition bench
-but not by the top bench. The Liberty model is up to 6.2 ps pessimistic
-against flat timing at `reg_req` and `obs_ready`, and the cause inside the
-model writer was not found (run 17). What the release did not run is listed in
-[doc/release.rst](doc/release.rst).
+1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
+separate sample domain resets within one integration, which the top bench
+does not run, so the unit bench alone checks them. Three passages of the
+interface on overrun turns and register 17 stay open to more than one
+reading (run 18). One mutant survives at each level besides a control one,
+each with its argument (run 15), the top's now with a proof. The Liberty
+model is up to 6.2 ps pessimistic against flat timing at `reg_req` and
+`obs_ready`, and the cause inside the model writer was not found (run 17).
+What the release did not run is listed in [doc/release.rst](doc/release.rst).
 
 ## Repository
 
@@ -81,7 +94,7 @@ model writer was not found (run 17). What the release did not run is listed in
 | `doc/` | specification (`plan.rst`), signal processing, interface, review table, integration notes, release notes |
 | `model/` | bit-exact reference model of the partition and the measurement unit |
 | `rtl/` | SystemVerilog RTL, one module per file, wrappers in `rtl/lib/`, macro models in `rtl/models/` |
-| `tb/`, `tests/` | self-checking testbench and its model-generated cases |
+| `tb/`, `tests/` | self-checking testbenches of both levels and their model-generated cases, the encoder's unit bench, the dump bus proof (`tests/formal/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | the tool include, synthesis script and tool notes ([tools/README.rst](tools/README.rst)) |
@@ -93,7 +106,8 @@ model writer was not found (run 17). What the release did not run is listed in
 
 The build needs the installed synthesis, place-and-route, simulation and
 equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD,
-Verilator, and the `signoff` command, which is the project's sign-off.
+Verilator, SymbiYosys with Yosys and Yices, and the `signoff` command, which
+is the project's sign-off.
 
     make ci                       # the test command that CI runs
     make signoff                  # every level to GDS, its sign-off and the target scripts
@@ -102,7 +116,8 @@ Verilator, and the `signoff` command, which is the project's sign-off.
     make handoff-check            # every hand-off view read back by the tool that uses it
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
-at both levels, the partition's flow through global placement, the equivalence of its netlist with
-the RTL, the early sign-off runs of both levels, the floorplan check of the
-placed partition and the outline check of the top's floorplan (ratio 1.55 to
-1.65, channels of at most 12 um). The testbench alone runs with `sh tb/run.sh`.
+at both levels, the encoder's unit bench (`make sums-unit`), the partition's flow through
+global placement, the equivalence of its netlist with the RTL, the early sign-off runs of
+both levels, the floorplan check of the placed partition, the outline check of the top's
+floorplan (ratio 1.55 to 1.65, channels of at most 12 um) and the dump bus proof
+(`make formal`). The testbench alone runs with `sh tb/run.sh`.
