@@ -19,7 +19,7 @@ mirrored, and the dense M7 power straps over the partitions.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit RELEASE_COMMIT. It closes the bench gaps that release 1.0
+Release 1.0.1 is commit 5feb89f. It closes the bench gaps that release 1.0
 listed and changes no design file: no new bench, case or proof found a fault,
 so the RTL, constraints and layouts are those of release 1.0 (run 18). Its
 figures come from run 19: `make release` in a clean checkout of e02f4b7
