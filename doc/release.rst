@@ -106,8 +106,9 @@ changed:
   unspecified turn exact, and whether unspecified turns keep the 264-cycle
   spacing of dumps. The model does not time the wait that a configuration
   access can add to an idle pass start.
-* Bench time. The top bench takes about 28 s of the 40 s that sign-off allows
-  its runs together, measured beside a layout run.
+* Bench time. The top bench's runs take 25 to 28 s together in sign-off's
+  bench check (runs 18 and 19, each on a loaded machine), of the 40 s that
+  sign-off allows them.
 
 Not run
 ~~~~~~~
