@@ -29,7 +29,8 @@ The lock check had nothing to compare in the clone, which has no copy of the
 locked limits beside it. In the work tree, where it has, ``signoff lock``
 gave LOCK PASS (0 of 2 locked files missing or changed), and ``signoff run
 --release`` on the same layouts (the work tree's build of run 17, byte for
-byte the same) gave:
+byte the same), with the sources of e02f4b7 and only documents changed since,
+gave:
 
 ::
 
