@@ -119,7 +119,9 @@ CI
 ``.ci/run`` in a fresh clone of e02f4b7 with an empty home gave 9 passed,
 0 failed in 16.5 minutes (22:52 to 23:09), beside the release run. The two
 new steps are ``sums-unit`` and ``formal``. The top's bench check took 41 s
-there, of which 28.1 s were the RTL runs.
+there, of which 28.1 s were the RTL runs. After the release commit, a fresh
+clone of 2c0b580 gave 9 passed, 0 failed in 17.7 minutes (01:13 to 01:31)
+on an otherwise idle machine.
 
 Not run
 -------
