@@ -108,7 +108,8 @@ changed:
   access can add to an idle pass start.
 * Bench time. The top bench's runs take 25 to 28 s together in sign-off's
   bench check (runs 18 and 19, each on a loaded machine), of the 40 s that
-  sign-off allows them.
+  sign-off allows them. On an idle machine after the release they took
+  24.0 s, and the partition's 4.1 s (run 20).
 
 Not run
 ~~~~~~~

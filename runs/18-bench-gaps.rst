@@ -198,4 +198,5 @@ Not run
 -------
 
 Exponents 11 to 13 at the top, for the reason above. The bench times after the
-change were measured only on a loaded machine.
+change were measured only on a loaded machine here; run 20 measured them on
+an idle machine.

@@ -220,3 +220,13 @@ runs they show.
      - 0
      - 0
      - as run 15 (layouts identical)
+   * - `20 <20-bench-time-idle.rst>`__
+     - 8c300a4
+     - both
+     - bench checks alone on an idle machine
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - top RTL runs 24.0 s, partition 4.1 s
