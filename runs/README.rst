@@ -230,3 +230,13 @@ runs they show.
      - not judged
      - not judged
      - top RTL runs 24.0 s, partition 4.1 s
+   * - `21 <21-release-1.0.1-rebuild.rst>`__
+     - 5feb89f
+     - both
+     - release 1.0.1 rebuilt from its commit on a replacement machine, sign-off with the release bars
+     - +66.2 (part), +85.5 (top)
+     - 0
+     - +7.0 (part), +9.1 (top)
+     - 0
+     - 0
+     - as run 19

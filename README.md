@@ -34,6 +34,9 @@ and what was not run are in [doc/release.rst](doc/release.rst); the chip
 integrator's notes are in [doc/integration.rst](doc/integration.rst).
 `signoff/pending` is empty. Figures name their run in [runs/](runs/README.rst).
 
+Run 21 rebuilt release 1.0.1 from 5feb89f on a replacement machine with the
+same verdicts and figures.
+
 Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
 487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
 
