@@ -68,6 +68,7 @@ TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$
   BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
   BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib \
   BLOCK_LIBS_TT=$(PART)/abstract/trk_part_tt.lib \
+  BLOCK_SCAN_CHAINS="trk_part $(PART)/reports/scan_chains.rpt" \
   FLOW_SDC=$(TOP_FLOW_SDC) LEVEL_DIR=$(TOP)
 
 # kit copy with the block's rules
@@ -212,7 +213,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 	@cat $(TOP)/reports/floorplan_outline.rpt
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
-	$(call update_key,$@,$(TOP)/floorplan.odb flow/global_place.tcl flow/scan.tcl $(FLOW_TOP))
+	$(call update_key,$@,$(TOP)/floorplan.odb $(PART)/reports/scan_chains.rpt flow/global_place.tcl flow/scan.tcl $(FLOW_TOP))
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	@echo '$(PNR) $@'

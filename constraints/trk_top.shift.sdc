@@ -34,7 +34,8 @@ source /opt/signoff/sdc.tcl
 
 # core clock
 # scan_en reaches the registers of all three clocks, so it is timed against each
-# chains 0 to 15 run through the partitions and 16 and 17 through the spine's core registers
+# chains 0 to 15 run through the partitions and then through segments of the top's core
+# registers, and 16 and 17 through the rest of them
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports {epoch_strobe obs_ready scan_en}]
 set core_outputs [get_ports {obs_valid obs_data*}]

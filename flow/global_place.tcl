@@ -7,7 +7,8 @@ scan_swap
 
 # first placement, by wire length, gives the places that the chains follow
 global_placement -density $place_density -skip_io
-write_chains [scan_stitch $scan_plan $scan_band] $reports/scan_chains.rpt
+write_chains [scan_stitch $scan_plan $scan_band $scan_axis $scan_through $scan_reference] \
+  $reports/scan_chains.rpt
 
 global_placement -timing_driven -density $place_density -skip_initial_place
 detailed_placement

@@ -19,7 +19,8 @@ HANDOFF_LAYERS_trk_top := M1 M2 M3 M4 M5 M6 M7
 # merges arcs, but barely optimistic, since the chip closes its timing on it.
 HANDOFF_PORTS_func := adc_l1_i[0] adc_l5_q[1] reg_req reg_wdata[7] reg_ack reg_rdata[5] obs_ready obs_valid \
   obs_data[0] obs_data[127] epoch_strobe
-# shift mode adds a scan chain of each clock: 0 through a partition, 18 on clk_adc, 19 on clk_reg
+# shift mode adds a scan chain of each clock: 0 through a partition and a top segment, 18 on
+# clk_adc, 19 on clk_reg
 HANDOFF_PORTS_shift := $(HANDOFF_PORTS_func) scan_in[0] scan_out[0] scan_in[18] scan_out[18] scan_in[19] scan_out[19]
 HANDOFF_OPTIMISM_PS := 2
 HANDOFF_PESSIMISM_PS := 10

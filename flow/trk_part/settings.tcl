@@ -42,9 +42,13 @@ set dont_use {
   DHLx* DLLx* SDFL* SDFHx4_* ICGx*DC_*
 }
 
-# scan: every flop is on clk, four chains on scan ports 0 to 3
+# scan: every flop is on clk, four chains on scan ports 0 to 3, cut from a serpentine over
+# 10.8 um rows; no chain passes through a block, and there is no plan to compare with
 set scan_plan {clk 4 0}
+set scan_axis rows
 set scan_band 10.8
+set scan_through {}
+set scan_reference {}
 
 # clock tree
 # low-threshold buffers keep the insertion well inside its 300 ps, about 45 ps below regular ones

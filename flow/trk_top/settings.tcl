@@ -47,10 +47,20 @@ set dont_use {
   DHLx* DLLx* SDFL* SDFHx4_* ICGx*DC_*
 }
 
-# the top's own chains: two on clk and one on each of the other clocks, on scan ports 16 to 19;
-# ports 0 to 15 pass to the partitions in the netlist
+# the top's chains. ports 0 to 15 carry the partitions' chains (partition p on 4p to 4p+3), and
+# each goes on from its partition's scan_out pin through a segment of the top's own clk flops to
+# its port; the rest of clk forms the chains on ports 16 and 17, so that all 18 clk chains hold
+# the same number of flops within one. clk_adc and clk_reg have one chain each, on 18 and 19.
 set scan_plan {clk 2 16 clk_adc 1 18 clk_reg 1 19}
-set scan_band 10.8
+set scan_through {clk 0 15}
+# the top's flops stand in the spine's two strips beside the partitions and in the channel
+# between them, and the chains end at ports on the south edge, so the serpentine runs over
+# columns of 2.7 um (ten rows)
+set scan_axis columns
+set scan_band 2.7
+# release 1.0.1's plan, whose stitch wire the chain report compares with: the clk flops cut in
+# two from a serpentine over 10.8 um rows, the partition chains straight to their ports
+set scan_reference {name {release 1.0.1} axis rows band 10.8}
 
 # clock tree
 # the partition clock pins are sinks whose insertion the tree takes from the partition's
