@@ -76,6 +76,22 @@ if {$misses > 0} {
   global_connect
   check_placement -verbose -report_file_name $reports/eco_legality.rpt
 }
+
+# a clock trunk that the router took off its layers away from its pins loses its wire and is
+# routed again, every other wire held
+set off_layer [dict keys [trunk_nets_off_layer 1.0]]
+puts $out "clock trunk nets off their layers before the repair: [llength $off_layer]"
+if {[llength $off_layer] > 0} {
+  global_route -start_incremental
+  foreach net $off_layer {
+    puts $out "  routed again: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers($level) -] 0] \
+    -top_routing_layer [lindex [split $signal_layers($level) -] 1] -verbose 1
+  puts $out "clock trunk nets off their layers after the repair: [llength [dict keys [trunk_nets_off_layer 1.0]]]"
+}
 close $out
 
 save_stage final

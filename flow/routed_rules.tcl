@@ -92,25 +92,62 @@ proc clock_trunks {} {
   return $found
 }
 
-# trunk wire runs on the trunk layers but for the short climbs from the cell pins, so a
-# segment elsewhere counts only past the climb
-proc trunk_wires_off_layer {climb} {
+# trunk wire runs on the trunk layers. a wire off them counts unless it lies wholly within reach
+# (um) of a pin of its own net, where it is the pin's access; vias are left out
+proc trunk_nets_off_layer {reach} {
   set names {}
   foreach layer [[ord::get_db_tech] getLayers] {
     lappend names [$layer getName]
   }
   lassign [split $::clock_trunk_layers($::level) -] low high
   set allowed [lrange $names [lsearch $names $low] [lsearch $names $high]]
-  set longest [expr {round($climb * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set found 0
+  set margin [expr {round($reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set found {}
   foreach net [clock_trunks] {
-    foreach {name x0 y0 x1 y1} [wire_shapes $net] {
-      if {$name ni $allowed && max($x1 - $x0, $y1 - $y0) > $longest} {
-        incr found
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set zones {}
+    foreach iterm [$net getITerms] {
+      lappend zones [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend zones [$bterm getBBox]
+    }
+    set walker [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walker begin $wire
+    set count 0
+    while {[$walker next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] in $allowed} {
+        continue
       }
+      set inside 0
+      foreach zone $zones {
+        if {[$zone xMin] - $margin <= [$shape xMin] && [$shape xMax] <= [$zone xMax] + $margin
+            && [$zone yMin] - $margin <= [$shape yMin] && [$shape yMax] <= [$zone yMax] + $margin} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr count
+      }
+    }
+    if {$count > 0} {
+      lappend found $net $count
     }
   }
   return $found
+}
+
+proc trunk_wires_off_layer {reach} {
+  set total 0
+  foreach {net count} [trunk_nets_off_layer $reach] {
+    incr total $count
+  }
+  return $total
 }
 
 # a padded cell keeps its padding clear of its neighbours' cells and padding in the row
