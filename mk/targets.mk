@@ -10,6 +10,8 @@ TARGET_SKEW_PS := 100
 TARGET_SLVT_PCT := 35
 TARGET_HOLD_AREA_PCT := 10
 TARGET_PART_UTILIZATION_PCT := 52
+# the chains of one clock hold the same number of flops within this share of their mean
+TARGET_SCAN_BALANCE_PCT := 5
 TARGET_IR_PCT := 3
 TARGET_IR_TOP_PCT := 2
 TARGET_IR_PART_PCT := 1
@@ -168,7 +170,8 @@ targets-top-rules:
 define scan_shift
 	@rm -rf $(TARGETS_DIR)/$(1)_scan && mkdir -p $(TARGETS_DIR)/$(1)_scan
 	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level $(1) $(2) --lef $(TARGETS_LEFS) \
-	  --clocks $(CLOCK_PORTS_$(1)) --out $(TARGETS_DIR)/$(1)_scan --report $(TARGETS_DIR)/$(1)_chains.txt
+	  --clocks $(CLOCK_PORTS_$(1)) --balance $(TARGET_SCAN_BALANCE_PCT) --out $(TARGETS_DIR)/$(1)_scan \
+	  --report $(TARGETS_DIR)/$(1)_chains.txt
 	@$(TARGETS_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --x-initial unique --x-assign unique --build-jobs $(TARGETS_JOBS) --top-module scan_shift \
 	  -I$(TARGETS_DIR)/$(1)_scan -Mdir $(TARGETS_DIR)/$(1)_scan/obj -o scan_shift \

@@ -205,5 +205,23 @@ if {$mode eq "func" && $corner eq "ss"} {
     [lindex $high 1] $skew_limit] [expr {$skew <= $skew_limit}]
 }
 
+# in the test mode a chain that leaves a partition goes on into the level's own flops: the
+# worst slack of the paths through the partitions' scan outputs, which the slack above covers
+if {$mode eq "shift" && [llength $blocks] > 0} {
+  set outputs [get_pins [lmap block $blocks {string cat $block /scan_out*}]]
+  foreach {check type} {setup max hold min} {
+    set paths [find_timing_paths -through $outputs -path_delay $type -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+      figure "  chains out of the partitions, $check: no path through [llength $outputs] scan outputs"
+      continue
+    }
+    set worst [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]}]] 0]
+    figure [format "  chains out of the partitions, %s: %d paths through %d scan outputs, worst %.1f ps at %s" \
+      $check [llength $paths] [llength $outputs] [lindex $worst 0] [lindex $worst 1]]
+  }
+}
+
 close $out
 exit [expr {$failures > 0}]

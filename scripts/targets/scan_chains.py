@@ -167,12 +167,13 @@ class Level:
         invert = 0
         members = []
         cells = []
+        blocks = []
         for _ in range(10 ** 6):
             if net not in self.driver:
                 raise Failure(f"the chain to {output} stops at {net}, which nothing drives")
             master, name, pin = self.driver[net]
             if master == "PORT":
-                return name, flops, invert, members, cells
+                return name, flops, invert, members, cells, blocks[::-1]
             if SCAN_FLOPS.match(master) and pin == "QN":
                 flops += 1
                 invert ^= 1
@@ -189,6 +190,7 @@ class Level:
                 cells.extend((f"{name}/{cell}", parity ^ invert) for cell, parity in inner[2])
                 flops += inner[0]
                 invert ^= inner[1]
+                blocks.append((name, inner[0]))
                 net = self.pins[name][pin.replace("scan_out", "scan_in")]
             else:
                 raise Failure(f"the chain to {output} meets {name} ({master}) at its pin {pin}")
@@ -197,12 +199,55 @@ class Level:
     def trace_all(self, inputs, outputs):
         self.chains = {}
         self.order = []
+        self.through = {}
         for source, sink in zip(inputs, outputs):
-            start, flops, invert, members, cells = self.trace(sink)
+            start, flops, invert, members, cells, blocks = self.trace(sink)
             if start != source:
                 raise Failure(f"{sink} is reached from {start}, not from {source}")
             self.chains[source] = (flops, invert, cells)
             self.order.append((source, sink, flops, invert, members))
+            self.through[source] = blocks
+
+
+# rows of the flow's chain report: clock, port, block instance (- for none), the block chain's
+# flops, the level's own flops, the total and the stitch wire; notes start with #
+REPORT_HEADER = "clock port block block_flops own_flops flops wire_um".split()
+
+
+def check_flow_report(report, level, name, path, clocks_of):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split() != REPORT_HEADER:
+        raise Failure(f"{path} does not start with the header {' '.join(REPORT_HEADER)}")
+    seen = set()
+    for line in lines[1:]:
+        if line.startswith("#"):
+            report.line(f"  flow report of {name}: {line[1:].strip()}")
+            continue
+        fields = line.split()
+        if len(fields) != len(REPORT_HEADER):
+            raise Failure(f"{path}: {line} is not understood")
+        clock, port, block, block_flops, own_flops, flops = fields[:6]
+        float(fields[6])
+        source = f"scan_in[{port}]"
+        if source in seen:
+            raise Failure(f"{path} lists chain {port} twice")
+        seen.add(source)
+        if source not in level.chains:
+            report.verdict(f"flow report of {name}: {clock} chain {port} is not in the netlist", False)
+            continue
+        clocks_of[source] = clock
+        traced = level.chains[source][0]
+        own = len(next(members for entry_source, *_, members in level.order if entry_source == source))
+        blocks = level.through[source]
+        traced_blocks = "-" if not blocks else ",".join(block_name for block_name, _ in blocks)
+        listed = (block, int(block_flops), int(own_flops), int(flops))
+        found = (traced_blocks, traced - own, own, traced)
+        report.verdict(f"flow report of {name}: {clock} chain {port}, {block_flops} flops through {block} and "
+                       f"{own_flops} own, {flops} in all; traced {found[1]} through {traced_blocks} and {own} own",
+                       listed == found)
+    missing = sorted(set(level.chains) - seen, key=lambda source: int(source[8:-1]))
+    report.verdict(f"flow report of {name}: {len(seen)} chains listed, {len(missing)} of the netlist's "
+                   f"{len(level.chains)} missing{' (' + ', '.join(missing) + ')' if missing else ''}", not missing)
 
 
 def write_bench(level, clocks, out):
@@ -253,6 +298,7 @@ def main(argv):
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow-report", nargs=2, action="append", default=[], metavar=("MODULE", "REPORT"))
     parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--balance", type=float, metavar="PERCENT")
     parser.add_argument("--out")
     parser.add_argument("--order", metavar="CSV")
     parser.add_argument("--report", required=True)
@@ -282,13 +328,30 @@ def main(argv):
             with open(os.path.join(arguments.out, f"{name}.v"), "w") as file:
                 file.write(text)
 
-    # the flow's own record of the chains, for comparison
+    # the flow's own record of the chains must agree with the traced netlist, chain for chain
+    clocks_of = {}
     for name, path in arguments.flow_report:
-        for line in read_text(path).splitlines()[1:]:
-            clock, port, flops = line.split()
-            traced = levels[name].chains.get(f"scan_in[{port}]", (None,))[0]
-            note = "agrees" if traced == int(flops) else f"differs from the {traced} traced"
-            report.line(f"  flow report of {name}: {clock} chain {port} with {flops} flops, {note}")
+        check_flow_report(report, levels[name], name, path, clocks_of.setdefault(name, {}))
+
+    # the chains of one clock hold the same number of flops, within the given share of their mean
+    if arguments.balance is not None:
+        if arguments.level not in clocks_of:
+            raise Failure(f"the balance of the chains needs the flow report of {arguments.level}")
+        level = levels[arguments.level]
+        by_clock = {}
+        for source, sink, flops, invert, members in level.order:
+            if source not in clocks_of[arguments.level]:
+                raise Failure(f"{source} has no clock in the flow report")
+            by_clock.setdefault(clocks_of[arguments.level][source], []).append(flops)
+        for clock, lengths in sorted(by_clock.items()):
+            if len(lengths) == 1:
+                report.line(f"balance {clock}: one chain of {lengths[0]} flops, nothing to balance")
+                continue
+            mean = sum(lengths) / len(lengths)
+            spread = max(abs(length - mean) for length in lengths) / mean * 100
+            report.verdict(f"balance {clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+                           f"mean {mean:.1f}, {spread:.2f}% from the mean (at most {arguments.balance:g}%)",
+                           spread <= arguments.balance)
 
     if arguments.out:
         write_bench(levels[arguments.level], arguments.clocks, arguments.out)
