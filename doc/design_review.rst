@@ -396,3 +396,32 @@ did not change.
        not what they are when one is.
      - Stated: they are exact and leave out the skipped block's words.
      - ``two_swaps``
+
+Scan chains of release 1.0.1
+----------------------------
+
+Release 1.0.1's chains were far from balanced. Release 1.1 balances them at
+the top and changes no function, port or partition (runs 22 and 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Gap
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The top's two ``clk`` chains hold 2,596 flops each against 837 or
+       838 in each partition chain, so every pattern takes 2,596 shift
+       cycles where about 1,033 would do with the same ports and flops:
+       about 2.5 times the block's share of test time.
+     - Each partition chain goes on at the top through a segment of the
+       top's own ``clk`` flops, taken in placement order between the
+       partition pin and the port, and the rest form chains 16 and 17: all
+       18 ``clk`` chains hold 1,032 or 1,033 flops.
+     - the scan shift check of ``make targets`` on the routed netlists,
+       which also fails on a flow chain report that differs from the
+       netlist and on chains more than 5% from their mean (run 22)

@@ -109,21 +109,21 @@ Clock latency
    * - ``clk`` to flops
      - 540 ps
      - 590 ps
-     - at most 339.9 ps at SS over the 18,588 flops of the block (flat
-       timing); the top's own registers 316.6 to 341.8 ps late at SS and
-       164.3 to 178.2 ps early at FF
+     - at most 340.0 ps at SS over the 18,588 flops of the block (flat
+       timing); the top's own registers 324.2 to 339.5 ps late at SS and
+       171.2 to 182.0 ps early at FF (run 22)
    * - ``clk`` skew over all flops
      - 
      - 100 ps
-     - 43.3 ps (flat timing, SS)
+     - 34.8 ps (flat timing, SS, run 22)
    * - ``clk`` to the top's SRAM clock pins
      - 490 to 510 ps
      - 590 ps
-     - 280.0 to 286.5 ps late at SS, 146.5 to 151.4 ps early at FF
+     - 286.1 to 294.2 ps late at SS, 153.4 to 159.4 ps early at FF (run 22)
    * - ``clk_adc``, ``clk_reg`` to flops
      - 
      - none
-     - 220.8 to 235.4 ps and 69.0 to 70.3 ps late at SS
+     - 194.5 to 201.7 ps and 70.1 to 71.6 ps late at SS (run 22)
 
 The 590 ps limit on ``clk`` lets the chip balance the block with the time-base
 and filter blocks on the same clock. Budgets at the ``clk`` ports
@@ -188,8 +188,8 @@ an output delay is the time the chip needs after it.
 
 The register port and the sample inputs have wide margins. The tight budgets
 are the ``clk`` ports on the south and east edges. With the hand-off SDC and the
-delivered parasitics, flat timing gave ``obs_ready`` +101.8 ps of setup slack at
-SS and ``obs_data[0]`` +94.2 ps (runs 16 and 17). The chip's wiring to these pins has
+delivered parasitics, flat timing gave ``obs_ready`` +113.9 ps of setup slack at
+SS and ``obs_data[0]`` +99.5 ps (run 22). The chip's wiring to these pins has
 to fit in the 420 ps and 380 ps that the budgets leave outside.
 
 
@@ -256,9 +256,9 @@ The block's static IR limit is 3% per rail from the M9 connection points to any
 cell, shared as 2% for the top level and 1% inside each partition. The chip's
 own drop ahead of those points is outside this budget. SRAM power is 72 mW in
 all (15 mW in each partition and 12 mW at the top). The workload run gives
-206.1 mW for the block at TT with the SRAMs at those figures, 43.1 mW of it in
-each partition (run 15). The static drop from the bump points was 1.79% (VDD)
-and 1.80% (VSS) at the top and 0.58% and 0.60% in the partition, 2.36% and
+206.0 mW for the block at TT with the SRAMs at those figures (run 22), 43.1 mW
+of it in each partition (run 15). The static drop from the bump points was
+1.79% (VDD) and 1.80% (VSS) at the top (run 22) and 0.58% and 0.60% in the partition, 2.36% and
 2.40% summed, so the chip's grid may add up to about 0.6% ahead of the bump
 points within a 3% budget for the whole path. These figures rest on
 typical-only SRAM views and are estimates.
@@ -276,10 +276,11 @@ Scan
      - Clock and contents
    * - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
      - 4 per partition p
-     - ``clk``, the flops of partition p, passed straight from the top ports
+     - ``clk``, a chain of partition p, then a segment of the top's own
+       ``clk`` flops between the partition's ``scan_out`` pin and the port
    * - ``scan_in[17:16]``, ``scan_out[17:16]``
      - 2
-     - ``clk``, the top's own flops in that domain
+     - ``clk``, the rest of the top's own flops in that domain
    * - ``scan_in[18]``, ``scan_out[18]``
      - 1
      - ``clk_adc``, the packer and its reset synchronizer
@@ -294,21 +295,95 @@ input with a 3 ns budget against each clock, so that both shift and capture
 paths are timed at the test clock. The scan ports have 3 ns of input and output
 delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
 so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
-``scan_mode`` must be tied to 0. The chains are stitched at global placement,
-and the routed layouts of run 15 have the lengths below.
+``scan_mode`` must be tied to 0. The chains are stitched at global placement.
+The 18 ``clk`` chains hold the same number of flops within one, so a pattern
+takes 1,033 shift cycles, where release 1.0.1, whose top chains 16 and 17 held
+2,596 flops each, took 2,596. The routed layouts of runs 22 and 23 have the
+lengths below; ``trk_top.scan.csv`` lists every flop of each chain in shift
+order.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Flops per chain
-   * - partition, ``scan_in[4p+3:4p]``
-     - 837, 837, 837, 838 (3,349 per partition)
-   * - top, 16 and 17 (``clk``)
-     - 2,596 each
-   * - top, 18 (``clk_adc``)
+   * - Port
+     - Partition chain (flops)
+     - Top segment
+     - Flops
+   * - 0
+     - ``u_part_nw``, 837
+     - 196
+     - 1,033
+   * - 1
+     - ``u_part_nw``, 837
+     - 196
+     - 1,033
+   * - 2
+     - ``u_part_nw``, 837
+     - 196
+     - 1,033
+   * - 3
+     - ``u_part_nw``, 838
+     - 195
+     - 1,033
+   * - 4
+     - ``u_part_sw``, 837
+     - 196
+     - 1,033
+   * - 5
+     - ``u_part_sw``, 837
+     - 196
+     - 1,033
+   * - 6
+     - ``u_part_sw``, 837
+     - 196
+     - 1,033
+   * - 7
+     - ``u_part_sw``, 838
+     - 195
+     - 1,033
+   * - 8
+     - ``u_part_ne``, 837
+     - 196
+     - 1,033
+   * - 9
+     - ``u_part_ne``, 837
+     - 196
+     - 1,033
+   * - 10
+     - ``u_part_ne``, 837
+     - 196
+     - 1,033
+   * - 11
+     - ``u_part_ne``, 838
+     - 195
+     - 1,033
+   * - 12
+     - ``u_part_se``, 837
+     - 195
+     - 1,032
+   * - 13
+     - ``u_part_se``, 837
+     - 195
+     - 1,032
+   * - 14
+     - ``u_part_se``, 837
+     - 195
+     - 1,032
+   * - 15
+     - ``u_part_se``, 838
+     - 194
+     - 1,032
+   * - 16, 17 (``clk``)
+     - none
+     - 1,032 each
+     - 1,032 each
+   * - 18 (``clk_adc``)
+     - none
      - 186
-   * - top, 19 (``clk_reg``)
+     - 186
+   * - 19 (``clk_reg``)
+     - none
+     - 92
      - 92
 
 

@@ -250,9 +250,11 @@ and ``rst_n`` also qualifies the sample-valid flop, so that a word in the first
 cycle after reset is kept. In ``scan_mode``, ``rst_n`` drives the partition's
 reset directly.
 
-In the RTL both levels tie ``scan_out`` low, and scan insertion connects the
-chains. Partition p uses top chains ``scan_in[4p+3:4p]`` and
-``scan_out[4p+3:4p]``. The top's own chains are 16 and 17 in ``clk``, 18 in
+In the RTL both levels tie their own ``scan_out`` bits low, and scan insertion
+connects the chains. Partition p's chains start at top ports
+``scan_in[4p+3:4p]``; at the top each goes on from the partition's
+``scan_out`` pin through a segment of the top's own ``clk`` flops to
+``scan_out[4p+3:4p]``. The top's other chains are 16 and 17 in ``clk``, 18 in
 ``clk_adc`` and 19 in ``clk_reg``.
 
 

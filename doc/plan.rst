@@ -168,9 +168,38 @@ flop and no chain mixes clock domains. Each partition has 18 clock gates
 (``ICGx1_ASAP7_75t_R`` behind ``clk_gate``), which take ``scan_en`` on their test
 enable, and the top has none. In ``scan_mode`` the reset synchronizers pass
 their pins straight through, so the tester controls the resets. A partition
-has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top has ``TOP_CHAINS`` = 20,
-which are the 16 partition chains, passed straight to top ports, and four of
-its own (16 and 17 in ``clk``, 18 in ``clk_adc``, 19 in ``clk_reg``).
+has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top has ``TOP_CHAINS`` = 20.
+Each of the 16 partition chains leaves its partition's ``scan_out`` pin and
+goes on through a segment of the top's own ``clk`` flops to its top port, and
+the rest of the top's ``clk`` flops form chains 16 and 17, so that the 18
+``clk`` chains hold the same number of flops within 5% of their mean. Chain 18
+holds the ``clk_adc`` flops and chain 19 the ``clk_reg`` flops. A segment
+takes flops that lie between its partition pin and its port, in placement
+order. A tester shifts every pattern through the longest chain, so it sets the
+shift cycles of a pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0.1
+     - Release 1.1
+   * - 0 to 15 (``clk``), partition p on 4p to 4p+3
+     - the partition chain alone: 837, 837, 837, 838
+     - the partition chain and a top segment of 194 to 196 flops: 1,032 or
+       1,033
+   * - 16 and 17 (``clk``)
+     - 2,596 each
+     - 1,032 each
+   * - 18 (``clk_adc``), 19 (``clk_reg``)
+     - 186, 92
+     - 186, 92
+   * - shift cycles a pattern (the longest chain)
+     - 2,596
+     - 1,033
+
+The 18 ``clk`` chains hold all 18,588 ``clk`` flops of the block: 3,349 in each
+partition and 5,192 at the top.
 
 
 Partition

@@ -1,6 +1,145 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 balances the block's scan chains. In release 1.0.1 the top's two
+``clk`` chains held 2,596 flops each and the sixteen partition chains 837 or
+838, so a tester shifted every pattern 2,596 cycles where about 1,033 would
+do with the same ports and flops. Now each chain that leaves a partition's
+``scan_out`` pin goes on through a segment of the top's own ``clk`` flops
+before its port, and the rest of those flops form chains 16 and 17. The 20
+scan ports, their clocks, the function, the partition and the locked limits
+did not change. The README names the release commit. The figures below come
+from run 23, ``make release`` in a clean checkout of d4fafe7, unless marked;
+run 22 is the rebuild in the work tree that the release repeats.
+
+Changes
+~~~~~~~
+
+* Scan plan (S1 in the review table). The stitch at the top's global
+  placement gives the 18 ``clk`` chains 1,033 flops (ports 0 to 11) or
+  1,032 (ports 12 to 17): a segment holds the chain's total less its
+  partition chain. The top's flops are ordered in a serpentine over 2.7 um
+  columns, which follow the spine's strips towards the south-edge ports; the
+  segments and chains 16 and 17 take consecutive pieces of it, in the order
+  where each chain starts along it, improved while the Manhattan stitch wire
+  shrinks. ``clk_adc`` and ``clk_reg`` keep one chain each, cut from the same
+  columns. The net from a partition pin to its segment is named
+  ``scan_through_N``.
+* Chain report. The flow's report lists per port the partition chain, the
+  top segment, the total and the stitch wire, and the stitch wire of
+  release 1.0.1's plan on the same placement.
+* Scan check. The scan shift check of ``make targets`` now fails on a row of
+  the flow's report that differs from the traced netlist, on a chain that
+  the report leaves out, and on chains of one clock more than 5% from their
+  mean. Flat timing reports the paths out of the partitions' scan outputs.
+* Layout constraints. ``scan_en`` takes the test mode's early budget against
+  each clock, so that its own paths get hold repair. Release 1.0.1 met its
+  hold by the chance of its buffer tree; the first rebuild of the top missed
+  it by 24 ps (run 22).
+* ECO stage. A clock trunk wire off the trunk layers and not within 1 um of a
+  pin of its net now counts in the flow as in the target script, and the ECO
+  stage routes such a net again with every other wire held. The first
+  rebuild left one, 0.13 um on M5, which the ECO stage removed (run 22); the
+  released layout has none before the ECO stage.
+
+Only the top's layout changed: global placement and every stage after it,
+the timing and hand-off views. The partition's layout, netlist and views
+are byte for byte those of release 1.0.1.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0.1
+     - Release 1.1
+   * - 0 to 15 (``clk``), partition p on 4p to 4p+3
+     - the partition chain: 837, 837, 837, 838
+     - the partition chain and a top segment of 194 to 196 flops: 1,033
+       (ports 0 to 11) or 1,032 (12 to 15)
+   * - 16, 17 (``clk``)
+     - 2,596 each
+     - 1,032 each
+   * - 18 (``clk_adc``), 19 (``clk_reg``)
+     - 186, 92
+     - 186, 92
+   * - shift cycles a pattern (the longest chain)
+     - 2,596
+     - 1,033
+
+The integration notes (Scan) list the chain of every port. The stitch wire at
+the first placement is 14.0 mm against 21.9 mm for release 1.0.1's plan on
+the same placement, and the routed top's wire is 407,714 um against 417,827
+um (run 22; release 1.0.1's from runs 19 and 21).
+
+Figures
+~~~~~~~
+
+Timing and power rest on the SRAMs' typical-only views and are estimates
+where an SRAM takes part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst over modes and corners
+     - +66.2 ps (SS)
+     - +77.0 ps (SS), was +85.5
+   * - hold slack, worst over modes and corners
+     - +7.0 ps (FF)
+     - +9.3 ps (FF), was +9.1
+   * - paths out of the partitions' scan outputs, test mode (run 22)
+     - 
+     - setup +9,422.8 ps (SS), hold +56.7 ps (FF) hierarchically; +9,432.8
+       and +55.7 ps flat
+   * - scan shift, all chains (``make targets``)
+     - 4 chains, 0 mismatches
+     - 20 chains of 92 to 1,033 flops, 0 mismatches
+   * - wire length
+     - 140,757 um
+     - 407,714 um, was 417,827
+   * - power at TT (workload run)
+     - 
+     - 206.0 mW for the block, was 206.1
+
+The block's targets, each with its new figure: core clock insertion at most
+340.0 ps (was 339.9), skew 34.8 ps (was 43.3), flat setup +66.2 ps and hold
++8.8 ps, SLVT 7.3% of cells (was 7.4%), hold buffers 1.5% of cell area
+(top 0.4%, was 0.3%), static IR summed over the levels 2.36% VDD and 2.40%
+VSS, no wire on a reserved track, no padding fault and no clock trunk off its
+layers at either level.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0.1 stay. Added:
+
+* Test time. The shift cycles above are chain lengths. No test patterns were
+  generated, so the block's test time and fault coverage were not measured.
+* Stitch estimate. The column width was chosen on an estimate of the stitch
+  wire at release 1.0.1's first placement (run 22); the flow's chain report
+  gives the stitch wire at each run's first placement, before timing-driven
+  placement moves the flops.
+* ECO route of clock trunks. It was seen to work on one database, the first
+  rebuild of run 22; the released layout did not need it.
+
+Not run
+~~~~~~~
+
+As for release 1.0.1. Also not run: test pattern generation, and a
+gate-level simulation of the shift with delays.
+
 Release 1.0.1
 -------------
 

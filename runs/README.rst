@@ -240,3 +240,13 @@ runs they show.
      - 0
      - 0
      - as run 19
+   * - `22 <22-balanced-scan-chains.rst>`__
+     - d4fafe7
+     - trk_top (partition rebuilt byte for byte)
+     - balanced scan chains: top from global placement to sign-off, targets and hand-off views
+     - +77.0 (top)
+     - 0
+     - +9.3 (top)
+     - 0
+     - 0
+     - top 4,717.4 um2 cells, 35,116 cells

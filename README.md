@@ -13,15 +13,42 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top (runs 17 and 19, identical to run 15) without its M8/M9 mesh:
-partitions 2x2 around the 72 um spine with its four SRAMs, east copies
-mirrored, and the dense M7 power straps over the partitions.
+The routed top of release 1.1 (run 22) without its M8/M9 mesh: partitions
+2x2 around the 72 um spine with its four SRAMs, east copies mirrored, and the
+dense M7 power straps over the partitions.
+
+## Release 1.1
+
+Release 1.1 is commit RELEASE_COMMIT. It balances the scan chains at the top:
+each of the 16 chains that leaves a partition goes on through a segment of
+the top's own `clk` flops before its port, and the rest of those flops form
+chains 16 and 17, so all 18 `clk` chains hold 1,032 or 1,033 flops where
+chains 16 and 17 held 2,596. A pattern takes 1,033 shift cycles instead of
+2,596. The 20 scan ports, their clocks, the function, the partition (its
+netlist, databases and hand-off views, byte for byte) and the locked limits
+are unchanged. The top was rebuilt from global placement (run 22), and the
+rebuild brought two flow fixes with it: the layout constraints now give
+`scan_en` a hold budget, and the ECO stage routes again a clock trunk that
+the router took off its layers. Its figures come from run 23: `make release`
+in a clean checkout of d4fafe7 rebuilt both levels from the RTL, gave
+RELEASE_VERDICTS. Commits after d4fafe7 change documents only. What changed,
+the chain table, the figures, known limits and what was not run are in
+[doc/release.rst](doc/release.rst); the chip integrator's notes, with the
+chain of every port, are in [doc/integration.rst](doc/integration.rst).
+`signoff/pending` is empty. Figures name their run in [runs/](runs/README.rst).
+
+| Chains | Release 1.0.1 | Release 1.1 |
+|---|---|---|
+| 0 to 15 (`clk`), partition p on 4p to 4p+3 | the partition chain: 837 or 838 | the partition chain and a top segment of 194 to 196: 1,032 or 1,033 |
+| 16, 17 (`clk`) | 2,596 each | 1,032 each |
+| 18 (`clk_adc`), 19 (`clk_reg`) | 186, 92 | 186, 92 |
+| Shift cycles a pattern | 2,596 | 1,033 |
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 5feb89f. It closes the bench gaps that release 1.0
+Release 1.0.1 is commit 5feb89f, and stays buildable from it. It closes the bench gaps that release 1.0
 listed and changes no design file: no new bench, case or proof found a fault,
-so the RTL, constraints and layouts are those of release 1.0 (run 18). Its
+so the RTL, constraints and layouts are those of release 1.0 (run 17). Its
 figures come from run 19: `make release` in a clean checkout of e02f4b7
 rebuilt both levels from the RTL (netlists, DEF and GDS byte for byte those
 of run 17), gave SIGNOFF PASS with the release bars (`signoff run --release`)
@@ -40,19 +67,22 @@ same verdicts and figures.
 Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
 487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
 
+The targets below are release 1.1's.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 339.9 ps | run 19, e02f4b7 |
-| Core clock skew over all flops of the block | at most 100 ps | 43.3 ps | run 19, e02f4b7 |
-| SLVT share of cells | at most 35% | 7.4% over the block (trk_part 6.6%, trk_top 8.7%) | run 19, e02f4b7 |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 19, e02f4b7 |
-| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.3%, block 1.5% | run 19, e02f4b7 |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 19, e02f4b7 |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 19 |
-| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +85.5 / +9.1 ps, flat +66.2 / +8.8 ps | run 19, e02f4b7 |
-| Partition utilization | 52% | 52.0% at the floorplan | run 19, e02f4b7 |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 19, e02f4b7 |
-| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 19, e02f4b7 |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 340.0 ps | run 23, d4fafe7 |
+| Core clock skew over all flops of the block | at most 100 ps | 34.8 ps | run 23, d4fafe7 |
+| SLVT share of cells | at most 35% | 7.3% over the block (trk_part 6.6%, trk_top 8.5%) | run 23, d4fafe7 |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 23, d4fafe7 |
+| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.4%, block 1.5% | run 23, d4fafe7 |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 23, d4fafe7 |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 23 |
+| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +77.0 / +9.3 ps, flat +66.2 / +8.8 ps | run 23, d4fafe7 |
+| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 23, d4fafe7 |
+| Partition utilization | 52% | 52.0% at the floorplan | run 23, d4fafe7 |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 23, d4fafe7 |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 23, d4fafe7 |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 The tools that build the block are named, with their versions and the steps
@@ -77,7 +107,10 @@ and in release 1.0.1 the bench gaps of 1.0 (run 18): the sums over exponents
 0 to 10 at the top and 0 to 13 in a unit bench run by CI, the partition's
 overrun across ring reads and two swaps within one pass against a model that
 now times the partition, the top's stuck bit of the threefold carrier rate,
-and a proof that the dump arbiter's retry arm is never taken.
+and a proof that the dump arbiter's retry arm is never taken; in release 1.1
+the balance of the scan chains at the top (runs 22 and 23), with a hold
+budget for `scan_en` in the layout constraints and an ECO route of clock
+trunks that leave their layers.
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
@@ -87,8 +120,10 @@ interface on overrun turns and register 17 stay open to more than one
 reading (run 18). One mutant survives at each level besides a control one,
 each with its argument (run 15), the top's now with a proof. The Liberty
 model is up to 6.2 ps pessimistic against flat timing at `reg_req` and
-`obs_ready`, and the cause inside the model writer was not found (run 17).
-What the release did not run is listed in [doc/release.rst](doc/release.rst).
+`obs_ready` (runs 17 and 22), and the cause inside the model writer was not
+found. The shift cycles of release 1.1 are chain lengths: no test patterns
+were generated, so the block's test time was not measured. What the release
+did not run is listed in [doc/release.rst](doc/release.rst).
 
 ## Repository
 
