@@ -250,3 +250,13 @@ runs they show.
      - 0
      - 0
      - top 4,717.4 um2 cells, 35,116 cells
+   * - `23 <23-release-1.1.rst>`__
+     - d4fafe7
+     - both
+     - release 1.1: clean checkout to GDS, sign-off with the release bars, hand-off views read back
+     - +66.2 (part), +77.0 (top)
+     - 0
+     - +7.0 (part), +9.3 (top)
+     - 0
+     - 0
+     - as run 22 (layouts identical)

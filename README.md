@@ -19,7 +19,7 @@ dense M7 power straps over the partitions.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It balances the scan chains at the top:
+Release 1.1 is built from commit d4fafe7. It balances the scan chains at the top:
 each of the 16 chains that leaves a partition goes on through a segment of
 the top's own `clk` flops before its port, and the rest of those flops form
 chains 16 and 17, so all 18 `clk` chains hold 1,032 or 1,033 flops where
@@ -30,8 +30,14 @@ are unchanged. The top was rebuilt from global placement (run 22), and the
 rebuild brought two flow fixes with it: the layout constraints now give
 `scan_en` a hold budget, and the ECO stage routes again a clock trunk that
 the router took off its layers. Its figures come from run 23: `make release`
-in a clean checkout of d4fafe7 rebuilt both levels from the RTL, gave
-RELEASE_VERDICTS. Commits after d4fafe7 change documents only. What changed,
+in a clean checkout of d4fafe7 rebuilt both levels from the RTL (the
+partition byte for byte release 1.0.1's, the top byte for byte run 22's),
+gave SIGNOFF PASS with the release bars at `trk_part` (27 passed) and
+`trk_top` (29 passed), passed every target script (0 of 7 and 0 of 6
+failed), and built the hand-off views and read each back (0 of 3 read-back
+checks failed). In the work tree, where the locked limits are compared, the
+same layouts gave SIGNOFF PASS with 28 and 30 passed. Commits after
+d4fafe7 change documents only. What changed,
 the chain table, the figures, known limits and what was not run are in
 [doc/release.rst](doc/release.rst); the chip integrator's notes, with the
 chain of every port, are in [doc/integration.rst](doc/integration.rst).
