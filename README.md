@@ -19,7 +19,7 @@ dense M7 power straps over the partitions.
 
 ## Release 1.1
 
-Release 1.1 is built from commit d4fafe7. It balances the scan chains at the top:
+Release 1.1 is commit 4c56adc, built from d4fafe7. It balances the scan chains at the top:
 each of the 16 chains that leaves a partition goes on through a segment of
 the top's own `clk` flops before its port, and the rest of those flops form
 chains 16 and 17, so all 18 `clk` chains hold 1,032 or 1,033 flops where
