@@ -104,7 +104,7 @@ $(PART)/floorplan.odb: $(PART)/floorplan.key
 	@cat $(PART)/reports/floorplan_outline.rpt
 
 $(PART)/global_place.key: $(PART)/floorplan.odb FORCE
-	$(call update_key,$@,$(PART)/floorplan.odb flow/global_place.tcl flow/scan.tcl $(FLOW_PART))
+	$(call update_key,$@,$(PART)/floorplan.odb flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_PART))
 
 $(PART)/global_place.odb: $(PART)/global_place.key
 	@echo '$(PNR) $@'
@@ -213,7 +213,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 	@cat $(TOP)/reports/floorplan_outline.rpt
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
-	$(call update_key,$@,$(TOP)/floorplan.odb $(PART)/reports/scan_chains.rpt flow/global_place.tcl flow/scan.tcl $(FLOW_TOP))
+	$(call update_key,$@,$(TOP)/floorplan.odb $(PART)/reports/scan_chains.rpt flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_TOP))
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	@echo '$(PNR) $@'

@@ -1,9 +1,13 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 open_stage floorplan
 
 scan_swap
+
+# spare groups stand fixed before the first placement, off the scan chains
+place_spares $spare_groups $spare_clock
 
 # first placement, by wire length, gives the places that the chains follow
 global_placement -density $place_density -skip_io

@@ -91,7 +91,7 @@ proc scan_stitch {chain_plan band_height {axis rows} {through {}} {reference {}}
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
   set flops_of [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     dict lappend flops_of [clock_root [$inst findITerm CLK]] $inst

@@ -519,17 +519,21 @@ if {[info exists scan_chains] && $level eq "trk_part"} {
   verdict settings/scan_chains [expr {$scan_chains == $target_chains($level)}] "scan_chains setting $scan_chains"
 }
 verdict scan/stitching [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+# spare flops stay off the chains until a fix uses them
 set plain {}
 set off_chain {}
+set spares 0
 foreach inst $flops {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr spares
+  } elseif {![string match SDF* [[$inst getMaster] getName]]} {
     lappend plain [$inst getName]
   } elseif {![dict exists $on_chain [$inst getName]]} {
     lappend off_chain [$inst getName]
   }
 }
 verdict scan/full [expr {[llength $plain] == 0 && [llength $off_chain] == 0}] \
-  "[llength $plain] flops are not scan cells [lrange $plain 0 2], [llength $off_chain] scan cells are on no chain [lrange $off_chain 0 2]"
+  "[llength $plain] flops are not scan cells [lrange $plain 0 2], [llength $off_chain] scan cells are on no chain [lrange $off_chain 0 2], $spares spare flops"
 
 puts "$level floorplan and scan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

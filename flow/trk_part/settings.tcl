@@ -50,6 +50,11 @@ set scan_band 10.8
 set scan_through {}
 set scan_reference {}
 
+# spares: 22 groups of 2.43 um2 on a square grid, 53.6 um2 or 2.2% of the 2,442 um2 of cells;
+# the spare flops hang on clk and stay off the chains
+set spare_groups 22
+set spare_clock clk
+
 # clock tree
 # low-threshold buffers keep the insertion well inside its 300 ps, about 45 ps below regular ones
 set clock_buffers {}

@@ -62,6 +62,11 @@ set scan_band 2.7
 # two from a serpentine over 10.8 um rows, the partition chains straight to their ports
 set scan_reference {name {release 1.0.1} axis rows band 10.8}
 
+# spares: 40 groups of 2.43 um2 on a square grid, 97.4 um2 or 2.1% of the 4,717 um2 of cells;
+# the spare flops hang on clk and stay off the chains
+set spare_groups 40
+set spare_clock clk
+
 # clock tree
 # the partition clock pins are sinks whose insertion the tree takes from the partition's
 # timing view, so the top's own registers land on the partition registers' arrival
