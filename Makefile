@@ -323,10 +323,10 @@ handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)
 	  $(PART)/abstract/trk_part_$(corner).spef) $(HANDOFF)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top.$(mode).$(corner).sdc)) $(HANDOFF)/
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_part --netlist $(HANDOFF)/trk_part.v \
-	  --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_part) \
+	  --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_part) --spares $(SPARE_PREFIX) \
 	  --order $(HANDOFF)/trk_part.scan.csv --report $(HANDOFF)/trk_part.scan.txt
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_top --netlist $(HANDOFF)/trk_top.v \
-	  --block trk_part $(HANDOFF)/trk_part.v --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_top) \
+	  --block trk_part $(HANDOFF)/trk_part.v --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_top) --spares $(SPARE_PREFIX) \
 	  --order $(HANDOFF)/trk_top.scan.csv --report $(HANDOFF)/trk_top.scan.txt
 	$(MAKE) --no-print-directory targets-part-rules targets-top-rules
 	cp $(TARGETS_DIR)/trk_part_rules.txt $(TARGETS_DIR)/trk_top_rules.txt $(HANDOFF)/

@@ -57,8 +57,8 @@ define run_targets
 	test $$failed -eq 0
 endef
 
-TARGETS_PART_CHECKS := timing slvt hold utilization ir rules scan
-TARGETS_TOP_CHECKS := timing slvt hold ir rules scan
+TARGETS_PART_CHECKS := timing slvt hold utilization ir rules scan spares
+TARGETS_TOP_CHECKS := timing slvt hold ir rules scan spares
 
 targets-part:
 	$(call run_targets,part,$(TARGETS_PART_CHECKS))
@@ -165,12 +165,14 @@ targets-top-rules:
 	  --trunk-layers $(TRUNK_LAYERS_trk_top) --clocks $(CLOCK_PORTS_trk_top) --blocks trk_part \
 	  --reach $(TRUNK_STUB_REACH_UM) --report $(TARGETS_DIR)/trk_top_rules.txt
 
-# scan shift through every chain of the routed netlist
+# scan shift through every chain of the routed netlist; spare flops stand off the chains
+SPARE_PREFIX := spare_
+
 # $(1) level, $(2) chain options, $(3) sram models
 define scan_shift
 	@rm -rf $(TARGETS_DIR)/$(1)_scan && mkdir -p $(TARGETS_DIR)/$(1)_scan
 	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level $(1) $(2) --lef $(TARGETS_LEFS) \
-	  --clocks $(CLOCK_PORTS_$(1)) --balance $(TARGET_SCAN_BALANCE_PCT) --out $(TARGETS_DIR)/$(1)_scan \
+	  --clocks $(CLOCK_PORTS_$(1)) --spares $(SPARE_PREFIX) --balance $(TARGET_SCAN_BALANCE_PCT) --out $(TARGETS_DIR)/$(1)_scan \
 	  --report $(TARGETS_DIR)/$(1)_chains.txt
 	@$(TARGETS_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --x-initial unique --x-assign unique --build-jobs $(TARGETS_JOBS) --top-module scan_shift \
@@ -192,3 +194,27 @@ targets-top-scan:
 	$(call scan_shift,trk_top,--netlist $(TARGETS_TOP_NETLIST) --block trk_part $(TARGETS_PART_NETLIST) \
 	  --flow-report trk_part $(TARGETS_PART_DIR)/reports/scan_chains.rpt \
 	  --flow-report trk_top $(TARGETS_TOP_DIR)/reports/scan_chains.rpt,$(wildcard rtl/models/fake*.sv))
+
+# spare groups of each routed level: the mix, their ties, fixed places and reach from every
+# logic cell. 30 um of wire there and back costs about 70 ps at the slow corner behind an x1
+# gate, which a control path with a tenth of the period to spare can take.
+SPARE_GROUPS_trk_part := $(shell awk '$$1 == "set" && $$2 == "spare_groups" {print $$3}' flow/trk_part/settings.tcl)
+SPARE_GROUPS_trk_top := $(shell awk '$$1 == "set" && $$2 == "spare_groups" {print $$3}' flow/trk_top/settings.tcl)
+SPARE_MIX := tielo_0=TIELOx1 flop_0=SDFHx1 inv_0=INVx1 nand2_0=NAND2x1 nor2_0=NOR2x1 \
+  tielo_1=TIELOx1 flop_1=SDFHx1 inv_1=INVx1 nand2_1=NAND2x1 nor2_1=NOR2x1 \
+  tielo_2=TIELOx1 aoi22=AOI22x1 oai22=OAI22x1 and2=AND2x2 or2=OR2x2 buf_0=BUFx2 \
+  tielo_3=TIELOx1 ao22=AO22x1 xor2=XOR2x2 ao21=AO21x1 inv2=INVx2 buf_1=BUFx2 tiehi=TIEHIx1
+SPARE_REACH_UM := 30
+
+.PHONY: targets-part-spares targets-top-spares
+targets-part-spares:
+	@mkdir -p $(TARGETS_DIR)
+	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/spares.py --level trk_part --def $(TARGETS_PART_DEF) \
+	  --lef $(TARGETS_LEFS) --groups $(SPARE_GROUPS_trk_part) --mix $(SPARE_MIX) --prefix $(SPARE_PREFIX) \
+	  --reach $(SPARE_REACH_UM) --report $(TARGETS_DIR)/trk_part_spares.txt
+
+targets-top-spares:
+	@mkdir -p $(TARGETS_DIR)
+	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/spares.py --level trk_top --def $(TARGETS_TOP_DEF) \
+	  --lef $(TARGETS_TOP_LEFS) --groups $(SPARE_GROUPS_trk_top) --mix $(SPARE_MIX) --prefix $(SPARE_PREFIX) \
+	  --reach $(SPARE_REACH_UM) --report $(TARGETS_DIR)/trk_top_spares.txt

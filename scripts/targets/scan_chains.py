@@ -299,6 +299,7 @@ def main(argv):
     parser.add_argument("--flow-report", nargs=2, action="append", default=[], metavar=("MODULE", "REPORT"))
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--balance", type=float, metavar="PERCENT")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare flops, which stay off the chains")
     parser.add_argument("--out")
     parser.add_argument("--order", metavar="CSV")
     parser.add_argument("--report", required=True)
@@ -316,9 +317,13 @@ def main(argv):
         level = Level(modules[name], library, levels)
         level.trace_all(port_bits(level.module, "scan_in")[::-1], port_bits(level.module, "scan_out")[::-1])
         members = [member for *_, chain in level.order for member in chain]
-        scan_flops = sum(1 for master, _, _ in level.module.instances if SCAN_FLOPS.match(master))
+        flops = [instance for master, instance, _ in level.module.instances if SCAN_FLOPS.match(master)]
+        spares = [instance for instance in flops if arguments.spares and instance.startswith(arguments.spares)]
+        scan_flops = len(flops) - len(spares)
         report.verdict(f"chains {name}: {len(level.order)} chains hold {len(members)} of its {scan_flops} scan flops",
-                       len(members) == scan_flops == len(set(members)))
+                       len(members) == scan_flops == len(set(members)) and not set(spares) & set(members))
+        if arguments.spares:
+            report.line(f"  {len(spares)} spare flops ({arguments.spares}*) stand off the chains")
         for source, sink, flops, invert, _ in level.order:
             report.line(f"  {source} to {sink}: {flops} flops{', inverting' if invert else ''}")
         levels[name] = level
