@@ -22,6 +22,7 @@ include mk/checks.mk
 include mk/formal.mk
 include mk/targets.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 PART := $(BUILD)/trk_part
 TOP := $(BUILD)/trk_top
