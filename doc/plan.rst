@@ -638,6 +638,101 @@ for each 256x32, which is 15 mW in each partition, 12 mW at the top and 72 mW
 in the block. Cell power comes from the workload run.
 
 
+Spare cells
+-----------
+
+Each level carries spare cells in its base layers, so that a logic fix found
+after the base layers are frozen costs only new metal and via masks. The
+spares stand in groups of one fixed mix, chosen from the gates that the
+control logic (state machines, enables, register decode, status flags) is
+built from, at the drives that synthesis uses there. ASAP7 has no 2:1
+multiplexer, so a mux is built from the AO22 and an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - polarity, mux select
+   * - ``BUFx2``
+     - 2
+     - a longer wire, a hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - a term added to an enable or a decode
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - the same, in true polarity
+   * - ``AOI22x1``, ``OAI22x1``, ``AO21x1``
+     - 1, 1, 1
+     - a two-level term
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux (with an inverter), a hold or load select
+   * - ``XOR2x2``
+     - 1
+     - parity, a compare bit, an inversion under control
+   * - ``SDFHx1``
+     - 2
+     - a status or pipeline flop, of the scan kind that every flop of the block uses
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 4, 1
+     - the ties of the group's inputs, and a constant for the fix
+
+A group holds 23 cells and 2.43 um2 of cell area in four rows of 2.4 um, so
+it fits the 3.24 um strips between the partition's ring SRAMs. The partition
+has 22 groups (53.6 um2, 2.2% of its cell area) and the top 40 (97.4 um2,
+2.1%). The groups are placed on a square grid over the core, each at the
+free place nearest its grid point within half a pitch, and grid points with
+no such place (over the SRAMs and the partitions) get no group. The pitch is
+the one whose grid gives the wanted number of groups: 22.1 um in the
+partition and 17.2 um at the top, where only the spine's strips, the space
+between its SRAM columns and the channel between the partitions take cells.
+
+Every logic cell has a spare of each kind within 30 um, measured
+cell centre to cell centre along the axes. A fix that routes a control
+signal to a spare and back adds two such wires, each driven by an x1 gate.
+With the flow's signal wire of 32.3 ohm and 0.173 fF per um and the 6.4 kohm
+drive of a ``NAND2x1`` at SS, one 30 um wire adds about 33 ps through the
+driver and 2.5 ps in the wire itself, so the detour costs about 71 ps, and
+about 100 ps with the spare gate: a tenth of the 943 ps period, which most
+control paths can spare.
+
+The groups are placed and fixed at global placement, before the first
+placement pass, so that the placer, the clock tree and the router work
+around them. Each row of a group keeps the block's padding rule inside it,
+and its ends are cells without padding, so the placer's cells can abut it.
+Each ``TIELOx1`` holds the inputs of the cells in its row (D, SE and SI of
+the flop), and every output is left open, so that a metal-only change cuts
+an input from its tie and connects the output. The tie nets are kept from
+repair and buffering.
+
+The spare flops take ``clk`` at a leaf of the tree, like every other flop.
+A flop with its clock pin tied would be an unclocked register for the
+sign-off timing checks and would need a clock connection of its own in a
+fix, which the tree was not balanced for. On the tree, they add 44 sinks to
+each partition and 80 to the top (256 in the block), which count in the
+insertion, skew and clock power figures. They stay off the scan chains,
+with SE and SI tied low, so that the 1,032 and 1,033-flop balance of the
+chains stays as it is. A fix that uses a spare flop can join it to a chain
+by cutting its SI and SE from the tie, which lengthens that chain by one
+flop, within the 5% balance. No spare clock gate is in the mix: one on the
+tree would be an unbalanced branch without sinks, and a tied one would need
+a clock connection in a fix. An enable that a fix adds is made with the
+AO22 feeding a spare flop's D from its own output.
+
+Spare cells, their tie nets and nothing else have names that start with
+``spare_``: cell ``spare_G_SLOT`` of group G (``spare_3_nand2_0``) and the
+tie net ``spare_G_low_K`` of ``spare_G_tielo_K``. The scan check counts the
+spare flops apart and fails on any other flop left off a chain, and the
+spare check of ``make targets`` fails on a group that is missing or
+incomplete, an input not on its group's tie, a spare not fixed or a kind
+farther than 30 um from a logic cell.
+
+
 Port budgets
 ------------
 

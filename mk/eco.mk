@@ -26,7 +26,7 @@ REHEARSAL_TREE := $(REHEARSAL)/tree
 REHEARSAL_CHECKS := frozen,equiv,rtl,routing,drc,lvs,slack,bench
 
 .PHONY: eco-rehearsal
-eco-rehearsal: $(PART)/final.odb $(KIT_DIR)/padding.tcl
+eco-rehearsal: $(BUILD)/trk_part/final.odb $(KIT_DIR)/padding.tcl
 	rm -rf $(REHEARSAL) && mkdir -p $(REHEARSAL_TREE)/build/start
 	git archive HEAD | tar -x -C $(REHEARSAL_TREE)
 	cd $(REHEARSAL_TREE) && git apply $(abspath tests/eco/rehearsal.patch)
