@@ -425,3 +425,35 @@ the top and changes no function, port or partition (runs 22 and 23).
      - the scan shift check of ``make targets`` on the routed netlists,
        which also fails on a flow chain report that differs from the
        netlist and on chains more than 5% from their mean (run 22)
+
+Spare cells of release 1.1
+--------------------------
+
+Release 1.1 had no spare cells. Release 1.2 adds them to the base layers of
+both levels, with a metal-only ECO stage, and changes no function, port,
+scan chain or outline (runs 24 to 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Gap
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A logic fix found after the base layers are frozen needs a new set
+       of every mask, since no cell is free to take it and the flow has no
+       stage that changes connections without placing cells.
+     - Groups of 23 spare cells on a grid over each level (22 in each
+       partition, 40 at the top), their inputs tied in the group and their
+       outputs open, and a metal-only ECO stage that applies a list of pin
+       connections to a released routed database and refuses any change to
+       a cell.
+     - the spare check of ``make targets`` (every group complete, tied and
+       fixed, every logic cell within 30 um of each kind), seen to fail with
+       a group removed; the ECO stage's guard, seen to refuse a list that
+       resizes a cell; and the rehearsal of one fix on the partition, judged
+       by sign-off's ``frozen``, ``equiv`` and ``rtl`` checks (run 25)

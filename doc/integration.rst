@@ -387,6 +387,57 @@ order.
      - 92
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for a late logic fix
+that changes metal and vias only. Each group holds 23 cells: two
+``SDFHx1`` flops, two ``INVx1``, one ``INVx2``, two ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``,
+``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``AO22x1`` and ``XOR2x2``, four
+``TIELOx1`` and one ``TIEHIx1``, all of the regular threshold flavour.
+Each ``trk_part`` has 22 groups and the top 40, 128 in the block with 2,944
+cells and 311.7 um2. The spare report of each level (``make targets``,
+``build/targets/LEVEL_spares.txt``) lists every group with its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Largest distance from a logic cell to a spare of one kind
+   * - ``trk_part``
+     - 22
+     - a 22.1 um grid over the partition, including the strips between the
+       ring SRAMs
+     - 21.6 to 22.1 um
+   * - ``trk_top``
+     - 40
+     - a 17.2 um grid over the spine's strips, the space between its SRAM
+       columns and the channel between the partitions
+     - 17.4 to 18.4 um
+
+A spare cell is named ``spare_G_SLOT`` (``spare_16_nand2_1``), and the
+inputs of the cells in row K of group G sit on the tie net
+``spare_G_low_K``. Every output is open. The spare flops are clocked by
+``clk`` at a leaf of the tree and are on no scan chain, with D, SE and SI
+tied low.
+
+A fix is written as a list of pin disconnections and connections and
+applied by ``make metal-eco ECO_LEVEL=LEVEL ECO_LIST=FILE`` to the level's
+released routed database, which ``make`` rebuilds byte for byte from the
+release commit. The stage cuts the chosen spare's inputs from their tie,
+connects them and the output, routes the changed nets again with every
+cell fixed, and refuses any list that would add, remove, move or resize a
+cell. Sign-off then judges the result with its ``frozen`` check against the
+released layout (base layers, pins and outline kept), its ``equiv`` check
+against the resynthesized RTL and its ``rtl`` check. A spare flop used in a
+fix can join a scan chain by the same kind of change, which lengthens that
+chain by one flop. A fix inside a partition changes all four copies, and
+the top's abstract and timing views must then be written again.
+
+
 Register map
 ------------
 

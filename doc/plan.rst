@@ -693,7 +693,8 @@ partition and 17.2 um at the top, where only the spine's strips, the space
 between its SRAM columns and the channel between the partitions take cells.
 
 Every logic cell has a spare of each kind within 30 um, measured
-cell centre to cell centre along the axes. A fix that routes a control
+cell centre to cell centre along the axes (at most 22.1 um in the
+partition and 18.4 um at the top, run 24). A fix that routes a control
 signal to a spare and back adds two such wires, each driven by an x1 gate.
 With the flow's signal wire of 32.3 ohm and 0.173 fF per um and the 6.4 kohm
 drive of a ``NAND2x1`` at SS, one 30 um wire adds about 33 ps through the
