@@ -109,21 +109,22 @@ Clock latency
    * - ``clk`` to flops
      - 540 ps
      - 590 ps
-     - at most 340.0 ps at SS over the 18,588 flops of the block (flat
-       timing); the top's own registers 324.2 to 339.5 ps late at SS and
-       171.2 to 182.0 ps early at FF (run 22)
+     - at most 350.0 ps at SS over the 18,844 flops of the block, the 256
+       spare flops included (flat timing, run 26); the top's own registers
+       315.6 to 346.3 ps late at SS and 165.2 to 180.2 ps early at FF (flow
+       report of the routed top, run 24)
    * - ``clk`` skew over all flops
      - 
      - 100 ps
-     - 34.8 ps (flat timing, SS, run 22)
+     - 47.7 ps (flat timing, SS, run 26)
    * - ``clk`` to the top's SRAM clock pins
      - 490 to 510 ps
      - 590 ps
-     - 286.1 to 294.2 ps late at SS, 153.4 to 159.4 ps early at FF (run 22)
+     - 281.2 to 294.0 ps late at SS, 149.0 to 158.1 ps early at FF (run 24)
    * - ``clk_adc``, ``clk_reg`` to flops
      - 
      - none
-     - 194.5 to 201.7 ps and 70.1 to 71.6 ps late at SS (run 22)
+     - 212.1 to 226.3 ps and 73.8 to 74.7 ps late at SS (run 24)
 
 The 590 ps limit on ``clk`` lets the chip balance the block with the time-base
 and filter blocks on the same clock. Budgets at the ``clk`` ports
@@ -188,8 +189,8 @@ an output delay is the time the chip needs after it.
 
 The register port and the sample inputs have wide margins. The tight budgets
 are the ``clk`` ports on the south and east edges. With the hand-off SDC and the
-delivered parasitics, flat timing gave ``obs_ready`` +113.9 ps of setup slack at
-SS and ``obs_data[0]`` +99.5 ps (run 22). The chip's wiring to these pins has
+delivered parasitics, flat timing gave ``obs_ready`` +105.1 ps of setup slack at
+SS and ``obs_data[0]`` +134.6 ps (hand-off read-back, run 26). The chip's wiring to these pins has
 to fit in the 420 ps and 380 ps that the budgets leave outside.
 
 
@@ -256,10 +257,10 @@ The block's static IR limit is 3% per rail from the M9 connection points to any
 cell, shared as 2% for the top level and 1% inside each partition. The chip's
 own drop ahead of those points is outside this budget. SRAM power is 72 mW in
 all (15 mW in each partition and 12 mW at the top). The workload run gives
-206.0 mW for the block at TT with the SRAMs at those figures (run 22), 43.1 mW
-of it in each partition (run 15). The static drop from the bump points was
-1.79% (VDD) and 1.80% (VSS) at the top (run 22) and 0.58% and 0.60% in the partition, 2.36% and
-2.40% summed, so the chip's grid may add up to about 0.6% ahead of the bump
+206.6 mW for the block at TT with the SRAMs at those figures, 43.2 mW of it
+in each partition (run 24). The static drop from the bump points was 1.79%
+(VDD) and 1.81% (VSS) at the top and 0.58% and 0.60% in the partition, 2.37%
+and 2.40% summed (run 24), so the chip's grid may add up to about 0.6% ahead of the bump
 points within a 3% budget for the whole path. These figures rest on
 typical-only SRAM views and are estimates.
 
@@ -427,7 +428,8 @@ tied low.
 A fix is written as a list of pin disconnections and connections and
 applied by ``make metal-eco ECO_LEVEL=LEVEL ECO_LIST=FILE`` to the level's
 released routed database, which ``make`` rebuilds byte for byte from the
-release commit. The stage cuts the chosen spare's inputs from their tie,
+release commit at 8 threads (``make THREADS=8 ROUTE_THREADS=8``; run 26
+shows the rebuild byte for byte). The stage cuts the chosen spare's inputs from their tie,
 connects them and the output, routes the changed nets again with every
 cell fixed, and refuses any list that would add, remove, move or resize a
 cell. Sign-off then judges the result with its ``frozen`` check against the

@@ -684,8 +684,8 @@ multiplexer, so a mux is built from the AO22 and an inverter.
 
 A group holds 23 cells and 2.43 um2 of cell area in four rows of 2.4 um, so
 it fits the 3.24 um strips between the partition's ring SRAMs. The partition
-has 22 groups (53.6 um2, 2.2% of its cell area) and the top 40 (97.4 um2,
-2.1%). The groups are placed on a square grid over the core, each at the
+has 22 groups (53.6 um2, 2.1% of its routed cell area) and the top 40 (97.4
+um2, 2.0%), run 24. The groups are placed on a square grid over the core, each at the
 free place nearest its grid point within half a pitch, and grid points with
 no such place (over the SRAMs and the partitions) get no group. The pitch is
 the one whose grid gives the wanted number of groups: 22.1 um in the

@@ -1,6 +1,223 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the base layers of both levels and adds a
+metal-only ECO stage that uses them. Release 1.1 had no spare cells, so a
+logic fix found after the base layers were frozen would have needed a new
+set of every mask. The function, RTL, testbench, ports, scan ports and their
+1,032 and 1,033-flop balance, outlines, floorplans and locked limits did not
+change. The README names the release commit. The figures below come from run
+26, ``make release`` in a clean checkout of 9c7261f, unless marked; run 24
+is the build in the work tree that the release repeats, and run 25 the
+rehearsal of a fix.
+
+Changes
+~~~~~~~
+
+* Spare cells (E1 in the review table; the design plan, Spare cells).
+  Groups of 23 cells of one mix, chosen from the gates of the control logic
+  at the drives synthesis uses there: two ``SDFHx1`` flops, ``INVx1`` (2),
+  ``INVx2``, ``BUFx2`` (2), ``NAND2x1`` (2), ``NOR2x1`` (2), ``AND2x2``,
+  ``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``AO22x1`` (a 2:1 mux
+  with an inverter, since the kit has none), ``XOR2x2``, four ``TIELOx1`` and
+  a ``TIEHIx1``. No spare clock gate: one on the tree would be a branch
+  without sinks, and a tied one would need a clock connection in a fix. The
+  groups stand on a square grid, 22 in each partition (22.1 um pitch) and 40
+  at the top (17.2 um pitch, in the spine's strips, between its SRAM
+  columns and in the channel), placed and fixed at global placement before
+  the first placement pass. Each row keeps the block's padding rule. Inputs
+  sit on a tie cell of their own row, outputs are open, and the tie nets are
+  kept from repair. The spare flops take ``clk`` at a leaf of the tree and
+  stay off the scan chains with SE and SI tied low. Every spare and tie net
+  is named ``spare_``.
+* Spare check. ``make targets`` reports every spare group of each routed
+  level and fails on a missing or incomplete group, an input off its group's
+  tie, a spare that is not fixed, or a kind farther than 30 um from any
+  logic cell. The scan check counts the spare flops apart and still fails on
+  any other flop off a chain.
+* Metal-only ECO stage. ``make metal-eco ECO_LEVEL=LEVEL ECO_LIST=FILE``
+  applies a list of pin disconnections and connections on existing cells to
+  a level's released routed database, routes the changed nets again with
+  every cell fixed, and writes the database, DEF, netlist, a report of the
+  edits and nets and the changed paths' timing. It refuses a list that would
+  add, remove, move or resize a cell, and saves nothing then.
+* Rehearsal. ``make eco-rehearsal`` repeats one fix on the partition from
+  committed test data (``tests/eco/``): a changed RTL in a copy of the
+  tree, its synthesis, the ECO list, the GDS and sign-off's ``frozen``,
+  ``equiv``, ``rtl``, ``routing``, ``drc``, ``lvs``, ``slack`` and ``bench``
+  checks. It is not part of CI, and release 1.2 does not contain the change.
+
+Both levels were laid out again. The partition's synthesized netlist and
+floorplan are byte for byte release 1.1's, and it ran again from global
+placement; the top was synthesized again, since the partition's timing
+views changed, and ran again from synthesis (run 24).
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups, cells, area
+     - Share of cell area
+     - Largest distance from a logic cell to a spare of one kind
+     - Spare leakage at TT
+   * - ``trk_part`` (each)
+     - 22, 506, 53.6 um2
+     - 2.1% of 2,505.5 um2
+     - 21.55 to 22.11 um
+     - 50.7 nW
+   * - ``trk_top``
+     - 40, 920, 97.4 um2
+     - 2.0% of 4,848.7 um2
+     - 17.39 to 18.41 um
+     - 92.1 nW
+   * - block
+     - 128, 2,944, 311.7 um2
+     - 2.1% of 14,870.9 um2
+     - within 30 um
+     - 0.29 uW
+
+Counts per kind and the place of each group are in run 24 and in the spare
+report of ``make targets``. The leakage comes from a one-off OpenSTA session
+on the final netlists (run 24).
+
+Figures
+~~~~~~~
+
+Timing and power rest on the SRAMs' typical-only views and are estimates
+where an SRAM takes part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst over modes and corners
+     - +49.3 ps (SS), was +66.2
+     - +68.5 ps (SS), was +77.0
+   * - hold slack, worst over modes and corners
+     - +4.5 ps (FF), was +7.0
+     - +8.9 ps (FF), was +9.3
+   * - equivalence with the synthesized netlist, and the ``rtl`` check
+     - 3,349 of 3,349 registers, 282 outputs
+     - 5,470 of 5,470 registers, 162 outputs
+   * - scan shift, all chains (``make targets``)
+     - 4 chains, 0 mismatches
+     - 20 chains of 92 to 1,033 flops, 0 mismatches
+   * - cells, cell area
+     - 16,089, 2,505.5 um2, was 15,510 and 2,442.3
+     - 36,484, 4,848.7 um2, was 35,116 and 4,717.4
+   * - wire length
+     - 141,888 um, was 140,757
+     - 419,724 um, was 407,714
+   * - power at TT (workload run)
+     - 43.19 mW, was 43.10
+     - 206.65 mW for the block, was 206.03
+
+The equivalence and ``rtl`` checks count the synthesized netlist's
+registers. The spare flops are not in it and drive no pin, so they stand
+outside every compared cone, and both checks passed without an ``[[allow]]``
+entry.
+
+The block's targets, each with its new figure (run 26): core clock
+insertion at most 350.0 ps (was 340.0) and skew 34.8 ps rose to 47.7 ps,
+both over all 18,844 ``clk`` flops with the 256 spare flops counted; flat
+setup +49.3 ps and hold +2.2 ps (was +66.2 and +8.8); SLVT 6.8% of cells
+(was 7.3%); hold buffers 1.7% of cell area (partition 2.2%, top 0.7%);
+static IR summed over the levels 2.368% VDD and 2.403% VSS (was 2.364% and
+2.399%); no wire on a reserved track, no padding fault and no clock trunk off
+its layers at either level; 18 ``clk`` chains of 1,032 or 1,033 flops.
+
+What the spares cost: 311.7 um2 of cell area in the block, 0.29 uW of
+leakage, and 0.62 mW of power at TT, most of it in the spare flops' clock
+pins and the tree's added branches. Setup fell by 16.9 ps in the partition
+and 8.5 ps at the top, and hold by 2.5 and 0.4 ps; every mode and corner
+is met.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A later fix starts from the release's routed databases, which are not kept
+in the repository: ``make`` rebuilds them byte for byte from the release
+commit at 8 threads (``THREADS=8 ROUTE_THREADS=8``). Run 26 shows it: the
+clean checkout's build and the work tree's build of the same design files
+gave the same databases, DEF, netlists and GDS of both levels, and the
+rehearsal, repeated on the rebuilt partition, gave the same edits, nets and
+verdicts as run 25. Sign-off's ``[frozen]`` check then judges a fix with
+``start`` at the released routed DEF and ``keep = ["base_layers", "pins",
+"outline"]`` (``tests/eco/frozen.toml``).
+
+The rehearsal (run 25) set the partition's ``overrun`` flag also for a swap
+in the cycle between two passes, ``overrun <= swap && (running ||
+start_pending)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - spare used
+     - ``spare_16_nand2_1``: A and B cut from ``spare_16_low_1`` and taken to
+       ``_03116_`` and ``_03115_``, Y on the new net ``eco_overrun_waiting``
+       to ``_24040_``/A
+   * - edits, nets routed again, other nets with changed wires
+     - 7, 5, 0; 0 routing violations; cells added, removed, moved or
+       resized 0
+   * - changed paths
+     - setup +652.7 ps (SS), hold +53.7 and +51.7 ps (FF)
+   * - bench
+     - fails with the released RTL (register 16 reads 1, 3 expected), passes
+       with the changed one
+   * - sign-off, ``--only`` the eight checks
+     - ``frozen`` (0 changes to base layers, pins and outline), ``equiv``,
+       ``rtl``, ``routing``, ``drc``, ``lvs``, ``slack``, ``bench``: 8
+       passed, SIGNOFF PARTIAL as a run of some checks is
+   * - guard
+     - a list that resizes a cell is refused (``eco list line 2: 'size' is
+       not a metal-only change``), and nothing is saved
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 stay. Added:
+
+* No spare flop on ``clk_adc`` or ``clk_reg``. Every spare flop is on
+  ``clk``; a fix in the sample or register domain can take only gates, or a
+  clock connection to a spare flop that its tree was not balanced for.
+* No spare clock gate. A fix that needs a gated register builds its enable
+  from a spare AO22 feeding a spare flop's D from its own output.
+* The ECO stage routes the changed nets again; the router may also move
+  wires of other nets nearby. The stage lists each such net in its report
+  and does not refuse the change, so sign-off's checks judge it.
+* The rehearsal tried one fix, on the partition. A fix at the top was not
+  tried, and a fix inside a partition changes all four copies and needs the
+  top's abstract and timing views written again; the rehearsal did not write
+  them.
+* The interface document was not part of the rehearsal's patch, since the
+  change is not released.
+* Clock skew rose from 34.8 to 47.7 ps (limit 100 ps); the cause inside the
+  top's tree was not traced further.
+* Flat hold in the test mode at FF is +2.2 ps, at ``scan_in[17]``: the flat
+  session takes the port's budget at the mean arrival over all the block's
+  flops, 6.7 ps earlier than sign-off's reference at the top alone, where
+  the same path is +8.9 ps.
+
+Not run
+~~~~~~~
+
+As for release 1.1. Also not run: an ECO at the top, and a fix that uses a
+spare flop.
+
 Release 1.1
 -----------
 

@@ -8,7 +8,9 @@ run 24 by a list of pin changes, and judged by sign-off. ``make
 eco-rehearsal`` repeats it; it is not part of CI, and release 1.2 does not
 contain the change. It ran at commit 1fa6f9b with the partition of run 24
 (``build/trk_part/final.odb``), 4 threads for the layout tool and 2 cores
-for sign-off.
+for sign-off. That build of run 24 was lost with its machine; run 26
+repeats this rehearsal on the partition rebuilt from the same design files,
+with the same edits, nets and verdicts.
 
 The change
 ----------

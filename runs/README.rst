@@ -260,3 +260,33 @@ runs they show.
      - 0
      - 0
      - as run 22 (layouts identical)
+   * - `24 <24-spare-cells.rst>`__
+     - 8e8fe4a
+     - both
+     - spare cells: partition from global placement, top from synthesis, to sign-off, targets and pictures
+     - +49.3 (part), +68.5 (top)
+     - 0
+     - +4.5 (part), +8.9 (top)
+     - 0
+     - 0
+     - part 2,505.5 um2, 16,089 cells; top 4,848.7 um2, 36,484 cells
+   * - `25 <25-eco-rehearsal.rst>`__
+     - 1fa6f9b
+     - trk_part
+     - a metal-only fix on a spare NAND2, sign-off of eight checks
+     - +49.3 (part, unchanged)
+     - 0
+     - +4.5 (part, unchanged)
+     - 0
+     - 0
+     - cells unchanged, 5 nets routed again
+   * - `26 <26-release-1.2.rst>`__
+     - 9c7261f
+     - both
+     - release 1.2: clean checkout to GDS, sign-off with the release bars, hand-off views read back
+     - +49.3 (part), +68.5 (top)
+     - 0
+     - +4.5 (part), +8.9 (top)
+     - 0
+     - 0
+     - as run 24 (layouts identical)

@@ -13,13 +13,55 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top of release 1.1 (run 22) without its M8/M9 mesh: partitions
+The routed top of release 1.2 (run 24) without its M8/M9 mesh: partitions
 2x2 around the 72 um spine with its four SRAMs, east copies mirrored, and the
 dense M7 power straps over the partitions.
 
+## Release 1.2
+
+Release 1.2 puts spare cells into the base layers of both levels and adds a
+metal-only ECO stage that uses them, so that a logic fix found after the base
+layers are frozen needs new metal and via masks only. Each level carries
+groups of 23 cells of one mix (flops, inverters, buffers, NAND2, NOR2, AND2,
+OR2, AOI22, OAI22, AO21, AO22, XOR2 and their tie cells), fixed on a grid
+before the first placement, inputs tied in the group and outputs open; the
+spare flops are on the `clk` tree and off the scan chains. `make metal-eco`
+applies a list of pin connections to a released routed database and refuses
+any change to a cell; `make eco-rehearsal` repeats one fix on the partition
+(run 25), judged by sign-off's `frozen`, `equiv`, `rtl`, `routing`, `drc`,
+`lvs`, `slack` and `bench` checks, all passed. The function, RTL,
+testbench, ports, scan chains, outlines, floorplans and locked limits are
+unchanged. Both levels were laid out again: the partition from global
+placement (its netlist and floorplan byte for byte release 1.1's), the top
+from synthesis (run 24).
+
+Its figures come from run 26: `make release` in a clean checkout of 9c7261f
+rebuilt both levels from the RTL, byte for byte as the work tree's build of
+run 24, gave SIGNOFF PASS with the release bars at `trk_part` (27 passed)
+and `trk_top` (29 passed), passed every target script (0 of 8 and 0 of 7
+failed), and built the hand-off views and read each back (0 of 3
+read-back checks failed). A later fix gets the released routed databases by
+rebuilding them from the release commit at 8 threads, which gives them byte
+for byte (run 26). What changed, the spare table, the figures, the
+rehearsal, known limits and what was not run are in
+[doc/release.rst](doc/release.rst); where the spares are and how a fix uses
+them is in [doc/integration.rst](doc/integration.rst) (Spare cells).
+`signoff/pending` is empty. Figures name their run in [runs/](runs/README.rst).
+
+| Level | Groups | Spare cells | Area (share of cell area) | Largest distance to a spare of each kind |
+|---|---|---|---|---|
+| `trk_part` (each) | 22 | 506 | 53.6 um2 (2.1%) | 22.1 um |
+| `trk_top` | 40 | 920 | 97.4 um2 (2.0%) | 18.4 um |
+| block | 128 | 2,944 | 311.7 um2 (2.1%) | at most 30 um by the plan |
+
+The spares cost 0.62 mW of the block's power at TT (206.03 to 206.65 mW) and
+0.29 uW of leakage; setup fell from +66.2 to +49.3 ps in the partition and
+from +77.0 to +68.5 ps at the top, hold from +7.0 to +4.5 ps and from +9.3
+to +8.9 ps, all met.
+
 ## Release 1.1
 
-Release 1.1 is commit 4c56adc, built from d4fafe7. It balances the scan chains at the top:
+Release 1.1 is commit 4c56adc, built from d4fafe7, and stays buildable from it. It balances the scan chains at the top:
 each of the 16 chains that leaves a partition goes on through a segment of
 the top's own `clk` flops before its port, and the rest of those flops form
 chains 16 and 17, so all 18 `clk` chains hold 1,032 or 1,033 flops where
@@ -73,22 +115,22 @@ same verdicts and figures.
 Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
 487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
 
-The targets below are release 1.1's.
+The targets below are release 1.2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 340.0 ps | run 23, d4fafe7 |
-| Core clock skew over all flops of the block | at most 100 ps | 34.8 ps | run 23, d4fafe7 |
-| SLVT share of cells | at most 35% | 7.3% over the block (trk_part 6.6%, trk_top 8.5%) | run 23, d4fafe7 |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.36% VDD, 2.40% VSS (top 1.79% and 1.80%, partition 0.58% and 0.60%), estimate | run 23, d4fafe7 |
-| Hold buffers | under 10% of cell area | trk_part 2.0%, trk_top 0.4%, block 1.5% | run 23, d4fafe7 |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 23, d4fafe7 |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 23 |
-| Setup and hold, every mode and corner | not negative | trk_part +66.2 / +7.0 ps, trk_top +77.0 / +9.3 ps, flat +66.2 / +8.8 ps | run 23, d4fafe7 |
-| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 23, d4fafe7 |
-| Partition utilization | 52% | 52.0% at the floorplan | run 23, d4fafe7 |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 23, d4fafe7 |
-| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 15,510 routed | run 23, d4fafe7 |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 350.0 ps over all 18,844 `clk` flops, the 256 spare flops included | run 26, 9c7261f |
+| Core clock skew over all flops of the block | at most 100 ps | 47.7 ps, spare flops included | run 26, 9c7261f |
+| SLVT share of cells | at most 35% | 6.8% over the block (trk_part 5.8%, trk_top 8.6%) | run 26, 9c7261f |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.37% VDD, 2.40% VSS (top 1.79% and 1.81%, partition 0.58% and 0.60%), estimate | run 26, 9c7261f |
+| Hold buffers | under 10% of cell area | trk_part 2.2%, trk_top 0.7%, block 1.7% | run 26, 9c7261f |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 26, 9c7261f |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 26 |
+| Setup and hold, every mode and corner | not negative | trk_part +49.3 / +4.5 ps, trk_top +68.5 / +8.9 ps, flat +49.3 / +2.2 ps | run 26, 9c7261f |
+| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 26, 9c7261f |
+| Partition utilization | 52% | 52.0% at the floorplan | run 26, 9c7261f |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 26, 9c7261f |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 16,089 routed (506 of them spares) | run 26, 9c7261f |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 The tools that build the block are named, with their versions and the steps
@@ -116,7 +158,9 @@ now times the partition, the top's stuck bit of the threefold carrier rate,
 and a proof that the dump arbiter's retry arm is never taken; in release 1.1
 the balance of the scan chains at the top (runs 22 and 23), with a hold
 budget for `scan_en` in the layout constraints and an ECO route of clock
-trunks that leave their layers.
+trunks that leave their layers; in release 1.2 spare cells in the base layers
+of both levels, their check in `make targets`, and a metal-only ECO stage
+with its guard and one rehearsed fix (runs 24 to 26).
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
@@ -128,8 +172,13 @@ each with its argument (run 15), the top's now with a proof. The Liberty
 model is up to 6.2 ps pessimistic against flat timing at `reg_req` and
 `obs_ready` (runs 17 and 22), and the cause inside the model writer was not
 found. The shift cycles of release 1.1 are chain lengths: no test patterns
-were generated, so the block's test time was not measured. What the release
-did not run is listed in [doc/release.rst](doc/release.rst).
+were generated, so the block's test time was not measured. The spare flops
+are all on `clk` (none on `clk_adc` or `clk_reg`) and there is no spare clock
+gate; the ECO stage was tried on one fix in the partition and none at the top;
+the cause of the skew's rise from 34.8 to 47.7 ps was not traced. Flat hold in
+the test mode is +2.2 ps at `scan_in[17]`, where the flat session takes the
+port's budget 6.7 ps earlier than sign-off (+8.9 ps on the same path). What
+the release did not run is listed in [doc/release.rst](doc/release.rst).
 
 ## Repository
 
@@ -158,6 +207,8 @@ is the project's sign-off.
     make release                  # make signoff with the release bars, then make handoff and handoff-check
     make handoff                  # GDS, LEF, Liberty, SPEF, netlists, SDC and scan chains of the block
     make handoff-check            # every hand-off view read back by the tool that uses it
+    make metal-eco ECO_LEVEL=trk_part ECO_LIST=FILE   # a metal-only fix on the routed level
+    make eco-rehearsal            # the rehearsed fix of tests/eco/ and its sign-off (not in CI)
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
 at both levels, the encoder's unit bench (`make sums-unit`), the partition's flow through
