@@ -19,7 +19,8 @@ dense M7 power straps over the partitions.
 
 ## Release 1.2
 
-Release 1.2 puts spare cells into the base layers of both levels and adds a
+Release 1.2 is commit ee50959, built from 9c7261f; commits after 9c7261f
+change documents only. It puts spare cells into the base layers of both levels and adds a
 metal-only ECO stage that uses them, so that a logic fix found after the base
 layers are frozen needs new metal and via masks only. Each level carries
 groups of 23 cells of one mix (flops, inverters, buffers, NAND2, NOR2, AND2,
