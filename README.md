@@ -41,7 +41,8 @@ rebuilt both levels from the RTL, byte for byte as the work tree's build of
 run 24, gave SIGNOFF PASS with the release bars at `trk_part` (27 passed)
 and `trk_top` (29 passed), passed every target script (0 of 8 and 0 of 7
 failed), and built the hand-off views and read each back (0 of 3
-read-back checks failed). A later fix gets the released routed databases by
+read-back checks failed). In the work tree, where the locked limits are
+compared, the same layouts gave SIGNOFF PASS with 28 and 30 passed. A later fix gets the released routed databases by
 rebuilding them from the release commit at 8 threads, which gives them byte
 for byte (run 26). What changed, the spare table, the figures, the
 rehearsal, known limits and what was not run are in
@@ -53,7 +54,7 @@ them is in [doc/integration.rst](doc/integration.rst) (Spare cells).
 |---|---|---|---|---|
 | `trk_part` (each) | 22 | 506 | 53.6 um2 (2.1%) | 22.1 um |
 | `trk_top` | 40 | 920 | 97.4 um2 (2.0%) | 18.4 um |
-| block | 128 | 2,944 | 311.7 um2 (2.1%) | at most 30 um by the plan |
+| block | 128 | 2,944 | 311.7 um2 (2.1%) | 22.1 um (the plan's limit is 30 um) |
 
 The spares cost 0.62 mW of the block's power at TT (206.03 to 206.65 mW) and
 0.29 uW of leakage; setup fell from +66.2 to +49.3 ps in the partition and
