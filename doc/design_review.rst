@@ -457,3 +457,32 @@ scan chain or outline (runs 24 to 26).
        a group removed; the ECO stage's guard, seen to refuse a list that
        resizes a cell; and the rehearsal of one fix on the partition, judged
        by sign-off's ``frozen``, ``equiv`` and ``rtl`` checks (run 25)
+
+Overrun of release 1.2
+----------------------
+
+Release 1.2.1 changes the partition's function in one term and takes it into
+the base layers of release 1.2 by a metal-only ECO (run 27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Gap
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - A swap in the one cycle between two passes replaces the block that
+       waits for the next pass. That block is skipped, with no turn, no dump
+       and no count in register 17, and no status bit shows it, because
+       ``overrun`` is set only by a swap that finds a pass running. A driver
+       cannot tell from register 16 that a block was lost.
+     - A swap that finds a block waiting sets ``overrun`` as well
+       (``overrun <= swap && (running || start_pending)``), at the same cycle
+       as one that finds a pass running, so every skipped block sets the bit.
+     - ``two_swaps``: register 16 reads 0x3 after the swap that replaces
+       block 5 and 0x1 after a write of 0x2. The case fails on release 1.2's
+       RTL and passes on the changed one (run 27).

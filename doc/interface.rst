@@ -521,7 +521,8 @@ meet).
      - Set at the end of
    * - ``overrun``
      - cycle P + 3, where P is the cycle of the ``smp_valid`` pulse of word 255
-       whose swap finds a pass running (Channel turns, Overrun)
+       whose swap finds a pass running or a block waiting (Channel turns,
+       Overrun)
    * - ``epoch_collision``
      - cycle P + 2, where P is the cycle of the ``smp_valid`` pulse of an
        epoch word after the first in one half
@@ -591,6 +592,14 @@ counting a swap in the cycle between the passes. When two or more blocks
 complete during one pass, the earlier ones are therefore skipped. A skipped
 block gives no turn to any channel, so no state advances over it, an epoch
 word in it makes no dump, and it is not counted in register 17.
+
+A swap that finds a block waiting, whether a pass is running or the swap falls
+in the cycle between the passes, replaces that block and also sets
+``overrun``. Every skipped block therefore sets the bit. In both cases the bit
+is set at the end of cycle P + 3, where P is the cycle of the pulse of the
+swap's own word 255, so a read of register 16 whose transfer falls in cycle
+P + 3 or later returns bit 1 set until a write with ``wdata[1]`` at 1 clears
+it.
 
 The running pass goes on reading its own half, which the next block now fills.
 A turn of that pass whose ring reads all fall in cycle P + 1 or earlier is

@@ -114,6 +114,7 @@ class PartitionCycles:
             else:
                 # a swap in the cycle between two passes replaces the waiting block
                 if pending is not None:
+                    overruns.append(swap + 1)
                     skipped.append(pending)
                     pending = None
                 last = start(block, swap + 1)

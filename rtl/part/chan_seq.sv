@@ -95,7 +95,9 @@ module chan_seq (
       overrun <= 1'b0;
       pass_done <= 1'b0;
     end else begin
-      overrun <= swap && running;
+      // a swap that finds a pass running leaves its block waiting, and one that finds a block
+      // waiting replaces that block, which is then skipped: both set overrun
+      overrun <= swap && (running || start_pending);
       pass_done <= 1'b0;
       if (swap && !start) begin
         start_pending <= 1'b1;

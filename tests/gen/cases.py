@@ -1728,7 +1728,8 @@ def read_words(case, channel):
 def case_two_swaps():
     """Sixteen channels, so that a pass outlasts a block of words 8 cycles apart. Two swaps fall inside
     pass 0, and later a second swap falls in the cycle between pass 4 and the waiting pass. Each time the
-    earlier waiting block is skipped, with its epoch word, and the waiting pass takes the latest block."""
+    earlier waiting block is skipped, with its epoch word, overrun is set, and the waiting pass takes the
+    latest block."""
     case = bc.PartitionCase("two_swaps", seed=47)
     sats = satellites()
     case.synthesize(sats, 8 * bc.WORDS_PER_BLOCK)
@@ -1750,7 +1751,7 @@ def case_two_swaps():
     pulse = [case.word_cycle(256 * block + 255) for block in range(8)]
     passes, skipped, overruns = case.ports.schedule()
     assert skipped == [1, 5], skipped
-    assert overruns == [pulse[1] + 3, pulse[2] + 3, pulse[5] + 3], overruns
+    assert overruns == [pulse[1] + 3, pulse[2] + 3, pulse[5] + 3, pulse[6] + 3], overruns
     timing = {run.block: run for run in passes}
     assert pulse[2] + 2 <= timing[0].last and timing[2].first == timing[0].last + 2
     assert pulse[6] + 2 == timing[4].last + 1 and timing[6].first == pulse[6] + 3
@@ -1777,13 +1778,15 @@ def case_two_swaps():
     case.at_transfer(case.turn_start(3, 1) + 20)
     read_words(case, 15)
 
-    # the swap after block 6 in the cycle between the passes sets no overrun
+    # the swap after block 6 in the cycle between the passes replaces block 5 and sets overrun
     case.at_transfer(pulse[5] + 3)
     read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
     case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
     case.at_transfer(timing[4].last)
     read_status(case, 0)
     case.at_transfer(timing[4].last + 32)
+    read_status(case, STATUS_RUNNING | STATUS_OVERRUN)
+    case.write(cfg_address(0, 0, PART_STATUS), STATUS_OVERRUN)
     read_status(case, STATUS_RUNNING)
 
     case.advance(7 * bc.WORDS_PER_BLOCK + 10)
