@@ -65,12 +65,78 @@ layout_env = FLOW_DIR=flow FLOW_LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) KIT_DIR=$(KIT
 
 PART_ENV = $(call layout_env,trk_part,$(PART)/synth.v,$(PART_SDC),$(call sram_lefs,$(SRAMS_PART)),$(call sram_libs,$(SRAMS_PART))) \
   FLOW_SDC=$(PART_FLOW_SDC)
+# the partition whose views the top reads: the one built here, or a released one for an eco
+BLOCK_DIR = $(PART)
 TOP_ENV = $(call layout_env,trk_top,$(TOP)/synth.v,$(TOP_SDC),$(call sram_lefs,$(SRAMS_TOP)),$(call sram_libs,$(SRAMS_TOP))) \
-  BLOCK_LEFS=$(PART)/abstract/trk_part.lef \
-  BLOCK_LIBS_SS=$(PART)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(PART)/abstract/trk_part_ff.lib \
-  BLOCK_LIBS_TT=$(PART)/abstract/trk_part_tt.lib \
-  BLOCK_SCAN_CHAINS="trk_part $(PART)/reports/scan_chains.rpt" \
+  BLOCK_LEFS=$(BLOCK_DIR)/abstract/trk_part.lef \
+  BLOCK_LIBS_SS=$(BLOCK_DIR)/abstract/trk_part_ss.lib BLOCK_LIBS_FF=$(BLOCK_DIR)/abstract/trk_part_ff.lib \
+  BLOCK_LIBS_TT=$(BLOCK_DIR)/abstract/trk_part_tt.lib \
+  BLOCK_SCAN_CHAINS="trk_part $(BLOCK_DIR)/reports/scan_chains.rpt" \
   FLOW_SDC=$(TOP_FLOW_SDC) LEVEL_DIR=$(TOP)
+
+# recipes that the release folders share with the build here
+
+# $(1) partition folder
+define part_gds
+	@echo 'klayout $(1)/final.gds'
+	@FLOW_LEVEL=trk_part GDS_DEF=$(1)/final.def GDS_OUT=$(1)/final.gds GDS_TECH=$(KIT_LAYERS) \
+	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
+	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART))))" \
+	  CELL_GDS="$(KIT_CELL_GDS)" GDS_NO_LAYOUT='fakeram.*' \
+	  $(PYTHON_EXE) flow/gds.py > $(1)/gds.log 2>&1 || (tail -5 $(1)/gds.log; false)
+endef
+
+# $(1) partition folder
+define part_abstract
+	@mkdir -p $(1)/abstract
+	@grep -v '^ *set_driving_cell' $(PART_SDC) > $(1)/abstract/trk_part.sdc
+	@echo '$(PNR) $@'
+	@$(PART_ENV) LEVEL_DIR=$(1) $(call run_pnr,flow/abstract.tcl,$(1)/abstract.log)
+	@for corner in ss tt ff; do \
+	  $(PART_ENV) LEVEL_DIR=$(1) VIEW_CORNER=$$corner SDC=$(1)/abstract/trk_part.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(1)/abstract_$$corner.log) || exit 1; \
+	done
+	@# the shift mode's view, whose scan pins have arcs, for the top's shift-mode view alone: the
+	@# functional view holds scan_in at 0, and the top's layout and sign-off read that one
+	@grep -v '^ *set_driving_cell' constraints/trk_part.shift.sdc > $(1)/abstract/trk_part.shift_model.sdc
+	@for corner in ss tt ff; do \
+	  $(PART_ENV) LEVEL_DIR=$(1) VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(1)/abstract/trk_part.shift_model.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(1)/abstract_shift_model_$$corner.log) || exit 1; \
+	done
+endef
+
+# $(1) top folder, $(2) partition folder
+define top_gds
+	@echo 'klayout $(1)/final.gds'
+	@FLOW_LEVEL=trk_top GDS_DEF=$(1)/final.def GDS_OUT=$(1)/final.gds GDS_TECH=$(KIT_LAYERS) \
+	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
+	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP)))) $(2)/abstract/trk_part.lef" \
+	  CELL_GDS="$(KIT_CELL_GDS)" BLOCK_GDS=$(2)/final.gds GDS_NO_LAYOUT='fakeram.*' \
+	  $(PYTHON_EXE) flow/gds.py > $(1)/gds.log 2>&1 || (tail -5 $(1)/gds.log; false)
+endef
+
+# $(1) top folder, $(2) partition folder, whose views BLOCK_DIR must name as well
+define top_abstract
+	@mkdir -p $(1)/abstract
+	@grep -v '^ *set_driving_cell' $(TOP_SDC) > $(1)/abstract/trk_top.sdc
+	@echo '$(PNR) $@'
+	@$(TOP_ENV) LEVEL_DIR=$(1) $(call run_pnr,flow/abstract.tcl,$(1)/abstract.log)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_ENV) LEVEL_DIR=$(1) VIEW_CORNER=$$corner SDC=$(1)/abstract/trk_top.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(1)/abstract_$$corner.log) || exit 1; \
+	done
+	@grep -v '^ *set_driving_cell' constraints/trk_top.shift.sdc > $(1)/abstract/trk_top.shift_model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_ENV) LEVEL_DIR=$(1) BLOCK_LIBS_SS=$(2)/abstract/trk_part_shift_ss.lib BLOCK_LIBS_TT=$(2)/abstract/trk_part_shift_tt.lib \
+	    BLOCK_LIBS_FF=$(2)/abstract/trk_part_shift_ff.lib \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(1)/abstract/trk_top.shift_model.sdc \
+	    $(call run_pnr,flow/timing_model.tcl,$(1)/abstract_shift_model_$$corner.log) || exit 1; \
+	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_ENV) LEVEL_DIR=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner SDC=constraints/trk_top.$$mode.sdc \
+	    $(call run_pnr,flow/handoff_sdc.tcl,$(1)/abstract_$${mode}_$$corner.log) || exit 1; \
+	done; done
+endef
 
 # kit copy with the block's rules
 
@@ -149,12 +215,7 @@ $(PART)/final.odb: $(PART)/eco.key
 # the SRAMs have no layout in the kit, so they stay empty cells of their names, which sign-off
 # takes as black boxes drawn by their LEF pins
 $(PART)/final.gds: $(PART)/final.odb flow/gds.py
-	@echo 'klayout $@'
-	@FLOW_LEVEL=trk_part GDS_DEF=$(PART)/final.def GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) \
-	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
-	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART))))" \
-	  CELL_GDS="$(KIT_CELL_GDS)" GDS_NO_LAYOUT='fakeram.*' \
-	  $(PYTHON_EXE) flow/gds.py > $(PART)/gds.log 2>&1 || (tail -5 $(PART)/gds.log; false)
+	$(call part_gds,$(PART))
 
 # views for the level above: abstract, netlist, and the timing view and parasitics of each
 # corner, each written in a session of its own from constraints without a driving cell
@@ -164,21 +225,7 @@ $(PART)/abstract.key: $(PART)/final.odb FORCE
 	  constraints/trk_part.shift.sdc $(FLOW_PART))
 
 $(PART)/abstract/trk_part.lef: $(PART)/abstract.key
-	@mkdir -p $(PART)/abstract
-	@grep -v '^ *set_driving_cell' $(PART_SDC) > $(PART)/abstract/trk_part.sdc
-	@echo '$(PNR) $@'
-	@$(PART_ENV) $(call run_pnr,flow/abstract.tcl,$(PART)/abstract.log)
-	@for corner in ss tt ff; do \
-	  $(PART_ENV) VIEW_CORNER=$$corner SDC=$(PART)/abstract/trk_part.sdc \
-	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
-	done
-	@# the shift mode's view, whose scan pins have arcs, for the top's shift-mode view alone: the
-	@# functional view holds scan_in at 0, and the top's layout and sign-off read that one
-	@grep -v '^ *set_driving_cell' constraints/trk_part.shift.sdc > $(PART)/abstract/trk_part.shift_model.sdc
-	@for corner in ss tt ff; do \
-	  $(PART_ENV) VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(PART)/abstract/trk_part.shift_model.sdc \
-	    $(call run_pnr,flow/timing_model.tcl,$(PART)/abstract_shift_model_$$corner.log) || exit 1; \
-	done
+	$(call part_abstract,$(PART))
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-gds part-abstract
 part-synth: $(PART)/synth.v
@@ -190,9 +237,9 @@ part-route: $(PART)/final.odb
 part-gds: $(PART)/final.gds
 part-abstract: $(PART)/abstract/trk_part.lef
 
-# whole sign-off of the routed partition
+# whole sign-off of the released partition
 .PHONY: part-signoff
-part-signoff: $(PART)/final.gds $(PART)/abstract/trk_part.lef
+part-signoff: release-part
 	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_full -j $(ROUTE_THREADS)
 
 # top level, with the routed partition's views
@@ -259,12 +306,7 @@ $(TOP)/final.odb: $(TOP)/eco.key
 
 # the partitions' layout comes from their own GDS, and the SRAMs stay empty cells of their names
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py
-	@echo 'klayout $@'
-	@FLOW_LEVEL=trk_top GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) \
-	  TECH_LEF=$(KIT_DIR)/$(notdir $(KIT_TECH_LEF)) CELL_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(KIT_CELL_LEFS)))" \
-	  MACRO_LEFS="$(addprefix $(KIT_DIR)/,$(notdir $(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP)))) $(PART)/abstract/trk_part.lef" \
-	  CELL_GDS="$(KIT_CELL_GDS)" BLOCK_GDS=$(PART)/final.gds GDS_NO_LAYOUT='fakeram.*' \
-	  $(PYTHON_EXE) flow/gds.py > $(TOP)/gds.log 2>&1 || (tail -5 $(TOP)/gds.log; false)
+	$(call top_gds,$(TOP),$(PART))
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-gds
 top-synth: $(TOP)/synth.v
@@ -275,9 +317,9 @@ top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
-# whole sign-off of the routed top, after the partition's
+# whole sign-off of the released top, after the partition's
 .PHONY: top-signoff
-top-signoff: $(TOP)/final.gds
+top-signoff: release-top
 	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS)
 
 # the block's views for chip integration, written as the partition's are, and its constraints
@@ -289,40 +331,23 @@ $(TOP)/abstract.key: $(TOP)/final.odb FORCE
 	  $(FLOW_TOP))
 
 $(TOP)/abstract/trk_top.lef: $(TOP)/abstract.key
-	@mkdir -p $(TOP)/abstract
-	@grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP)/abstract/trk_top.sdc
-	@echo '$(PNR) $@'
-	@$(TOP_ENV) $(call run_pnr,flow/abstract.tcl,$(TOP)/abstract.log)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(TOP_ENV) VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.sdc \
-	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_$$corner.log) || exit 1; \
-	done
-	@grep -v '^ *set_driving_cell' constraints/trk_top.shift.sdc > $(TOP)/abstract/trk_top.shift_model.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(TOP_ENV) BLOCK_LIBS_SS=$(PART)/abstract/trk_part_shift_ss.lib BLOCK_LIBS_TT=$(PART)/abstract/trk_part_shift_tt.lib \
-	    BLOCK_LIBS_FF=$(PART)/abstract/trk_part_shift_ff.lib \
-	    VIEW_MODE=shift VIEW_CORNER=$$corner SDC=$(TOP)/abstract/trk_top.shift_model.sdc \
-	    $(call run_pnr,flow/timing_model.tcl,$(TOP)/abstract_shift_model_$$corner.log) || exit 1; \
-	done
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $(TOP_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner SDC=constraints/trk_top.$$mode.sdc \
-	    $(call run_pnr,flow/handoff_sdc.tcl,$(TOP)/abstract_$${mode}_$$corner.log) || exit 1; \
-	done; done
+	$(call top_abstract,$(TOP),$(PART))
 
 .PHONY: top-abstract handoff
 top-abstract: $(TOP)/abstract/trk_top.lef
 
 # gds and lef of both levels, their netlists and the parasitics of each corner, the top's liberty
 # and constraints of each mode and corner, the scan chains and the rule reports of both levels
-handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)/abstract/trk_top.lef
+handoff: release-views
 	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/trk_top.gds
-	cp $(PART)/final.gds $(HANDOFF)/trk_part.gds
-	cp $(TOP)/abstract/trk_top.lef $(TOP)/abstract/trk_top.v $(PART)/abstract/trk_part.lef $(PART)/abstract/trk_part.v $(HANDOFF)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top_$(corner).lib $(TOP)/abstract/trk_top_shift_$(corner).lib \
-	  $(TOP)/abstract/trk_top_$(corner).spef \
-	  $(PART)/abstract/trk_part_$(corner).spef) $(HANDOFF)/
-	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/trk_top.$(mode).$(corner).sdc)) $(HANDOFF)/
+	cp $(REL_TOP)/final.gds $(HANDOFF)/trk_top.gds
+	cp $(REL_PART)/final.gds $(HANDOFF)/trk_part.gds
+	cp $(REL_TOP)/abstract/trk_top.lef $(REL_TOP)/abstract/trk_top.v $(REL_PART)/abstract/trk_part.lef \
+	  $(REL_PART)/abstract/trk_part.v $(HANDOFF)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(REL_TOP)/abstract/trk_top_$(corner).lib \
+	  $(REL_TOP)/abstract/trk_top_shift_$(corner).lib $(REL_TOP)/abstract/trk_top_$(corner).spef \
+	  $(REL_PART)/abstract/trk_part_$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REL_TOP)/abstract/trk_top.$(mode).$(corner).sdc)) $(HANDOFF)/
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/scan_chains.py --level trk_part --netlist $(HANDOFF)/trk_part.v \
 	  --lef $(TARGETS_LEFS) --clocks $(CLOCK_PORTS_trk_part) --spares $(SPARE_PREFIX) \
 	  --order $(HANDOFF)/trk_part.scan.csv --report $(HANDOFF)/trk_part.scan.txt
@@ -334,7 +359,7 @@ handoff: $(PART)/final.gds $(TOP)/final.gds $(PART)/abstract/trk_part.lef $(TOP)
 
 # every level from a clean checkout to gds, its whole sign-off and the project's own target scripts
 .PHONY: signoff
-signoff: $(PART)/final.gds $(PART)/abstract/trk_part.lef $(TOP)/final.gds
+signoff: release-part release-top
 	status=0; \
 	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_final -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -351,7 +376,7 @@ release:
 
 picture = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(1) STAGE=$(2) KIT_DIR=$(KIT_DIR) TECH_LEF=$(KIT_TECH_LEF) \
   CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(call sram_lefs,$(SRAMS_PART) $(SRAMS_TOP))" \
-  BLOCK_LEFS="$(if $(findstring trk_top,$(1)),$(PART)/abstract/trk_part.lef)" \
+  BLOCK_LEFS="$(if $(findstring trk_top,$(1)),$(dir $(1))trk_part/abstract/trk_part.lef)" \
   $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(1)/picture_$(2).log 2>&1
 
 %/place.png: %/place.odb flow/picture.tcl
@@ -362,11 +387,11 @@ picture = QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(1) STAGE=$(2) KIT_DIR=$(KIT_DIR)
 
 # small copies for runs/, drawn from the databases of the runs they illustrate
 .PHONY: runs-pictures
-runs-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
-	PICTURE_RESOLUTION=0.15 PICTURE_FILE=runs/trk_part_place.png $(call picture,$(PART),place)
-	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_place.png $(call picture,$(TOP),place)
-	PICTURE_RESOLUTION=0.14 PICTURE_FILE=runs/trk_part_final.png $(call picture,$(PART),final)
-	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_final.png $(call picture,$(TOP),final)
+runs-pictures: release-part release-top
+	PICTURE_RESOLUTION=0.15 PICTURE_FILE=runs/trk_part_place.png $(call picture,$(REL_PART),place)
+	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_place.png $(call picture,$(REL_TOP),place)
+	PICTURE_RESOLUTION=0.14 PICTURE_FILE=runs/trk_part_final.png $(call picture,$(REL_PART),final)
+	PICTURE_RESOLUTION=0.35 PICTURE_FILE=runs/trk_top_final.png $(call picture,$(REL_TOP),final)
 
 .PHONY: part-picture part-final-picture top-picture top-final-picture
 part-picture: $(PART)/place.png
@@ -396,6 +421,8 @@ part-eq: $(PART)/global_place.odb
 xcheck:
 	sh tools/sim/xcheck.sh
 
+include mk/release.mk
+
 # continuous integration: the partition through global placement and its checks
 
 .PHONY: ci-flow
@@ -411,4 +438,4 @@ equiv: part-eq
 
 .PHONY: clean
 clean:
-	rm -rf $(PART) $(TOP) $(KIT_DIR)
+	rm -rf $(PART) $(TOP) $(KIT_DIR) $(REL) $(BASE)

@@ -116,6 +116,74 @@ proc net_driver {net} {
   return ""
 }
 
+# shapes of a net's wire by layer, cuts included, to tell which masks a change reaches
+proc layer_shapes {net} {
+  set layers [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set walker [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {![$shape isVia]} {
+      dict lappend layers [[$shape getTechLayer] getName] \
+        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        dict lappend layers [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  dict for {name boxes} $layers {
+    dict set layers $name [lsort -unique $boxes]
+  }
+  return $layers
+}
+
+# layers on which two snapshots of the same nets differ
+proc changed_layers {before after} {
+  set changed {}
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : {}}]
+    if {$old ne $new} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# shapes of the named nets, merged by layer
+proc nets_layer_shapes {block names} {
+  set merged [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict for {layer boxes} [layer_shapes $net] {
+      foreach box $boxes {
+        dict lappend merged $layer [list $name {*}$box]
+      }
+    }
+  }
+  dict for {layer boxes} $merged {
+    dict set merged $layer [lsort $boxes]
+  }
+  return $merged
+}
+
 set block [ord::get_db_block]
 set before [placement_snapshot]
 set cells_before [dict size $before]
@@ -184,12 +252,16 @@ foreach iterm [lsort -unique $touched] {
 
 # metal of the nets left as they were, to compare after routing
 set held [dict create]
+set held_layers [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
     continue
   }
   dict set held [$net getName] [wire_shapes $net]
+  dict set held_layers [$net getName] [layer_shapes $net]
 }
+
+set changed_before [nets_layer_shapes $block [dict keys $changed]]
 
 # changed nets lose their wires and are routed again, every cell and other wire left in place
 set routed {}
@@ -224,6 +296,21 @@ set disturbed {}
 dict for {name shapes} $held {
   if {[wire_shapes [$block findNet $name]] ne $shapes} {
     lappend disturbed $name
+  }
+}
+
+# masks that the change reaches: layers whose shapes differ on the changed or disturbed nets
+set changed_after [nets_layer_shapes $block [dict keys $changed]]
+set masks [changed_layers $changed_before $changed_after]
+foreach name $disturbed {
+  set masks [concat $masks [changed_layers [dict get $held_layers $name] \
+    [layer_shapes [$block findNet $name]]]]
+}
+set masks [lsort -unique $masks]
+set unchanged {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $masks} {
+    lappend unchanged [$layer getName]
   }
 }
 
@@ -263,6 +350,8 @@ puts $out "other nets with changed wires: [llength $disturbed]"
 foreach name [lsort $disturbed] {
   puts $out "  $name"
 }
+puts $out "layers changed: [llength $masks] ([join $masks { }])"
+puts $out "layers unchanged: [llength $unchanged] ([join $unchanged { }])"
 puts $out "instances before $cells_before after $cells_after"
 puts $out "cells added [dict get $counts added] removed [dict get $counts removed] moved [dict get $counts moved]\
   resized [dict get $counts resized]"

@@ -31,12 +31,13 @@ check-outline-top: top-floorplan
 	CHECK_LEVEL=trk_top CHECK_STAGE=floorplan CHECK_DEF=$(TOP_FLOORPLAN_DEF) CHECK_LEFS="$(CHECK_LEFS) $(PART_LEF)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
-# constraints and taps before routing, on the placed partition and the synthesized top
+# constraints and taps before routing, on the placed partition and the synthesized top of the
+# flow's own build
 # both levels run, and the target fails if either does
 signoff-early: part-place top-synth
 	status=0; \
-	$(SIGNOFF) run signoff/trk_part.toml --early $(PART_PLACED_DEF) --out build/signoff/trk_part.early -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/trk_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/trk_top.early -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/trk_part.toml -D release=build --early $(PART_PLACED_DEF) --out build/signoff/trk_part.early -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/trk_top.toml -D release=build --early $(TOP_SYNTH_NETLIST) --out build/signoff/trk_top.early -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # design and bench at both levels

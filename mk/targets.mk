@@ -26,8 +26,8 @@ CLOCK_PORTS_trk_top := clk clk_adc clk_reg
 TRUNK_STUB_REACH_UM := 1.0
 
 # the routed levels and the sign-off runs whose parasitics and IR figures they take
-TARGETS_PART_DIR ?= build/trk_part
-TARGETS_TOP_DIR ?= build/trk_top
+TARGETS_PART_DIR ?= build/release/trk_part
+TARGETS_TOP_DIR ?= build/release/trk_top
 TARGETS_PART_RUN ?= build/signoff_part_final
 TARGETS_TOP_RUN ?= build/signoff_top_full
 TARGETS_PART_DEF ?= $(TARGETS_PART_DIR)/final.def
@@ -205,16 +205,19 @@ SPARE_MIX := tielo_0=TIELOx1 flop_0=SDFHx1 inv_0=INVx1 nand2_0=NAND2x1 nor2_0=NO
   tielo_2=TIELOx1 aoi22=AOI22x1 oai22=OAI22x1 and2=AND2x2 or2=OR2x2 buf_0=BUFx2 \
   tielo_3=TIELOx1 ao22=AO22x1 xor2=XOR2x2 ao21=AO21x1 inv2=INVx2 buf_1=BUFx2 tiehi=TIEHIx1
 SPARE_REACH_UM := 30
+# spares that the released layouts use, by their eco lists
+SPARES_USED_trk_part = $(if $(filter eco,$(RELEASE_FROM)),$(ECO_LIST_trk_part))
+SPARES_USED_trk_top = $(if $(filter eco,$(RELEASE_FROM)),$(ECO_LIST_trk_top))
 
 .PHONY: targets-part-spares targets-top-spares
 targets-part-spares:
 	@mkdir -p $(TARGETS_DIR)
 	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/spares.py --level trk_part --def $(TARGETS_PART_DEF) \
 	  --lef $(TARGETS_LEFS) --groups $(SPARE_GROUPS_trk_part) --mix $(SPARE_MIX) --prefix $(SPARE_PREFIX) \
-	  --reach $(SPARE_REACH_UM) --report $(TARGETS_DIR)/trk_part_spares.txt
+	  --reach $(SPARE_REACH_UM) --used $(SPARES_USED_trk_part) --report $(TARGETS_DIR)/trk_part_spares.txt
 
 targets-top-spares:
 	@mkdir -p $(TARGETS_DIR)
 	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/spares.py --level trk_top --def $(TARGETS_TOP_DEF) \
 	  --lef $(TARGETS_TOP_LEFS) --groups $(SPARE_GROUPS_trk_top) --mix $(SPARE_MIX) --prefix $(SPARE_PREFIX) \
-	  --reach $(SPARE_REACH_UM) --report $(TARGETS_DIR)/trk_top_spares.txt
+	  --reach $(SPARE_REACH_UM) --used $(SPARES_USED_trk_top) --report $(TARGETS_DIR)/trk_top_spares.txt

@@ -1,10 +1,14 @@
 include = "signoff/trk_part.limits.toml"
 design = "designs/trk_part.json"
 
+# the released layouts; the flow's own build is -D release=build
+[vars]
+release = "build/release"
+
 [files]
-synth = "build/trk_part/synth.v"
-def = "build/trk_part/final.def"
-gds = "build/trk_part/final.gds"
+synth = "$release/trk_part/synth.v"
+def = "$release/trk_part/final.def"
+gds = "$release/trk_part/final.gds"
 
 # one set of sram models for the bench and the netlists
 [[macro]]
@@ -54,3 +58,10 @@ reason = "scan flops and chains are put in after the floorplan, so the synthesiz
 
 [power]
 workload = "test=workload"
+
+# a metal-only release: the cells, pins and outline of release 1.2's routed partition stay, and
+# so do the wires and vias on every layer that the eco list does not reach
+[frozen]
+start = "build/base/tree/build/trk_part/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]

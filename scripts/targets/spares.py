@@ -126,7 +126,7 @@ def is_tie(master):
     return master.kind in ("CORE TIEHIGH", "CORE TIELOW") or master.name.startswith("TIE")
 
 
-def tie_faults(layout, library, groups):
+def tie_faults(layout, library, groups, used):
     group_of = {component.name: index for index, slots in groups.items() for component in slots.values()}
     net_of, drivers = connectivity(layout, library)
 
@@ -141,6 +141,8 @@ def tie_faults(layout, library, groups):
     counts = {"inputs": 0, "clocks": 0, "open": 0, "ties": 0}
     for index, slots in sorted(groups.items()):
         for component in slots.values():
+            if component.name in used:
+                continue
             for pin in library.master(component.master).signal_pins():
                 net = net_of.get((component.name, pin.name))
                 where = f"{component.name} {pin.name}"
@@ -180,6 +182,38 @@ def tie_faults(layout, library, groups):
                 else:
                     faults.append(f"{where} is on {net.name}")
     return faults, counts
+
+
+# spares that an eco list wires into the logic, by the instances that its lines name
+def used_spares(paths, prefix, layout):
+    used = {}
+    for path in paths:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split("#", 1)[0].split()
+                if not fields:
+                    continue
+                if fields[0] not in ("connect", "disconnect") or len(fields) < 3:
+                    raise Failure(f"{path} line {number} is not a connect or disconnect")
+                if fields[1].startswith(prefix):
+                    if fields[1] not in layout.components:
+                        raise Failure(f"{path} line {number} names {fields[1]}, which the layout does not hold")
+                    used.setdefault(fields[1], f"{path} line {number}")
+    return used
+
+
+def used_faults(layout, library, used):
+    net_of, drivers = connectivity(layout, library)
+    faults = []
+    for name in sorted(used):
+        component = layout.components[name]
+        for pin in library.master(component.master).signal_pins():
+            net = net_of.get((name, pin.name))
+            if net is None:
+                faults.append(f"{name} {pin.name} is open, though {used[name]} uses the spare")
+            elif pin.direction == "OUTPUT" and len(net.pins) < 2:
+                faults.append(f"{name} {pin.name} is on {net.name}, which has no load")
+    return faults
 
 
 def centre(component, master, units):
@@ -232,6 +266,8 @@ def main(argv):
     parser.add_argument("--mix", nargs="+", required=True, metavar="SLOT=MASTER")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--reach", type=float, required=True, metavar="UM")
+    parser.add_argument("--used", nargs="*", default=[], metavar="ECO_LIST",
+                        help="eco lists whose spares are wired into the logic")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args(argv)
 
@@ -256,6 +292,11 @@ def main(argv):
         kind = kind_of(master.name)
         count_of[kind] = count_of.get(kind, 0) + 1
         area_of[kind] = area_of.get(kind, 0.0) + master.width * master.height
+    used = used_spares(arguments.used, arguments.prefix, layout)
+    used_of = {kind: 0 for kind in kinds}
+    for name in used:
+        kind = kind_of(layout.components[name].master)
+        used_of[kind] = used_of.get(kind, 0) + 1
     report.line("spares by kind: " + ", ".join(f"{kind} {count}" for kind, count in count_of.items()))
     faults = mix_faults(groups, mix, arguments.groups) + strays
     report.verdict(f"groups: {len(groups)} found of {arguments.groups}, each exactly the mix of {len(mix)} cells, "
@@ -280,8 +321,15 @@ def main(argv):
         report.line(f"{index:<6} {um(x0, units):9.3f} {um(y0, units):9.3f}   "
                     f"{um((x0 + x1) / 2, units):9.3f} {um((y0 + y1) / 2, units):9.3f}   {rows}")
 
+    # spares in use
+    faults = used_faults(layout, library, used)
+    report.verdict(f"in use: {len(used)} spares wired by eco lists, none left open"
+                   + "".join(f", {name} ({kind_of(layout.components[name].master)})" for name in sorted(used)),
+                   not faults)
+    list_faults(report, faults)
+
     # ties and clocks
-    faults, counts = tie_faults(layout, library, groups)
+    faults, counts = tie_faults(layout, library, groups, used)
     report.verdict(f"ties: {counts['inputs']} inputs on a TIELO of their own group, {counts['clocks']} flop clocks "
                    f"on the clock tree, {counts['open']} outputs open, {counts['ties']} tie outputs in use",
                    not faults and bool(spares))
@@ -291,6 +339,9 @@ def main(argv):
     loose = [f"{component.name} is {component.status or 'without a status'}"
              for component in spares if component.status != "FIXED"]
     report.verdict(f"placement: {len(spares) - len(loose)} of {len(spares)} spares FIXED", not loose and bool(spares))
+
+    # a spare in use is no longer free for the next fix
+    free = [component for component in spares if component.name not in used]
     list_faults(report, loose)
 
     # reach from the logic cells
@@ -309,13 +360,13 @@ def main(argv):
     if not cells:
         raise Failure(f"{arguments.layout} holds no logic cells")
     spares_by_kind = {kind: [] for kind in kinds}
-    for component in spares:
+    for component in free:
         kind = kind_of(component.master)
         if kind in spares_by_kind:
             spares_by_kind[kind].append((component.name, *centre(component, library.master(component.master), units)))
     present = {kind: places for kind, places in spares_by_kind.items() if places}
     worst = reach(cells, present)
-    report.line(f"reach: {len(cells)} logic cells, limit {arguments.reach:g} um")
+    report.line(f"reach: {len(cells)} logic cells to the {len(free)} free spares, limit {arguments.reach:g} um")
     for kind in kinds:
         if kind not in worst:
             report.verdict(f"reach of {kind}: no spare of this kind", False)
@@ -325,10 +376,11 @@ def main(argv):
                        distance <= round(arguments.reach * units))
 
     # summary
-    report.line("kind        count   area (um2)   largest distance (um)")
+    report.line("kind        count   in use   free   area (um2)   largest distance (um)")
     for kind in kinds:
         largest = f"{um(worst[kind][0], units):.2f}" if kind in worst else "none"
-        report.line(f"{kind:<11} {count_of[kind]:5d}   {area_of[kind]:10.3f}   {largest:>9}")
+        report.line(f"{kind:<11} {count_of[kind]:5d}   {used_of[kind]:6d}   {count_of[kind] - used_of[kind]:4d}   "
+                    f"{area_of[kind]:10.3f}   {largest:>9}")
     return report.close()
 
 
