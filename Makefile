@@ -363,6 +363,7 @@ signoff: release-part release-top
 	status=0; \
 	$(SIGNOFF) run signoff/trk_part.toml --out $(BUILD)/signoff_part_final -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/trk_top.toml --out $(BUILD)/signoff_top_full -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(TOP_UNCHANGED),$(MAKE) --no-print-directory frozen-top || status=1;) \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
@@ -422,6 +423,7 @@ xcheck:
 	sh tools/sim/xcheck.sh
 
 include mk/release.mk
+include mk/eco_top_rehearsal.mk
 
 # continuous integration: the partition through global placement and its checks
 

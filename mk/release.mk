@@ -151,6 +151,27 @@ $(REL_TOP)/abstract/trk_top.lef: BLOCK_DIR = $(REL_PART)
 $(REL_TOP)/abstract/trk_top.lef: $(REL_TOP)/abstract.key
 	$(call top_abstract,$(REL_TOP),$(REL_PART))
 
+# stand-in for sign-off's frozen check at a top that the release leaves as it was, since sign-off
+# refuses a start layout equal to the final one: the top's final DEF, netlist and database must
+# equal release 1.2's
+FROZEN_TOP_DIR ?= $(REL_TOP)
+TOP_UNCHANGED = $(if $(filter eco,$(RELEASE_FROM)),$(if $(ECO_LIST_trk_top),,yes))
+
+.PHONY: frozen-top
+frozen-top:
+	@test "$(RELEASE_FROM)" = eco -a -z "$(ECO_LIST_trk_top)" || \
+	  { echo 'frozen-top: the top is not the base as it was, so sign-off judges it'; false; }
+	@mkdir -p $(REL)
+	@awk '$$2 ~ /^build\/trk_top\/final\.(def|v|odb)$$/ {print $$1 "  $(FROZEN_TOP_DIR)/" substr($$2, 15)}' \
+	  $(BASE_SUMS) > $(REL)/frozen_top.sha256
+	@test $$(wc -l < $(REL)/frozen_top.sha256) -eq 3 || { echo 'frozen-top: the base sums lack the top'; false; }
+	@if sha256sum --strict -c $(REL)/frozen_top.sha256 > $(REL)/frozen_top.log 2>&1; then \
+	  echo "frozen-top: $(FROZEN_TOP_DIR) final.def, final.v and final.odb equal release $(BASE_RELEASE)'s: pass"; \
+	else \
+	  grep -v ': OK$$' $(REL)/frozen_top.log; \
+	  echo "frozen-top: $(FROZEN_TOP_DIR) differs from release $(BASE_RELEASE)'s top: FAIL"; false; \
+	fi
+
 .PHONY: release-part release-top release-views
 release-part: $(REL_PART)/final.gds $(REL_PART)/abstract/trk_part.lef $(REL_PART)/synth.v
 release-top: $(REL_TOP)/final.gds $(REL_TOP)/synth.v

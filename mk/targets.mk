@@ -79,9 +79,15 @@ flat_timing = TIMING_REPORT=$(TARGETS_DIR)/$(1)_timing_$(2)_$(3).txt TIMING_LEVE
   TIMING_SDC=constraints/$(1).$(2).sdc TIMING_RUN=$(5) TIMING_DEF=$(6) TIMING_BLOCK_MODULE=$(7) \
   TIMING_BLOCK_RUN=$(TARGETS_PART_RUN) TIMING_BLOCK_DEF=$(TARGETS_PART_DEF) \
   TIMING_INSERTION_PS=$(TARGET_INSERTION_PS) TIMING_SKEW_PS=$(TARGET_SKEW_PS) \
+  TIMING_THROUGH="$(ECO_NETS_$(1))" TIMING_BLOCK_THROUGH="$(if $(7),$(ECO_NETS_trk_part))" \
   $(TARGETS_STA) -no_init -exit $(TARGETS_SCRIPTS)/flat_timing.tcl > $(TARGETS_DIR)/$(1)_timing_$(2)_$(3).log 2>&1
 
 TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
+
+# nets that the eco lists of the released layouts connect, whose paths each session reports
+eco_nets = $(if $(filter eco,$(RELEASE_FROM)),$(if $(1),$(shell awk '$$1 == "connect" {print $$4}' $(1) | sort -u)))
+ECO_NETS_trk_part = $(call eco_nets,$(ECO_LIST_trk_part))
+ECO_NETS_trk_top = $(call eco_nets,$(ECO_LIST_trk_top))
 
 # a session that stops early leaves fewer verdicts than the four of each session and the two
 # of insertion and skew, and fails the level

@@ -223,5 +223,38 @@ if {$mode eq "shift" && [llength $blocks] > 0} {
   }
 }
 
+# paths through the nets that the eco lists connect: the level's own, and the partition's in
+# each of its copies
+set eco_nets {}
+if {[info exists ::env(TIMING_THROUGH)]} {
+  foreach name $::env(TIMING_THROUGH) {
+    lappend eco_nets $name [get_nets -quiet $name]
+  }
+}
+if {[info exists ::env(TIMING_BLOCK_THROUGH)]} {
+  foreach name $::env(TIMING_BLOCK_THROUGH) {
+    foreach block $blocks {
+      lappend eco_nets $block/$name [get_nets -quiet $block/$name]
+    }
+  }
+}
+foreach {name nets} $eco_nets {
+  if {[llength $nets] != 1} {
+    stop "the eco net $name is not in the netlist"
+  }
+}
+foreach {name nets} $eco_nets {
+  foreach {check type} {setup max hold min} {
+    set paths [find_timing_paths -through $nets -path_delay $type -group_path_count 1]
+    if {[llength $paths] == 0} {
+      figure "  through $name, $check: no timed path"
+      continue
+    }
+    set path [lindex $paths 0]
+    figure [format "  through %s, %s: %.1f ps, %s to %s" $name $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 close $out
 exit [expr {$failures > 0}]
