@@ -367,11 +367,14 @@ signoff: release-part release-top
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
-# release: every level signed off with the release bars, then the hand-off views and their read-back
+# release: every level signed off with the release bars, then the hand-off views and their read-back.
+# both steps run, so that a sign-off item left open by a tool row does not hide the hand-off.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff handoff-check
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
+	exit $$status
 
 # pictures, drawn by OpenROAD from the DEF
 

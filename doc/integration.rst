@@ -440,6 +440,50 @@ chain by one flop. A fix inside a partition changes all four copies, and
 the top's abstract and timing views must then be written again.
 
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a metal-only change of release 1.2. Its layouts are
+release 1.2's base layers with one fix in the partition, so the four
+``trk_part`` copies change and the top's own cells and wires do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Change for the integrator
+   * - Function
+     - A swap that replaces a waiting block now sets ``overrun`` (bit 1 of
+       each partition's register 16), as one that finds a pass running
+       does (Interface of the tracking correlator, Overrun). No port,
+       register address or reset value changes.
+   * - Masks
+     - Metal M1 to M5 and vias V1 to V4 inside each partition, on the
+       partition's fix alone: one spare ``NAND2x1`` wired in, 5 nets routed
+       again. Every other layer of the partition, and every layer of the
+       top outside the partitions, is as in release 1.2. The front-end
+       layers, placement, pins and outlines of both levels are unchanged.
+   * - LEF
+     - ``trk_part.lef`` and ``trk_top.lef`` are byte for byte release 1.2's.
+   * - Timing model
+     - The partition's Liberty views move by at most 0.54 ps at SS, 0.37
+       ps at TT and 0.28 ps at FF, on the arcs of 85 pins: the
+       configuration port, ``rst_n``, ``dump_valid``, ``dump_ready`` and
+       ``dump_last`` (86 with a scan output in the test mode's views). The
+       top's functional Liberty views and its constraints of each mode and
+       corner are byte for byte release 1.2's, and its test mode views move
+       by at most 0.01 ps on 4 pins.
+   * - Netlists and parasitics
+     - The partition's netlist has the new net ``eco_overrun_waiting`` and
+       the spare's connections; its parasitics change on the 5 rerouted
+       nets. The top's netlist is release 1.2's.
+   * - Spares
+     - ``spare_16_nand2_1`` of each partition is in use. The spare report
+       lists it apart and measures the reach of each kind to the free
+       spares only.
+
+
 Register map
 ------------
 

@@ -290,3 +290,23 @@ runs they show.
      - 0
      - 0
      - as run 24 (layouts identical)
+   * - `27 <27-overrun-metal-eco.rst>`__
+     - 733f674
+     - both
+     - release 1.2.1 in the work tree: release 1.2's base rebuilt, the overrun fix as a metal-only ECO of the partition, sign-off, targets, hand-off views
+     - +49.3 (part), +68.5 (top)
+     - 0
+     - +4.5 (part), +8.9 (top)
+     - 0
+     - 0
+     - cells unchanged, 5 nets routed again in the partition, top unchanged
+   * - `28 <28-top-eco-rehearsal.rst>`__
+     - 733f674
+     - trk_top
+     - a metal-only fix of the top's status logic on two spares, sign-off of eight checks
+     - +68.5 (top, unchanged)
+     - 0
+     - +8.9 (top, unchanged)
+     - 0
+     - 0
+     - cells unchanged, 6 nets routed again, 13 other nets moved
