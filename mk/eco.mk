@@ -4,9 +4,9 @@ ECO_LIST ?=
 ECO_DIR ?= $(BUILD)/$(ECO_LEVEL)/metal_eco
 
 # metal-only eco on a released routed database
-# the target has no prerequisites, because the database it starts from is never rebuilt here
+# the database it starts from is never rebuilt here, so the kit copy is its one prerequisite
 .PHONY: metal-eco
-metal-eco:
+metal-eco: $(KIT_DIR)/padding.tcl
 	@test -n "$(filter $(ECO_LEVEL),trk_part trk_top)" || { echo 'ECO_LEVEL must be trk_part or trk_top'; false; }
 	@test -f "$(ECO_START)" || { echo 'no database $(ECO_START)'; false; }
 	@test -f "$(ECO_LIST)" || { echo 'no eco list $(ECO_LIST)'; false; }

@@ -62,7 +62,7 @@ base-sums:
 ifeq ($(RELEASE_FROM),eco)
 
 # the partition: the base with its eco list
-$(REL_PART)/release.key: $(BASE)/base.key FORCE
+$(REL_PART)/release.key: $(BASE)/base.key $(KIT_DIR)/padding.tcl FORCE
 	$(call update_key,$@,$(BASE_PART)/final.odb $(ECO_LIST_trk_part) flow/metal_eco.tcl flow/routed_rules.tcl \
 	  $(ROUTE_HOOK) $(PART_FLOW_SDC) $(FLOW_PART))
 
@@ -78,7 +78,7 @@ $(REL_PART)/final.odb: $(REL_PART)/release.key
 
 # the top: the base, with its own eco list if it has one, and the synthesized netlist that was
 # laid out, since its RTL has not changed
-$(REL_TOP)/release.key: $(BASE)/base.key $(if $(ECO_LIST_trk_top),$(REL_PART)/abstract/trk_part.lef) FORCE
+$(REL_TOP)/release.key: $(BASE)/base.key $(KIT_DIR)/padding.tcl $(if $(ECO_LIST_trk_top),$(REL_PART)/abstract/trk_part.lef) FORCE
 	$(call update_key,$@,$(BASE_TOP)/final.odb $(BASE_TOP)/synth.v $(ECO_LIST_trk_top) \
 	  $(if $(ECO_LIST_trk_top),$(REL_PART)/abstract/trk_part_ss.lib flow/metal_eco.tcl $(TOP_FLOW_SDC) $(FLOW_TOP)))
 
