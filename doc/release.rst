@@ -1,6 +1,220 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 takes one fix of the partition's function into the product
+as a metal-only ECO on release 1.2's base layers. A swap in the one cycle
+between two passes replaced the waiting block with no status bit set, so a
+driver could not tell from register 16 that a block had been lost (run 25).
+Such a swap now sets ``overrun`` as well. The RTL, model, bench and
+interface change. The layouts of both levels are release 1.2's base layers
+with the fix wired into a spare NAND2 of the partition: no cell was added,
+removed, moved or resized at either level, and the ports, scan chains,
+floorplans, outlines and locked limits are as in release 1.2. The README
+names the release commit. The figures below come from run 29, ``make
+release`` in a clean checkout, unless marked; run 27 is the same build in
+the work tree and run 28 the rehearsal of an ECO at the top.
+
+Changes
+~~~~~~~
+
+* Function (O1 in the review table; Interface of the tracking correlator,
+  Overrun). ``overrun <= swap && (running || start_pending)`` in
+  ``chan_seq``. A swap that finds a block waiting, while a pass runs or in
+  the cycle between two passes, replaces that block and sets the sticky bit
+  at the end of cycle P + 3, as a swap that finds a pass running does. Every
+  skipped block now sets the bit. The model gives the new overrun event, and
+  ``two_swaps`` expects register 16 to read 0x3 after the replacing swap and
+  0x1 after the clearing write.
+* Base layers. ``make base`` extracts release 1.2's commit (ee50959) into
+  ``build/base/tree`` and runs that tree's own Makefile to the GDS of both
+  levels at 8 threads, then checks 14 files against ``eco/base.sha256``
+  (netlists, databases, DEF, GDS and the partition's views). The base is
+  rebuilt rather than stored, because the project commits no netlist,
+  database or GDS, and release 1.2's own files rebuild it byte for byte.
+  Later changes to this tree's RTL or flow therefore cannot reach it.
+* Release folders. ``build/release`` holds what a release signs off and
+  hands over. With ``RELEASE_FROM=eco`` (the default) each level is the base
+  with its committed ECO list (``eco/trk_part.eco``, none for the top)
+  applied by the metal-only ECO stage, and the GDS and the views for the
+  level above are written again. ``RELEASE_FROM=respin`` takes both levels
+  from this tree's full flow instead, for a change that is not metal-only,
+  and then the ``[frozen]`` tables leave both sign-off configurations.
+* Synthesized netlist. ``build/release/trk_part/synth.v`` is the changed
+  RTL's synthesis, which sign-off's ``equiv`` compares with the ECO's
+  netlist. It is not laid out. The top's is release 1.2's, since the top's
+  RTL did not change.
+* Frozen layouts. Sign-off's ``[frozen]`` check holds the partition to
+  release 1.2's routed DEF: ports, clock tree, placement, base layers, pins,
+  pin order, outline, and the wires and vias of the ten layers that the fix
+  does not reach. The top's layout is release 1.2's byte for byte, and
+  sign-off refuses a start equal to the final layout, so ``signoff/pending``
+  lists the top's ``frozen`` item as a tool row, and ``make frozen-top``
+  compares the top's final DEF, netlist and database with release 1.2's
+  sums instead.
+* ECO stage. It reports the layers on which the changed nets' shapes
+  differ. The spare report takes the ECO lists, lists the spares in use
+  apart and measures reach to the free spares only. The flat timing
+  sessions of ``make targets`` report the worst paths through every net
+  that an ECO list connects.
+* Top rehearsal. ``make eco-rehearsal-top`` repeats one fix of the top's
+  status logic on release 1.2's routed top (run 28). No release contains
+  it.
+
+The ECO
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Result
+   * - list
+     - ``eco/trk_part.eco``: 7 edits on release 1.2's routed partition
+   * - spare used
+     - ``spare_16_nand2_1`` (``NAND2x1``, 3.0 um from the AND3 it feeds): A
+       and B cut from ``spare_16_low_1`` and taken to the QN outputs of
+       ``running`` (``_03116_``) and ``start_pending`` (``_03115_``), Y on
+       the new net ``eco_overrun_waiting`` to pin A of ``_24040_``, which
+       took ``_04169_`` (inverted ``running``)
+   * - nets routed again
+     - 5: ``_03115_``, ``_03116_``, ``_04169_``, ``eco_overrun_waiting``,
+       ``spare_16_low_1``
+   * - other nets whose wires changed
+     - 0
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0 at both levels
+   * - masks touched
+     - partition: 9, metal M1 to M5 and vias V1 to V4. Top outside the
+       partitions: none. The four partitions share the one layout.
+   * - routed partition's rules
+     - 0 wires on reserved M6 tracks, 0 padding faults, 0 of 61 clock
+       trunks off M5 and M6
+   * - sign-off ``frozen``, partition
+     - 17 of 17 items, each "0 changes" (ports, clock_tree, placement,
+       base_layers, pins, pin_order, outline, and layers V0, V5, M6, V6, M7,
+       V7, M8, V8, M9 and V9); cells_added, cells_removed, cells_resized and
+       cells_moved 0, nets_rerouted 5
+   * - sign-off ``frozen``, top
+     - refused: "frozen.start is the final layout itself" (tool row in
+       ``signoff/pending``); ``make frozen-top``: final DEF, netlist and
+       database equal release 1.2's
+   * - views for the top
+     - partition LEF byte for byte release 1.2's; Liberty views within
+       0.54 ps (SS) on the arcs of 85 pins; the top's LEF, functional
+       Liberty views and constraints byte for byte release 1.2's, its test
+       mode views within 0.01 ps
+
+Paths through the change, slack in ps from the flat sessions of ``make
+targets`` (the same in every copy of the partition at the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through ``eco_overrun_waiting``
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup, ``running`` to ``overrun``
+     - +655.7
+     - +791.2
+     - +9,712.7
+     - +9,848.2
+   * - hold, ``start_pending`` to ``overrun``
+     - +124.3
+     - +50.7
+     - +124.3
+     - +50.7
+
+Figures
+~~~~~~~
+
+Timing and power rest on the SRAMs' typical-only views and are estimates
+where an SRAM takes part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on the ``frozen`` tool row alone, every other check
+       passed
+   * - setup slack, worst over modes and corners
+     - +49.3 ps (SS), as in 1.2
+     - +68.5 ps (SS), as in 1.2
+   * - hold slack, worst over modes and corners
+     - +4.5 ps (FF), as in 1.2
+     - +8.9 ps (FF), as in 1.2
+   * - equivalence with the synthesized netlist, and the ``rtl`` check
+     - 3,349 of 3,349 registers, 282 outputs, against the changed RTL
+     - 5,470 of 5,470 registers, 162 outputs
+   * - scan shift, all chains (``make targets``)
+     - 4 chains, 0 mismatches
+     - 20 chains of 92 to 1,033 flops, 0 mismatches
+   * - cells, cell area
+     - 16,089, 2,505.5 um2, as in 1.2
+     - 36,484, 4,848.7 um2, as in 1.2
+   * - wire length
+     - 141,909 um, was 141,888
+     - 419,724 um, as in 1.2
+   * - power at TT (workload run)
+     - 43.19 mW, as in 1.2
+     - 206.65 mW for the block, as in 1.2
+   * - coverage, mutants (sign-off)
+     - lines 100%, branches 99.58%, 29 of 30 and 19 of 20 caught, as in 1.2
+     - lines 99.04%, branches 98.24%, 29 of 30 and 19 of 20 caught, as in 1.2
+
+The block's targets, each with its figure: core clock insertion at most
+350.0 ps and skew 47.7 ps over all 18,844 ``clk`` flops; flat setup +49.3
+ps and hold +2.4 ps (was +2.2, at ``scan_in[17]`` in the test mode at FF);
+SLVT 6.8% of cells; hold buffers 1.7% of cell area (partition 2.2%, top
+0.7%); static IR summed over the levels 2.368% VDD and 2.403% VSS; no wire
+on a reserved track, no padding fault and no clock trunk off its layers at
+either level; 18 ``clk`` chains of 1,032 or 1,033 flops and 0 mismatches
+over all 20; ``block_cycles`` 16,896. The spare report of the partition
+lists ``spare_16_nand2_1`` as in use (``in use: 1 spares wired by eco
+lists``, and a column of its own by kind), counts 43 free NAND2 cells of 44,
+and measures the reach of each kind to the 505 free spares (21.55 to 22.11
+um, limit 30). The top's 920 spares are all free. Sign-off's draw put no
+mutant on the new term; three made by hand were each caught by the
+partition bench (run 27).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.2 stay, except that the ECO stage has now been used on a
+released partition and rehearsed at the top. Added:
+
+* Sign-off's ``frozen`` check cannot judge a level that a release leaves
+  unchanged. The top's item stays open as a tool row, and the SHA-256
+  comparison of ``make frozen-top`` stands in for it. The release bars
+  count that item as failed, so the top's release verdict is SIGNOFF FAIL
+  with every other check passed, and ``make release`` exits 2 after
+  building and reading back the hand-off views (run 29).
+* The bench reads register 16 about 30 cycles after a replacing swap. No
+  case reads the bit in the set cycle itself for that swap; the set cycle
+  is the one that ``overrun_edges`` reads for a swap that finds a pass
+  running, through the same flop.
+* The partition's Liberty arcs on 85 pins moved by up to 0.54 ps. The
+  paths were not traced to the rerouted nets.
+* The top rehearsal's router moved wires of 13 other nets to make room for
+  a 180 um wire, where the partition's fix moved none.
+
+Not run
+~~~~~~~
+
+As for release 1.2. Also not run: a fix that uses a spare flop, an ECO of
+both levels in one release, and the top rehearsal's crossing, electrical
+and gate-level checks.
+
 Release 1.2
 -----------
 

@@ -66,8 +66,7 @@ Views for the top
 
 The partition's LEF came out byte for byte release 1.2's. Its Liberty views
 moved by at most 0.54 ps at SS (0.37 at TT, 0.28 at FF) on the arcs of 85
-pins, the configuration port, ``rst_n`` and the dump handshake, whose paths
-run through the logic of ``running``. Its netlist gained the new net, and
+pins, the configuration port, ``rst_n`` and the dump handshake. Its netlist gained the new net, and
 its parasitics changed on the rerouted nets. The top was not laid out again:
 its database, DEF and netlist are the base's, checked by their sums
 (``make frozen-top``). Its abstract and timing views were written again from

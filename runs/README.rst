@@ -310,3 +310,13 @@ runs they show.
      - 0
      - 0
      - cells unchanged, 6 nets routed again, 13 other nets moved
+   * - `29 <29-release-1.2.1.rst>`__
+     - 9b365cc
+     - both
+     - release 1.2.1: clean checkout, release 1.2's base rebuilt, the ECO applied, sign-off with the release bars, hand-off views read back
+     - +49.3 (part), +68.5 (top)
+     - 0
+     - +4.5 (part), +8.9 (top)
+     - 0
+     - 0
+     - as run 27 (layouts identical)

@@ -13,9 +13,56 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top of release 1.2 (run 24) without its M8/M9 mesh: partitions
+The routed top of releases 1.2 and 1.2.1 (run 24; the top's own layout did
+not change in 1.2.1) without its M8/M9 mesh: partitions
 2x2 around the 72 um spine with its four SRAMs, east copies mirrored, and the
 dense M7 power straps over the partitions.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit RELCOMMIT, built from 9b365cc; commits after 9b365cc
+change documents only. It fixes one gap in the partition's status: a swap in
+the cycle between two passes replaced the waiting block with no status bit
+set, and now sets `overrun` (bit 1 of partition register 16) as a swap that
+finds a pass running does (run 25, review row O1). The RTL, model, bench and
+interface changed; the layouts are release 1.2's base layers with the fix
+wired into one spare NAND2 of the partition by the metal-only ECO stage. No
+cell was added, removed, moved or resized at either level, and the ports,
+scan chains, floorplans, outlines and locked limits are release 1.2's.
+
+`make` builds it from committed files: `make base` rebuilds release 1.2
+(ee50959) from its own tree at 8 threads and checks 14 files against
+`eco/base.sha256`, and the release folders `build/release/trk_part` and
+`build/release/trk_top` are that base with the committed ECO list
+`eco/trk_part.eco` applied, the GDS and the views for the top written again.
+The netlists, databases and GDS are not committed, and release 1.2's own
+files rebuild them byte for byte, so the base is rebuilt rather than stored.
+The synthesized netlist of the changed RTL serves sign-off's `equiv` check
+and is not laid out. For a change that is not metal-only, `RELEASE_FROM=respin`
+takes both levels from this tree's full flow (see [eco/README.rst](eco/README.rst)).
+
+| Item | Partition (each of four) | Top outside the partitions |
+|---|---|---|
+| ECO list | 7 edits: `spare_16_nand2_1` on the QN outputs of `running` and `start_pending`, its output to pin A of the AND3 in front of `overrun` | none |
+| Nets routed again, other nets moved | 5, 0 | none |
+| Masks touched | 9: M1 to M5, V1 to V4 | none (DEF, netlist and database byte for byte release 1.2's) |
+| Sign-off `frozen` against release 1.2's routed DEF | 17 of 17 items "0 changes" (ports, clock tree, placement, base layers, pins, pin order, outline, layers V0 and V5 to V9, M6 to M9) | refused by sign-off ("frozen.start is the final layout itself"); `make frozen-top` compares the sums instead: pass |
+| Changed paths, worst (flat, every mode) | setup +655.7 ps (SS), hold +50.7 ps (FF) | not changed |
+
+Its figures come from run 29: `make release` in a clean checkout of 9b365cc
+rebuilt release 1.2's base (the 14 files equal to its sums), applied the ECO,
+and gave SIGNOFF PASS with the release bars at `trk_part` (28 passed) and
+SIGNOFF FAIL at `trk_top` (29 passed), whose one failed item is the `frozen`
+check that sign-off refuses for an unchanged layout. `signoff/pending` lists
+it as a tool row, and `make frozen-top` stands in for it. Every target script
+passed (0 of 8 and 0 of 7 failed), and the hand-off views were built and read
+back (0 of 3 read-back checks failed). In the work tree, where the locked
+limits are compared, the same layouts gave 29 passed at the partition (PASS)
+and 30 passed with `frozen` failed at the top (run 27). The ECO stage was
+also rehearsed at the top, outside the release (run 28). What changed, the
+figures, known limits and what was not run are in
+[doc/release.rst](doc/release.rst); what changed for the integrator is in
+[doc/integration.rst](doc/integration.rst) (Release 1.2.1).
 
 ## Release 1.2
 
@@ -117,22 +164,22 @@ same verdicts and figures.
 Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
 487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
 
-The targets below are release 1.2's.
+The targets below are release 1.2.1's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 350.0 ps over all 18,844 `clk` flops, the 256 spare flops included | run 26, 9c7261f |
-| Core clock skew over all flops of the block | at most 100 ps | 47.7 ps, spare flops included | run 26, 9c7261f |
-| SLVT share of cells | at most 35% | 6.8% over the block (trk_part 5.8%, trk_top 8.6%) | run 26, 9c7261f |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.37% VDD, 2.40% VSS (top 1.79% and 1.81%, partition 0.58% and 0.60%), estimate | run 26, 9c7261f |
-| Hold buffers | under 10% of cell area | trk_part 2.2%, trk_top 0.7%, block 1.7% | run 26, 9c7261f |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 26, 9c7261f |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 26 |
-| Setup and hold, every mode and corner | not negative | trk_part +49.3 / +4.5 ps, trk_top +68.5 / +8.9 ps, flat +49.3 / +2.2 ps | run 26, 9c7261f |
-| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 26, 9c7261f |
-| Partition utilization | 52% | 52.0% at the floorplan | run 26, 9c7261f |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 26, 9c7261f |
-| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis, 16,089 routed (506 of them spares) | run 26, 9c7261f |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 350.0 ps over all 18,844 `clk` flops, the 256 spare flops included | run 29, 9b365cc |
+| Core clock skew over all flops of the block | at most 100 ps | 47.7 ps, spare flops included | run 29, 9b365cc |
+| SLVT share of cells | at most 35% | 6.8% over the block (trk_part 5.8%, trk_top 8.6%) | run 29, 9b365cc |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.37% VDD, 2.40% VSS (top 1.79% and 1.81%, partition 0.58% and 0.60%), estimate | run 29, 9b365cc |
+| Hold buffers | under 10% of cell area | trk_part 2.2%, trk_top 0.7%, block 1.7% | run 29, 9b365cc |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 29, 9b365cc |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 29 |
+| Setup and hold, every mode and corner | not negative | trk_part +49.3 / +4.5 ps, trk_top +68.5 / +8.9 ps, flat +49.3 / +2.4 ps | run 29, 9b365cc |
+| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 29, 9b365cc |
+| Partition utilization | 52% | 52.0% at the floorplan | run 29, 9b365cc |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 29, 9b365cc |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis of release 1.2, 16,089 routed (506 of them spares, 1 in use) | run 29, 9b365cc |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 The tools that build the block are named, with their versions and the steps
@@ -162,7 +209,10 @@ the balance of the scan chains at the top (runs 22 and 23), with a hold
 budget for `scan_en` in the layout constraints and an ECO route of clock
 trunks that leave their layers; in release 1.2 spare cells in the base layers
 of both levels, their check in `make targets`, and a metal-only ECO stage
-with its guard and one rehearsed fix (runs 24 to 26).
+with its guard and one rehearsed fix (runs 24 to 26); in release 1.2.1 the
+overrun flag for a swap that replaces a waiting block, taken into release
+1.2's base layers as a metal-only ECO built from committed files, and the ECO
+stage rehearsed at the top (runs 27 to 29).
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
@@ -176,10 +226,14 @@ model is up to 6.2 ps pessimistic against flat timing at `reg_req` and
 found. The shift cycles of release 1.1 are chain lengths: no test patterns
 were generated, so the block's test time was not measured. The spare flops
 are all on `clk` (none on `clk_adc` or `clk_reg`) and there is no spare clock
-gate; the ECO stage was tried on one fix in the partition and none at the top;
-the cause of the skew's rise from 34.8 to 47.7 ps was not traced. Flat hold in
-the test mode is +2.2 ps at `scan_in[17]`, where the flat session takes the
-port's budget 6.7 ps earlier than sign-off (+8.9 ps on the same path). What
+gate; the cause of the skew's rise from 34.8 to 47.7 ps was not traced. Flat
+hold in the test mode is +2.4 ps at `scan_in[17]`, where the flat session
+takes the port's budget earlier than sign-off (+8.9 ps on the same path).
+Sign-off's `frozen` check refuses a level whose layout is unchanged, so the
+top's item stays open as a tool row in `signoff/pending`, the top fails the
+release bars on it alone, and `make frozen-top` stands in for it. No case
+reads `overrun` in the set cycle of a replacing swap. The top rehearsal's
+router moved wires of 13 other nets. What
 the release did not run is listed in [doc/release.rst](doc/release.rst).
 
 ## Repository
@@ -209,8 +263,18 @@ is the project's sign-off.
     make release                  # make signoff with the release bars, then make handoff and handoff-check
     make handoff                  # GDS, LEF, Liberty, SPEF, netlists, SDC and scan chains of the block
     make handoff-check            # every hand-off view read back by the tool that uses it
-    make metal-eco ECO_LEVEL=trk_part ECO_LIST=FILE   # a metal-only fix on the routed level
-    make eco-rehearsal            # the rehearsed fix of tests/eco/ and its sign-off (not in CI)
+    make base                     # release 1.2 rebuilt from its commit and checked against eco/base.sha256
+    make release-views            # the release folders: the base with the committed ECO lists, GDS and views
+    make frozen-top               # the unchanged top's final DEF, netlist and database against release 1.2's
+    make metal-eco ECO_LEVEL=trk_part ECO_START=DB ECO_LIST=FILE   # a metal-only fix on a routed level
+    make eco-rehearsal            # the partition's rehearsed fix of tests/eco/ and its sign-off (not in CI)
+    make eco-rehearsal-top        # the top's rehearsed fix of tests/eco/ and its sign-off (not in CI)
+
+The release targets build `build/release` from release 1.2's base and the ECO
+lists in `eco/`; `RELEASE_FROM=respin` builds it from this tree's RTL instead
+(the `[frozen]` tables must then leave both sign-off configurations). The
+`part-*` and `top-*` stage targets always run this tree's full flow, in
+`build/trk_part` and `build/trk_top`.
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
 at both levels, the encoder's unit bench (`make sums-unit`), the partition's flow through
