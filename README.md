@@ -20,7 +20,7 @@ dense M7 power straps over the partitions.
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit RELCOMMIT, built from 9b365cc; commits after 9b365cc
+Release 1.2.1 is commit dbdf69d, built from 9b365cc; commits after 9b365cc
 change documents only. It fixes one gap in the partition's status: a swap in
 the cycle between two passes replaced the waiting block with no status bit
 set, and now sets `overrun` (bit 1 of partition register 16) as a swap that
