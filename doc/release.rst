@@ -187,6 +187,40 @@ um, limit 30). The top's 920 spares are all free. Sign-off's draw put no
 mutant on the new term; three made by hand were each caught by the
 partition bench (run 27).
 
+Top rehearsal
+~~~~~~~~~~~~~
+
+Run 28 tried the ECO stage once at the top, outside the release, from a
+patch of the top's status logic (``tests/eco/top_rehearsal.patch``) and the
+list ``tests/eco/trk_top.eco``. ``sample_gap`` (bit 1 of the top's status
+register) is also held set while the core sees the sample domain in reset,
+``status_set = {..., gap_event || !adc_running, ...}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Result
+   * - spares used
+     - ``spare_35_inv2`` (12.7 um from the synchronizer's buffer) and
+       ``spare_16_and2`` (2.4 um from the AO331 in front of ``status[1]``)
+   * - edits, nets routed again, other nets moved
+     - 12, 6, 13 (the router made way for a 180 um wire on M6 and M7);
+       cells added, removed, moved or resized 0
+   * - layers changed
+     - 13: M1 to M7 and V1 to V6
+   * - changed paths
+     - setup +459.6 ps (SS), hold +128.2 ps (FF), synchronizer to
+       ``status[1]``
+   * - bench
+     - ``rst_adc`` and ``cfg_active`` fail with the released RTL, all 17
+       items pass with the changed one
+   * - sign-off, ``--only`` eight checks
+     - ``frozen`` (7 of 7 items, 0 changes; nets_rerouted 19), ``equiv``,
+       ``rtl``, ``routing``, ``drc``, ``lvs``, ``slack`` (+68.5 / +8.9 ps),
+       ``bench``: 8 passed, SIGNOFF PARTIAL as a run of some checks is
+
 Known limits
 ~~~~~~~~~~~~
 

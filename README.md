@@ -59,7 +59,10 @@ passed (0 of 8 and 0 of 7 failed), and the hand-off views were built and read
 back (0 of 3 read-back checks failed). In the work tree, where the locked
 limits are compared, the same layouts gave 29 passed at the partition (PASS)
 and 30 passed with `frozen` failed at the top (run 27). The ECO stage was
-also rehearsed at the top, outside the release (run 28). What changed, the
+also rehearsed at the top, outside the release (run 28, `make eco-rehearsal-top`):
+a status-bit fix on two spares, 12 edits, 6 nets routed again and 13 other
+nets moved by the router, with sign-off's `frozen`, `equiv`, `rtl`,
+`routing`, `drc`, `lvs`, `slack` and `bench` checks all passed. What changed, the
 figures, known limits and what was not run are in
 [doc/release.rst](doc/release.rst); what changed for the integrator is in
 [doc/integration.rst](doc/integration.rst) (Release 1.2.1).
