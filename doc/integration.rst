@@ -294,8 +294,11 @@ rate). ``scan_mode`` stays 1 for the whole test, and ``scan_en`` is 1 while
 shifting and 0 for capture. The test-mode constraints time ``scan_en`` as an
 input with a 3 ns budget against each clock, so that both shift and capture
 paths are timed at the test clock. The scan ports have 3 ns of input and output
-delay. In ``scan_mode`` each reset synchronizer passes its pin straight through,
-so the tester controls the resets directly. In ``func`` mode ``scan_en`` and
+delay. The reset pins reach only the first flop of each synchronizer, and the
+tester holds them while shifting and capturing. The synchronizers and the
+registers of the core reset are on the chains, so a pattern sets each domain's
+reset state, and in ``scan_mode`` each partition takes its ``rst_n`` pin, driven
+by one of those registers, past its own reset register. In ``func`` mode ``scan_en`` and
 ``scan_mode`` must be tied to 0. The chains are stitched at global placement.
 The 18 ``clk`` chains hold the same number of flops within one, so a pattern
 takes 1,033 shift cycles, where release 1.0.1, whose top chains 16 and 17 held

@@ -42,7 +42,7 @@ Ports of trk_top
      - 1
      - in
      - 
-     - sample clock, 12.219 ns
+     - sample clock, 12.219 ns (Samples)
    * - ``rst_adc_n``
      - 1
      - in
@@ -261,6 +261,13 @@ connects the chains. Partition p's chains start at top ports
 Samples
 -------
 
+``clk_adc`` runs at 81.84 MHz (12.219 ns). The top's code-period counts
+(Signal processing, Epoch context at the top) assume that rate and the
+constraints time the sample domain at it, so other periods are outside the
+specification. At the rated periods a block lasts about 26,537 ``clk`` cycles
+and a pass at most 16,896, so no rated operation meets the rules of Channel
+turns (Overrun).
+
 On every rising edge of ``clk_adc`` at which the packer is out of reset, it
 takes one I and one Q code of each band. Eight consecutive samples of a band
 form a 32-bit word, laid out as in Signal processing (Samples). With the eighth
@@ -286,8 +293,11 @@ Epoch strobe
 rising edge (low at one sample, high at the next) arms an epoch. Let E be the
 ``clk`` edge that first samples the strobe high. The first word that the core
 takes at edge E + 2 or later carries ``smp_epoch`` = 1 and disarms the epoch,
-and a word taken at edge E + 1 does not. Several rising edges before one word
-merge into one epoch, and a level held high has no further effect. No epoch is
+and a word taken at edge E + 1 does not. Rising edges merge into one epoch
+when the first word taken at E + 2 or later is the same word for each of them.
+A later edge whose E + 1 is the edge that takes the word of an earlier one
+therefore arms a new epoch for the next word, which is a collision when both
+words fall in one half. A level held high has no further effect. No epoch is
 armed while the top's core logic is in reset, and reset clears an armed one.
 The same holds for the sample domain's reset as the core sees it through its
 synchronizer: a strobe while it is asserted arms nothing, and its assertion
@@ -425,10 +435,12 @@ Partition registers
        [1] overrun, [2] epoch_collision, [3] dump_overflow, each sticky.
    * - 17
      - read
-     - pass count, passes completed since core reset (32 bits, wraps)
+     - pass count, channel field ignored. Passes completed since core reset
+       (32 bits, wraps).
    * - 18
      - read
-     - sizes, ``LANES`` in [3:0] and ``CHANNELS`` in [15:8] (0x00004008)
+     - sizes, channel field ignored. ``LANES`` in [3:0] and ``CHANNELS`` in
+       [15:8] (0x00004008).
    * - other
      - none
      - reads return 0, writes are ignored, both are answered
@@ -528,6 +540,9 @@ meet).
        epoch word after the first in one half
    * - ``dump_overflow``
      - turn cycle 6 + e of the dropped dump (Dump bus)
+
+Register 17 steps at the end of the first cycle after the last cycle of a pass,
+so a read whose transfer falls in that cycle or later counts the pass.
 
 
 Channel turns
@@ -922,7 +937,14 @@ A record is taken in a ``clk`` cycle in which ``obs_valid`` and ``obs_ready``
 are both high. Once ``obs_valid`` is high, it stays high and ``obs_data`` stays
 stable until the record is taken, unless the core is reset. ``obs_ready`` may
 be held low for any time, and the measurement unit never waits for it. With
-``obs_ready`` held high, records leave one every four cycles.
+``obs_ready`` held high, records leave one every four cycles. When
+``obs_ready`` rises after a stall, the waiting record and the next one leave in
+consecutive cycles, and the rest one every four cycles.
+
+A bank that becomes full while the other bank is not being read offers its
+first record from the fifth ``clk`` edge after the edge at which it becomes
+full (``BANK_STATES``). A bank that waits for the other offers its first record
+from the sixth edge after the edge that takes the other bank's last record.
 
 One record is written for each dump. Records of one epoch go into one bank,
 and each bank has a state held in flops (free, filling, full, reading). At each
@@ -1163,7 +1185,8 @@ taken is withdrawn, and dumps and records in flight are lost. The ADC and
 register domains go on.
 
 After release, the word count starts at 0 and the first word taken is word 0 of
-half 0 in every partition. No word is taken because of a toggle change that
+half 0 in every partition. With the sample domain running, that word carries no
+gap bit. No word is taken because of a toggle change that
 happened while the core was in reset, and the first word taken is the first
 whose toggle change the core sees after the reset. Channel enables are clear,
 fresh and clear flags are set, the measurement unit's initialized flags are clear, both

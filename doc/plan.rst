@@ -157,7 +157,7 @@ A reset of one domain alone is contained in that domain.
      - The core and the four partitions are in reset. ``reg_ack`` and
        ``obs_valid`` stay low, and sample words are dropped.
      - The word count starts at 0 and the first word is word 0 of half 0 in
-       every partition. Enables are clear, fresh flags are set and both banks
+       every partition. Enables are clear, fresh and clear flags are set and both banks
        are free. SRAM A keeps its old contents.
 
 There are two modes, ``func`` and ``shift`` (the test mode). In ``shift``,
@@ -166,8 +166,13 @@ while shifting and 0 for capture, so the constraints time it as an input and
 both shift and capture paths are timed at the test clock. Every flop is a scan
 flop and no chain mixes clock domains. Each partition has 18 clock gates
 (``ICGx1_ASAP7_75t_R`` behind ``clk_gate``), which take ``scan_en`` on their test
-enable, and the top has none. In ``scan_mode`` the reset synchronizers pass
-their pins straight through, so the tester controls the resets. A partition
+enable, and the top has none. The reset synchronizers have no bypass. Each
+reset pin reaches only the first flop of its synchronizer, and the tester holds
+it while shifting and capturing. The synchronizer flops and the registers of
+the core reset (``top_rst_n``, ``part_rst_n``) are on the chains, so the tester
+sets each domain's reset state by shifting. In ``scan_mode`` each partition
+takes its ``rst_n`` pin past its own reset register, so the top's
+``part_rst_n`` flop sets the partition's reset in capture. A partition
 has ``PART_CHAINS`` = 4 chains, all in ``clk``. The top has ``TOP_CHAINS`` = 20.
 Each of the 16 partition chains leaves its partition's ``scan_out`` pin and
 goes on through a segment of the top's own ``clk`` flops to its top port, and
@@ -381,8 +386,8 @@ State per channel
      - 256 of 256
      - ten accumulators of 24 bits (240) and the epoch count (16)
    * - flops
-     - 2
-     - enable and fresh, 128 flops per partition
+     - 3
+     - enable, fresh and clear, 192 flops per partition
 
 The rate limits bound the carries. Software keeps the carrier rate below 2^29
 in magnitude, so eight samples advance the carrier phase by less than 2^32 and

@@ -230,8 +230,9 @@ Epoch context at the top
 
 The top keeps three word counters, cleared by core reset and stepped by every
 taken word, modulo 10,230, 204,600 and 15,345,000. ``Z`` of a dump is the epoch
-word's ``word_count`` modulo the code type's ``W``, which is the value of that
-counter when the epoch word is taken.
+word's index from core reset, the number of words taken before it, modulo the
+code type's ``W``. It is the value of that counter as the epoch word is taken,
+before the word steps it.
 
 The kept epoch word of a block is its first word with ``smp_epoch``, the same
 word the partitions keep. The top also keeps a flag ``gap_seen``. A taken word
@@ -489,9 +490,21 @@ filling, dropped and counted. A bank holds 256 records, which is one a channel,
 so a filling bank always has room for the records of its epoch. A full bank starts reading when the other bank is
 not reading, banks leave in the order in which they became full, and a bank is
 free again when its last record has been accepted on ``obs_valid`` and
-``obs_ready``. A full bank with no records becomes free at once. The pass over a
-block ends well before the next boundary, so every record of an epoch meets the
-bank that became filling for it.
+``obs_ready``. A full bank with no records becomes free at once. The cycles from
+a bank becoming full to its first record are given in Interface of the tracking
+correlator (Observation port).
+
+A bank whose last record is taken at or before the ``clk`` edge that takes the
+block's word 255 is free for the epoch of that boundary. A bank whose last
+record is taken at a later edge is not, and the epoch is dropped if the other
+bank is not free either.
+
+At the rated clock periods the pass over a block ends at most 16,896 cycles
+after the swap, in a block of about 26,537 cycles, so every record of an epoch
+meets the bank that became filling for it. Clock periods at which a pass
+nearly fills a block are outside the specification (Interface of the tracking
+correlator, Samples). At such periods the last records of an epoch can meet the
+next epoch's bank or none.
 
 Top registers
 -------------
