@@ -425,6 +425,12 @@ part-eq: $(PART)/global_place.odb
 xcheck:
 	sh tools/sim/xcheck.sh
 
+# register bridge under core resets, RTL only
+
+.PHONY: bridge-reset
+bridge-reset:
+	sh tools/sim/bridge.sh
+
 include mk/release.mk
 include mk/eco_top_rehearsal.mk
 

@@ -21,7 +21,7 @@
       "+test=workload",
       "+test=epochs",
       "+test=cfg_active",
-      "+test=rst_core",
+      "+test=rst_core,rst_core_short",
       "+test=rst_adc",
       "+test=rst_reg",
       "+test=reassign +verilator+rand+reset+2 +verilator+seed+13",

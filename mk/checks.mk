@@ -13,7 +13,7 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(CHECK_LEF_DIR)/fakeram7_256x32.lef $(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(SIGNOFF_CORES)
 
-CI_STEPS = signoff-fb signoff-mutants sums-unit ci-flow equiv signoff-early check-floorplan check-outline-top formal
+CI_STEPS = signoff-fb signoff-mutants sums-unit bridge-reset ci-flow equiv signoff-early check-floorplan check-outline-top formal
 
 .PHONY: check-floorplan check-floorplan-top check-outline-top signoff-early signoff-fb signoff-mutants sums-unit ci
 

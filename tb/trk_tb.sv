@@ -22,11 +22,14 @@ module trk_tb;
   localparam logic [7:0] OP_READ_ALT = 8'h14;
   localparam logic [7:0] OP_ALT_VALUE = 8'h15;
   localparam logic [7:0] OP_FINISH = 8'h16;
+  localparam logic [7:0] OP_READ_HOLD = 8'h17;
+  localparam logic [7:0] OP_RELEASE = 8'h18;
   localparam logic [7:0] OP_RESET_CORE = 8'h30;
   localparam logic [7:0] OP_RESET_ADC = 8'h31;
   localparam logic [7:0] OP_RESET_REG = 8'h32;
   localparam logic [7:0] OP_ADC_HOLD = 8'h33;
   localparam logic [7:0] OP_ADC_RELEASE = 8'h34;
+  localparam logic [7:0] OP_RESET_CORE_CLK = 8'h35;
   localparam logic [7:0] OP_WAIT_RECORDS = 8'h50;
   localparam logic [7:0] OP_CHECK_RECORDS = 8'h51;
   localparam logic [7:0] OP_FIGURE_START = 8'h60;
@@ -362,7 +365,7 @@ module trk_tb;
     reg_req = 1'b1;
   endtask
 
-  task automatic reg_finish(output logic [31:0] rdata);
+  task automatic reg_wait_ack(output logic [31:0] rdata);
     int cycles;
 
     cycles = 0;
@@ -375,19 +378,30 @@ module trk_tb;
       fail($sformatf("no reg_ack within %0d clk_reg cycles (address %h)", REG_TIMEOUT, reg_addr));
     end
     rdata = reg_rdata;
+  endtask
+
+  task automatic reg_release();
+    int cycles;
+
     @(negedge clk_reg);
     reg_req = 1'b0;
     reg_idle_bus();
 
+    // the request stays low over one clk_reg edge at least, also when a reset has dropped reg_ack
     cycles = 0;
-    while (reg_ack && cycles < REG_TIMEOUT) begin
+    do begin
       @(negedge clk_reg);
       cycles++;
-    end
+    end while (reg_ack && cycles < REG_TIMEOUT);
     if (reg_ack) begin
       fail("reg_ack still high after the request fell");
     end
     reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] rdata);
+    reg_wait_ack(rdata);
+    reg_release();
   endtask
 
   task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -402,6 +416,15 @@ module trk_tb;
   logic [31:0] reg_rdata_seen = '0;
   int reg_reset_age = 0;
   int core_reset_age_reg = 0;
+  int core_fall_edges = -1;
+  realtime core_fall_time = 0.0;
+  bit ack_fell_held = 1'b0;
+
+  // a core reset can be shorter than a clk_reg period, so its bound counts edges from the fall
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_fall_time = $realtime;
+  end
 
   always @(posedge clk_reg) begin
     if (rst_reg_n) begin
@@ -414,25 +437,41 @@ module trk_tb;
     end else begin
       core_reset_age_reg++;
     end
+    if (core_fall_edges >= 0) begin
+      core_fall_edges++;
+    end
 
     if (loaded && reg_reset_age == 0) begin
       if (reg_ack && !reg_ack_seen && !reg_req_seen) begin
         fail("reg_ack rose with no request");
       end
+      if (reg_ack && !reg_ack_seen && ack_fell_held) begin
+        fail("reg_ack rose again for a request whose acknowledge had fallen");
+      end
       if (reg_ack_seen && reg_ack && reg_req_seen && reg_rdata != reg_rdata_seen) begin
         fail($sformatf("reg_rdata changed while reg_ack was high (%h to %h)", reg_rdata_seen, reg_rdata));
       end
-      if (reg_ack_seen && !reg_ack && reg_req_seen && core_reset_age_reg == 0) begin
+      if (reg_ack_seen && !reg_ack && reg_req_seen && core_reset_age_reg == 0 && core_fall_edges < 0) begin
         fail("reg_ack fell while the request was still high");
       end
+      if (reg_ack_seen && !reg_ack && reg_req_seen && reg_req) begin
+        ack_fell_held = 1'b1;
+      end
+    end
+    if (!reg_req || reg_reset_age != 0) begin
+      ack_fell_held = 1'b0;
     end
 
     // the synchronizers take two edges, the acknowledge flop one more
     if (reg_ack && reg_reset_age > 3) begin
       fail("reg_ack high while rst_reg_n is asserted");
     end
-    if (reg_ack && core_reset_age_reg > 6) begin
-      fail("reg_ack high while rst_n is asserted");
+    if (reg_ack && (core_fall_edges == 5 || core_reset_age_reg >= 5)) begin
+      fail($sformatf("reg_ack high at clk_reg edge %0d after rst_n fell at %.0f ps", core_fall_edges,
+                     core_fall_time * 1000.0));
+    end
+    if (core_fall_edges >= 5) begin
+      core_fall_edges = -1;
     end
 
     reg_req_seen = reg_req;
@@ -771,6 +810,19 @@ module trk_tb;
           reg_finish(value);
         end
 
+        OP_READ_HOLD: begin
+          reg_raise(1'b0, addr, 32'h0);
+          reg_wait_ack(value);
+          if ((value & mask) != (data & mask)) begin
+            fail($sformatf("read of %h gave %h, expected %h under mask %h", addr, value, data, mask));
+          end
+        end
+
+        OP_RELEASE: begin
+          repeat (argument) @(negedge clk_reg);
+          reg_release();
+        end
+
         OP_READ: begin
           reg_access(1'b0, addr, 32'h0, value);
           if ((value & mask) != (data & mask)) begin
@@ -810,6 +862,17 @@ module trk_tb;
           adc_fall();
           rst_n = 1'b0;
           repeat (argument) @(negedge clk_adc);
+          rst_n = 1'b1;
+        end
+
+        OP_RESET_CORE_CLK: begin
+          @(posedge clk_reg);
+          #(data / 1000.0);
+          @(posedge clk);
+          #0.010;
+          rst_n = 1'b0;
+          repeat (argument) @(posedge clk);
+          #0.010;
           rst_n = 1'b1;
         end
 
@@ -905,6 +968,8 @@ module trk_tb;
     reg_rdata_seen = '0;
     reg_reset_age = 0;
     core_reset_age_reg = 0;
+    core_fall_edges = -1;
+    ack_fell_held = 1'b0;
 
     received_total = 0;
     last_order = 0;

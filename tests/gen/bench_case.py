@@ -28,11 +28,14 @@ OP_WRITE_START = 0x13
 OP_READ_ALT = 0x14
 OP_ALT_VALUE = 0x15
 OP_FINISH = 0x16
+OP_READ_HOLD = 0x17
+OP_RELEASE = 0x18
 OP_RESET_CORE = 0x30
 OP_RESET_ADC = 0x31
 OP_RESET_REG = 0x32
 OP_ADC_HOLD = 0x33
 OP_ADC_RELEASE = 0x34
+OP_RESET_CORE_CLK = 0x35
 OP_WAIT_RECORDS = 0x50
 OP_CHECK_RECORDS = 0x51
 OP_FIGURE_START = 0x60
@@ -264,6 +267,28 @@ class Case:
         self.emit(OP_FINISH)
         if self.now is not None:
             self.now += ACCESS_NS * 1000
+
+    def read_hold(self, address, mask=0xFFFFFFFF):
+        """A read compared with the model's value, whose request the host keeps high after the acknowledge."""
+        value = self.tracker.read(address)
+        self.emit(OP_READ_HOLD, 0, 0, address, value, mask)
+        if self.now is not None:
+            self.now += ACCESS_NS * 1000
+        return value
+
+    def release(self, cycles):
+        """Drop a held request after this many more clk_reg cycles and wait for reg_ack to be low."""
+        self.emit(OP_RELEASE, argument=cycles)
+        if self.now is not None:
+            self.now += cycles * self.reg_ps + ACCESS_NS * 1000
+
+    def core_reset_clk(self, cycles, offset_ps):
+        """rst_n low for exactly this many clk cycles. It falls just after the first clk edge that comes
+        offset_ps or more after the next clk_reg edge. The model starts again from reset."""
+        self.emit(OP_RESET_CORE_CLK, argument=cycles, data=offset_ps)
+        self.new_core_run()
+        if self.now is not None:
+            self.now += 2 * self.reg_ps
 
     # model
 

@@ -499,6 +499,31 @@ def case_rst_core():
     return case
 
 
+def case_rst_core_short():
+    """rst_n for exactly 8 clk cycles under an acknowledged read of ID that the host still holds, at 20
+    phases over a clk_reg period. reg_ack must be low from the fifth clk_reg edge after the fall until
+    the host drops the request, and the accesses after it see the reset state."""
+    case = Case("rst_core_short", seed=12)
+    case.synthesize(satellites(), FIRST_SAMPLE + 8 * 512)
+    case.plan_adc([(FIRST_SAMPLE, None)])
+    case.build_words(case.samples)
+    case.watchdog_us = 100
+    case.partition_files = False
+
+    power_up(case, lambda: None)
+    phases = 20
+    for phase in range(phases):
+        case.write(bc.LOCK_UPPER, 0x123 | (phase << 12))
+        case.read_hold(0x8000)
+        case.core_reset_clk(8, phase * case.reg_ps // phases)
+        case.release(10)
+        case.read(0x8000)
+        case.read(bc.LOCK_UPPER)
+    case.note()
+    case.emit(bc.OP_CHECK_RECORDS)
+    return case
+
+
 def case_reassign():
     """A channel moved to another satellite in mid-epoch with and without the enable write, a channel
     disabled and enabled again, all on SRAMs that nothing has written (run with random start)."""
@@ -1902,6 +1927,7 @@ CASE_BUILDERS = {
     "epochs": case_epochs,
     "cfg_active": case_cfg_active,
     "rst_core": case_rst_core,
+    "rst_core_short": case_rst_core_short,
     "rst_adc": case_rst_adc,
     "rst_reg": case_rst_reg,
     "reassign": case_reassign,
