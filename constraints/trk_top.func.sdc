@@ -19,7 +19,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# functional mode holds the scan muxes, clock gate test enables and reset bypasses off
+# functional mode holds the scan muxes, the clock gates' test enables and the partitions' reset
+# bypass off
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -69,9 +70,12 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk]
 
 # register bridge crossing
-# the request level and the core's done level and reset state enter two-flop synchronizers.
-# the request fields and the read data are held while those levels are set and are taken
-# only after them, so one core period bounds every path in both directions.
+# the request level, the core's done level and reset mark, and the register side's return of the
+# mark enter two-flop synchronizers. the request fields are held while the request level is set.
+# the read data are held from the done that they come with until the register side has loaded
+# them, because the core starts no access before the request level falls, nor after a core reset
+# before the return of its mark is withdrawn. one core period bounds every path in both
+# directions.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -19,8 +19,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# test mode: scan_mode bypasses the reset synchronizers for the whole test, and scan_en toggles
-# between shift (scan inputs selected, every clock gate open) and capture, both at the test
+# test mode: scan_mode passes each partition's rst_n past the partition's own reset register for
+# the whole test, and scan_en toggles between shift (scan inputs selected, every clock gate open) and capture, both at the test
 # clock. scan_en is timed as an input rather than held at 1: a constant 1 on the clock gates'
 # test enable leaves the timer only the gates' fall-only conditional arc, so the flops behind
 # them would see no rising clock edge and get no check in this mode.
@@ -70,9 +70,9 @@ set_output_delay {*}$outside -max 3000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # reset pins
-# each reset pin is asynchronous, and in shift mode it reaches its domain's logic past the
-# bypassed synchronizer. the tester holds it while shifting, so one shift period bounds it
-# and it has no hold check.
+# each reset pin is asynchronous and reaches only the first flop of its domain's synchronizer.
+# the tester holds it while shifting and capturing, so one shift period bounds it and it has no
+# hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_adc_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_adc_n rst_reg_n}]
 

@@ -486,3 +486,43 @@ the base layers of release 1.2 by a metal-only ECO (run 27).
      - ``two_swaps``: register 16 reads 0x3 after the swap that replaces
        block 5 and 0x1 after a write of 0x2. The case fails on release 1.2's
        RTL and passes on the changed one (run 27).
+
+Register bridge under a short core reset
+----------------------------------------
+
+Release 1.3 changes the register bridge and gives ``scan_en`` a hold budget in
+the partition's layout constraints. Both levels are laid out again (run 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Gap
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The register side learned of a core reset only from a two-flop sample
+       of the core's reset in ``clk_reg``. A reset of the minimum 8 ``clk``
+       cycles can fall between two samples, so ``reg_ack`` stayed high under a
+       held request, and the core, out of reset, took the request level as a
+       new access. It performed a read or write again after the register side
+       had taken its done, and reloaded the read data while the register side
+       loaded ``reg_rdata`` from them.
+     - The core keeps a reset mark until the register side returns it, each
+       through a two-flop synchronizer. The register side drops ``reg_ack``
+       and starts nothing while it sees the mark, and the core takes no
+       request until the mark is cleared and the return withdrawn.
+     - ``bridge_reset_tb`` runs ``ack`` and ``replay`` with probes of the
+       bridge, and the top bench's ``rst_core_short`` with the tightened
+       ``reg_ack`` rule. All fail on release 1.2.1's RTL and pass on the
+       changed one (run 30).
+   * - R2
+     - minor
+     - The partition's layout constraints freed ``scan_en`` but gave it no
+       input delay, so its paths to every SE pin and to the clock gates' test
+       enables had no hold check in the partition's layout.
+     - ``scan_en`` takes the test mode's early budget, as at the top.
+     - the partition's sign-off hold in the test mode (run 30)

@@ -503,7 +503,10 @@ The block has three reset pins, ``rst_n``, ``rst_adc_n`` and ``rst_reg_n``,
 asserted low. Each may be asserted and released asynchronously to its clock.
 No flop has an asynchronous reset. Each domain samples its pin as data in a
 two-flop synchronizer, so a reset takes effect only while its clock runs, and a
-pulse shorter than a cycle can be missed. Each reset pin must stay low for at
+pulse shorter than a cycle can be missed. The register port learns of a core
+reset through a mark that the core keeps until the register side has returned
+it, so a core reset of the minimum length is seen there at any phase of
+``clk_reg``. Each reset pin must stay low for at
 least 8 cycles of its own clock with that clock running (7.5 ns for ``rst_n``,
 98 ns for ``rst_adc_n``, 80 ns for ``rst_reg_n``). The logic then stays in
 reset for as many cycles as the pin, two edges later in ``clk_adc`` and

@@ -341,8 +341,17 @@ request level one ``clk_reg`` cycle later, which crosses into ``clk`` through a
 two-stage synchronizer. The core performs the access and raises a done level,
 which returns through a two-stage synchronizer. The register side then drops
 the request level and raises ``reg_ack``, and the core drops done once it sees
-the request level low. A new request starts only when the returned done level
-is low and the core is out of reset.
+the request level low.
+
+Every core reset sets a reset mark in the core, which stays set until the
+register side returns it. The mark crosses into ``clk_reg`` and the return into
+``clk``, each through a two-stage synchronizer, so a core reset shorter than a
+``clk_reg`` period is seen as well. While the register side sees the mark it
+holds ``reg_ack`` low and starts no request, and it returns the mark as long as
+it sees it. The core clears the mark once it is out of reset and sees the
+return, and it takes no request while the mark is set or the return is still
+seen. A new request starts only when the returned done level is low and the
+mark is not seen.
 
 .. list-table::
    :header-rows: 1
@@ -1107,7 +1116,9 @@ No port takes a transfer while the logic behind it is in reset.
      - ``reg_ack`` is low and no request is started
    * - ``reg_req`` in the core
      - core side, ``clk``
-     - no access is performed, no request is started and ``reg_ack`` is low
+     - no access is performed, no request is started and ``reg_ack`` is low,
+       and after the reset no request is taken until the reset mark has been
+       returned and cleared (Register port)
    * - ``epoch_strobe``
      - broadcast stage, ``clk``, and the sample domain as synchronized into ``clk``
      - no epoch is armed and an armed one is cleared
@@ -1124,10 +1135,12 @@ No port takes a transfer while the logic behind it is in reset.
      - partition
      - ``dump_valid`` is low
 
-``reg_ack`` is low at the latest from the fourth ``clk_reg`` edge after
-``rst_reg_n`` falls and from the fifth after ``rst_n`` falls. ``obs_valid`` is
-low at the latest from the fifth ``clk`` edge after ``rst_n`` falls. These
-bounds include one edge for a synchronizer that resolves late.
+``reg_ack`` falls at the latest at the fourth ``clk_reg`` edge after
+``rst_reg_n`` falls and at the fifth after ``rst_n`` falls, for every reset of
+at least the minimum length at any phase of the clocks. ``obs_valid`` falls at
+the latest at the fifth ``clk`` edge after ``rst_n`` falls. These bounds include
+one edge for a synchronizer that resolves late. Without it each output falls
+one edge earlier, so a sample taken at the bound's edge already reads it low.
 
 After power-up all three resets are asserted, and they may be released in any
 order. If the core leaves reset before the sample domain, the first word taken
@@ -1196,15 +1209,19 @@ enables the channel. The measurement state SRAMs keep theirs too, so each
 entry holds the sums and ``T`` of its last dump before the reset until its
 next dump (Reading the sums).
 
-The register side drops its request level as soon as it sees done, so an
-access whose done it has seen is never repeated. A request that the host holds
-across a core reset and whose done the register side has not yet seen is
-performed after the reset ends, on the reset state, and acknowledged. It may
+The register side drops its request level as soon as it sees done. A done
+that the first stage of its synchronizer took before a core reset reaches the
+register side no later than the reset mark does, and the core takes no request
+until the mark has been returned and cleared. An access whose done the register
+side has taken is therefore never performed again, and its read data stay
+unchanged until they are loaded into ``reg_rdata``. A request that the host
+holds across a core reset and whose done the register side has not taken is
+performed once the mark is cleared, on the reset state, and acknowledged. It may
 also have been performed before the reset, and a write performed twice leaves
 the same state as once, since every register write stores its data or clears
 sticky bits. If the core is reset while ``reg_ack`` is high and the host still
-holds ``reg_req``, ``reg_ack`` falls within the bound above, and the data that
-the host took while it was high are the access's own. A request raised in the
-first ``clk_reg`` cycle after ``rst_n`` rises starts once the register side
-sees the core out of reset, and a partition access is offered until the
-partition takes it.
+holds ``reg_req``, ``reg_ack`` falls within the bound above and does not rise
+again for that request, and the data that the host took while it was high are
+the access's own. A request raised in the first ``clk_reg`` cycle after
+``rst_n`` rises starts once the register side no longer sees the mark, and a
+partition access is offered until the partition takes it.

@@ -119,16 +119,20 @@ no ASAP7 scan flop has an asynchronous reset. In ``clk`` the synchronized
 reset is registered once more for the top's own logic (``top_rst_n``) and once
 for each partition (``part_rst_n``), and each partition registers its ``rst_n``
 again inside. The partition's sample-valid flop also takes ``rst_n`` directly,
-so a word in the first cycle after reset is kept.
+so a word in the first cycle after reset is kept. The register bridge keeps a
+mark of each core reset until its register side has returned it, so a core
+reset shorter than a ``clk_reg`` period still reaches the register port.
 
 Reset does not clear the SRAMs. Every bit that qualifies SRAM content is kept in
-flops: the channel enables, a fresh flag per channel, the measurement unit's
-per-entry initialized flags and the states of the two observation banks. A
-reset therefore invalidates SRAM content without writing it. A channel's fresh
-flag is set by reset and by every enable write. While it is set, the channel's
-load takes zero accumulators and a zero epoch count in place of SRAM B, and its
-next dump carries a first-dump bit, which restarts that channel's measurement
-entry.
+flops: the channel enables, a fresh and a clear flag per channel, the
+measurement unit's per-entry initialized flags and the states of the two
+observation banks. A reset therefore invalidates SRAM content without writing
+it. A channel's fresh and clear flags are both set by reset and by every write
+of its control register. The channel's first turn after that loads zero
+accumulators and a zero epoch count in place of SRAM B and clears the clear
+flag, and later turns add to what it stored. Fresh stays set until the
+channel's next dump, which carries a first-dump bit, restarts that channel's
+measurement entry and clears it.
 
 A reset of one domain alone is contained in that domain.
 

@@ -66,11 +66,15 @@ module reg_bridge (
   logic [15:0] field_addr;
   logic [31:0] field_wdata;
   logic        done_sync;
-  logic        core_in_reset;
+  logic        reset_mark_sync;
+  logic        reset_return;
   logic        start;
 
   core_state_t core_state;
   logic        request_sync;
+  logic        reset_mark;
+  logic        reset_return_sync;
+  logic        core_free;
   logic        done;
   logic        abort;
   logic        access_write;
@@ -102,15 +106,28 @@ module reg_bridge (
     .q   (done_sync)
   );
 
-  sync2 u_core_reset_sync (
+  // a core reset can be shorter than a clk_reg period, so the core keeps a mark of it until the
+  // register side returns the mark. the register side acts on any done that it took before the
+  // reset no later than it acts on the mark, and the core takes no request until the return has
+  // been withdrawn again, so an access whose done was taken is never performed twice and its
+  // read data stay put until they are loaded.
+  sync2 u_reset_mark_sync (
     .clk (clk_reg),
-    .d   (!rst_n),
-    .q   (core_in_reset)
+    .d   (reset_mark),
+    .q   (reset_mark_sync)
   );
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reset_return <= 1'b0;
+    end else begin
+      reset_return <= reset_mark_sync;
+    end
+  end
 
   // the request fields load only as a request starts and have no reset, so
   // they stay put under every request that the core may still be reading.
-  assign start = rst_reg_n && reg_state == R_IDLE && reg_req && !done_sync && !core_in_reset;
+  assign start = rst_reg_n && reg_state == R_IDLE && reg_req && !done_sync && !reset_mark_sync;
 
   always_ff @(posedge clk_reg) begin
     if (start) begin
@@ -151,7 +168,7 @@ module reg_bridge (
           if (!reg_req) begin
             reg_ack <= 1'b0;
             reg_state <= R_RELEASE;
-          end else if (core_in_reset) begin
+          end else if (reset_mark_sync) begin
             reg_ack <= 1'b0;
           end
         end
@@ -171,6 +188,23 @@ module reg_bridge (
     .q   (request_sync)
   );
 
+  sync2 u_reset_return_sync (
+    .clk (clk),
+    .d   (reset_return),
+    .q   (reset_return_sync)
+  );
+
+  // core reset mark
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 1'b1;
+    end else if (reset_return_sync) begin
+      reset_mark <= 1'b0;
+    end
+  end
+
+  assign core_free = !reset_mark && !reset_return_sync;
+
   // partition answers, registered at the spine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,7 +222,7 @@ module reg_bridge (
 
   // request fields, held data qualified by the synchronized request level
   always_ff @(posedge clk) begin
-    if (core_state == C_IDLE && request_sync) begin
+    if (core_state == C_IDLE && request_sync && core_free) begin
       access_write <= field_write;
       access_addr <= field_addr;
       access_wdata <= field_wdata;
@@ -254,7 +288,7 @@ module reg_bridge (
       case (core_state)
         C_IDLE: begin
           abort <= 1'b0;
-          if (request_sync) begin
+          if (request_sync && core_free) begin
             core_state <= C_DECODE;
           end
         end

@@ -122,8 +122,8 @@ module trk_top (
   );
 
   // the core reset is registered once more for the top's own logic and once
-  // for each partition at its pins, so the scan bypass of the reset
-  // synchronizer reaches only these flops.
+  // for each partition, so that every copy is a flop of its own placed near
+  // its loads.
   always_ff @(posedge clk) begin
     top_rst_n <= core_rst_n;
     part_rst_n <= {4{core_rst_n}};
