@@ -1,8 +1,9 @@
 # the layouts that a release signs off and hands over, in build/release
-# RELEASE_FROM = eco: release 1.2's base layers, rebuilt by that release's own files, with the
-# committed eco lists applied. RELEASE_FROM = respin: both levels from the RTL flow here, for a
-# change that is not metal-only; [frozen] must then leave the sign-off configurations.
-RELEASE_FROM ?= eco
+# RELEASE_FROM = respin: both levels from the RTL flow here. RELEASE_FROM = eco: release 1.2's
+# base layers, rebuilt by that release's own files, with the committed eco lists applied. that
+# path made release 1.2.1 and runs at its commit, dbdf69d, whose sign-off configurations hold the
+# [frozen] sections that judge it. the layouts here no longer come from it.
+RELEASE_FROM ?= respin
 
 BASE_RELEASE := 1.2
 BASE_COMMIT := ee5095969105dcf2591bb018ac39e30ca59b0887

@@ -58,10 +58,3 @@ reason = "scan flops and chains are put in after the floorplan, so the synthesiz
 
 [power]
 workload = "test=workload"
-
-# a metal-only release: the cells, pins and outline of release 1.2's routed partition stay, and
-# so do the wires and vias on every layer that the eco list does not reach
-[frozen]
-start = "build/base/tree/build/trk_part/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
