@@ -133,6 +133,22 @@ module dump_bus_formal (
     end
   end
 
+  // the beat register loads only in ASK, and the arbiter reaches OUT only through CHECK, so the
+  // band that it offers holds from the cycle before the offer until the take
+  localparam logic [1:0] ASK = 2'd1;
+
+  logic [1:0] state_before;
+
+  always_ff @(posedge clk) begin
+    state_before <= state;
+  end
+
+  always_comb begin
+    if (checking && state == OUT) begin
+      assert (state_before != ASK);
+    end
+  end
+
   // induction helper
   // a partition that offers beat 0 still holds the entry for beat 1.
   for (genvar p = 0; p < 4; p++) begin : g_check
