@@ -443,6 +443,48 @@ chain by one flop. A fix inside a partition changes all four copies, and
 the top's abstract and timing views must then be written again.
 
 
+Release 1.3
+-----------
+
+Release 1.3 changes the register bridge at the top and lays out both levels
+again from the RTL. The floorplans, outlines and ports come from the same
+scripts as in release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Change for the integrator
+   * - Function
+     - ``reg_ack`` now falls within its bound after a core reset of the
+       minimum length at any phase of ``clk_reg``, and an access whose done
+       the register side has taken is never performed twice (Interface of
+       the tracking correlator, Register port, Core reset alone). After a
+       core reset the register side starts a request only once the core's
+       reset mark has gone round, so a request held across a short reset
+       can start a few ``clk_reg`` cycles later than before. No port,
+       register address or reset value changes.
+   * - Masks
+     - Every layer of both levels, since both were placed and routed again.
+   * - Scan
+     - Chain 19 (``clk_reg``) holds 93 flops, one more. Every chain is
+       stitched again by placement, so ``trk_top.scan.csv`` changes.
+   * - Spares
+     - All spares are free again. The partition's overrun fix of release
+       1.2.1 is synthesized logic.
+   * - Pins
+     - The outline of both levels is unchanged and every pin stays on its
+       edge, but placement puts the pins again: 219 of the top's 274 signal
+       pins moved, by at most 8.6 um (``obs_data[116]``), and 105 of them
+       changed layer between M5 and M7. In the partition 374 of 439 signal
+       pins moved along its spine edge, by at most 15.0 um, on the same
+       layers.
+   * - Views
+     - Every hand-off view is written again from the new layouts: GDS, LEF,
+       Liberty of each mode and corner, netlists, parasitics and the SDC of
+       each mode and corner.
+
 Release 1.2.1
 -------------
 

@@ -1,6 +1,170 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 mends the register port under a core reset of the minimum length
+and gives ``scan_en`` a hold budget in the partition's layout constraints.
+Both levels are laid out again from the RTL. No port, register address or
+reset value changes, and the floorplans, outlines, scan ports and locked
+limits are as in release 1.2.1. The README names the release commit. The
+figures below come from run 31, ``make release`` in a clean checkout of
+3a7e632, unless marked; run 30 is the same build in the work tree.
+
+Changes
+~~~~~~~
+
+* Register bridge (R1 in the review table; Interface of the tracking
+  correlator, Register port, Resets and Core reset alone). The core sets a
+  reset mark on every core reset and keeps it until the register side
+  returns it, each way through a two-flop synchronizer. While the register
+  side sees the mark it holds ``reg_ack`` low and starts no request, and the
+  core takes no request until the mark is clear and the return withdrawn.
+  ``reg_ack`` therefore falls within its bound for a reset of 8 ``clk``
+  cycles at any phase of ``clk_reg``, an access whose done the register side
+  has taken is never performed again, and its read data stay unchanged until
+  they are loaded into ``reg_rdata``. The two-flop sample of the core's
+  reset in ``clk_reg`` is gone, and ``clk_reg`` has one flop more (scan
+  chain 19 holds 93, was 92).
+* Constraints. The bridge's crossing reasons name the mark and its return,
+  and the reset pins' exceptions give their true reason: each pin reaches
+  only the first flop of its synchronizer and the tester holds it while
+  shifting and capturing. The partition's layout constraints give
+  ``scan_en`` the test mode's early budget, as the top's do (R2).
+* Testbench. ``bridge_reset_tb`` meets held reads and writes with core
+  resets of 8 to 30 ``clk`` cycles at phases spread over a ``clk_reg``
+  period and probes the bridge (``make bridge-reset``, in CI). The top
+  bench counts the ``reg_ack`` bound from each fall of ``rst_n`` and adds
+  the case ``rst_core_short``, which joins the run of ``rst_core``.
+* Layouts. ``RELEASE_FROM=respin`` is the default, the ``[frozen]`` tables
+  left both sign-off configurations, and ``signoff/pending`` is empty.
+  Release 1.2.1's ECO path stays in the tree and runs at dbdf69d. The
+  partition's overrun fix of release 1.2.1 is now synthesized logic, and
+  the spare NAND2 that carried it is free again.
+* Documents. The interface, signal processing, plan and integration notes
+  close nine gaps and two false statements: the epoch strobe's merge rule,
+  the channel field of registers 17 and 18, the cycle in which register 17
+  steps, the index that ``Z`` takes, the gap bit after a core reset alone,
+  the rated ``clk_adc`` period as the only one specified, the observation
+  port's latency and its rate after a stall, the edge up to which an
+  emptied bank serves the next epoch, the clear flag beside fresh, and what
+  the tester controls of the resets.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Test
+     - Release 1.2.1's bridge
+     - Release 1.3
+   * - ``make bridge-reset``, ``ack``, seeds 1 to 4
+     - 24 of 96 cases fail
+     - 96 cases, 0 misses
+   * - ``make bridge-reset``, ``replay``, seeds 1 to 4
+     - 422 of 1,040 cases fail, 896 misses
+     - 1,040 cases, 0 misses
+   * - top bench, ``rst_core_short``
+     - 6 of 20 phases fail
+     - BENCH PASS
+
+Figures
+~~~~~~~
+
+Timing and power rest on the SRAMs' typical-only views and are estimates
+where an SRAM takes part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``trk_part``
+     - ``trk_top``
+   * - sign-off with the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst over modes and corners
+     - +49.6 ps (SS), was +49.3
+     - +72.9 ps (SS), was +68.5
+   * - hold slack, worst over modes and corners
+     - +0.9 ps (FF, ``smp_data[88]``), was +4.5
+     - +6.0 ps (FF), was +8.9
+   * - equivalence with the synthesized netlist
+     - 3,349 of 3,349 registers, 282 outputs
+     - 5,473 of 5,473 registers, 162 outputs
+   * - cells routed, cell area
+     - 15,827, 2,493.8 um2
+     - 35,832, 4,803.9 um2
+   * - wire length
+     - 142,341 um
+     - 406,460 um
+   * - power at TT (workload run)
+     - 43.19 mW
+     - 206.6 mW for the block
+   * - coverage
+     - lines 100%, branches 99.58%
+     - lines 99.19%, branches 98.43%
+   * - mutants caught, all and control draws
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+The block's targets, each with its figure: core clock insertion at most
+350.8 ps and skew 47.1 ps over all 18,846 ``clk`` flops; flat setup +49.6
+ps and hold +6.0 ps; SLVT 5.8% of cells (partition 3.4%, top 10.1%); hold
+buffers 1.3% of cell area (partition 1.6%, top 0.6%); static IR summed over
+the levels 2.368% VDD and 2.403% VSS; no wire on a reserved track, no
+padding fault and no clock trunk off its layers at either level; 18 ``clk``
+chains of 1,032 or 1,033 flops and 0 mismatches over all 20;
+``block_cycles`` 16,896; all 506 spares of the partition and 920 of the top
+free, with reach of at most 22.22 um in the partition.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.2.1 stay, except the ones that came from its metal-only
+layout: the top's ``frozen`` tool row and the 0.54 ps Liberty shifts. Added:
+
+* The partition's hold margin is +0.9 ps, on input paths from
+  ``smp_data`` whose capture clock passes the sample-data clock gate and
+  arrives 29 ps after the mean arrival that the input delay takes. At the
+  top, where the spine's registers drive those pins, flat hold is +6.0 ps
+  over the whole block.
+* ``reg_ack``'s bound after ``rst_n`` includes one edge for late
+  resolution of the mark's synchronizer. For falls 6.4 to 10 ns after a
+  ``clk_reg`` edge, ``reg_ack`` falls at the bound's edge itself if that
+  synchronizer resolves late. Simulation has no metastability, so this edge
+  is argued, not run.
+* Sign-off's draw changed with the RTL, and two control mutants survive at
+  the top, where release 1.2.1's draw left one. The draw of all mutants
+  leaves the known one in the dump arbiter's retry arm, which ``make
+  formal`` proves unreachable. Inverting the condition of the field load (``access_wdata``)
+  makes it load in every cycle but the accept cycle, which changes nothing
+  because the fields stay put from the accept until every use of the data,
+  less than 20 cycles, and a new request needs a register reset of at least
+  80 ns first. This one is argued, not proved. Inverting ``take_dump`` on
+  ``s1_band`` changes nothing because the arbiter's band holds from the
+  cycle before the dump is taken, and the next stage reads ``s1_band`` only
+  at the edge after the take, since stages 4 to 9 carry dumps alone. ``make
+  formal`` proves that the arbiter reaches OUT only through CHECK, so that
+  its beat register, which loads only in ASK, holds in the cycle before
+  every take. The measurement unit's half of the argument rests on reading
+  its RTL.
+* The bridge bench meets only top-register accesses with resets. Partition
+  and measurement accesses in flight at a core reset, and short
+  ``rst_reg_n`` pulses, are not in it, and the top bench checks
+  ``obs_valid`` low only from the ninth ``clk`` edge of a core reset, later
+  than the interface's bound.
+
+Not run
+~~~~~~~
+
+As for release 1.2.1, except its ECO items. Also not run: the bridge bench
+on the netlists, and any test of a reset at a late-resolving synchronizer.
+
 Release 1.2.1
 -------------
 

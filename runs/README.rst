@@ -320,3 +320,23 @@ runs they show.
      - 0
      - 0
      - as run 27 (layouts identical)
+   * - `30 <30-bridge-reset-respin.rst>`__
+     - 97779a1
+     - both
+     - the register bridge's reset mark and the partition's ``scan_en`` budget, both levels laid out again, sign-off with recorded figures, targets
+     - +49.6 (part), +72.9 (top)
+     - 0
+     - +0.9 (part), +6.0 (top)
+     - 0
+     - 0
+     - 15,827 and 35,832 cells routed, 2,493.8 and 4,803.9 um2
+   * - `31 <31-release-1.3.rst>`__
+     - 3a7e632
+     - both
+     - release 1.3: clean checkout to GDS, sign-off with the release bars, hand-off views read back
+     - +49.6 (part), +72.9 (top)
+     - 0
+     - +0.9 (part), +6.0 (top)
+     - 0
+     - 0
+     - as run 30 (layouts identical)

@@ -13,10 +13,53 @@ There are 36 SRAMs: eight in each partition and four at the top.
 
 ![trk_top after routing](runs/trk_top_final.png)
 
-The routed top of releases 1.2 and 1.2.1 (run 24; the top's own layout did
-not change in 1.2.1) without its M8/M9 mesh: partitions
+The routed top of release 1.3 (run 30) without its M8/M9 mesh: partitions
 2x2 around the 72 um spine with its four SRAMs, east copies mirrored, and the
 dense M7 power straps over the partitions.
+
+## Release 1.3
+
+Release 1.3 is built from 3a7e632; commits after 3a7e632 change documents
+and the dump bus proof only. It mends the register port under a core reset of the
+minimum length (review row R1). Such a reset, 8 `clk` cycles or 7.5 ns, can
+fall between two `clk_reg` edges, and the register side, which learned of it
+only from a sample of the core's reset, then left `reg_ack` high under a held
+request and let the core perform an acknowledged access a second time while
+the register side loaded its read data. The core now keeps a reset mark
+until the register side returns it, so the register side drops `reg_ack`
+within its bound at any phase, and the core takes no request until the
+return is withdrawn. The partition's layout constraints also give `scan_en`
+the test mode's hold budget (review row R2). The RTL of the top, the
+constraints' reasons, the testbench (a new bench of the bridge under core
+resets, `make bridge-reset`, and the case `rst_core_short`), the interface
+and the integration notes change. No port, register or reset value changes.
+
+Both levels were laid out again from the RTL (`RELEASE_FROM=respin`, now the
+default), so the partition also carries release 1.2.1's overrun fix as
+synthesized logic rather than as a spare cell. Release 1.2.1's ECO path
+(`make base`, `make frozen-top`, `RELEASE_FROM=eco`, `eco/`, `make
+eco-rehearsal` and `make eco-rehearsal-top`) stays in the tree, outside the
+build and CI, and runs at its commit dbdf69d, whose sign-off configurations
+hold the `[frozen]` tables that judge it. `signoff/pending` is empty.
+
+| Test | Release 1.2.1's bridge | Release 1.3 |
+|---|---|---|
+| `make bridge-reset`, `ack` (seeds 1 to 4) | 24 of 96 cases fail | 96 pass |
+| `make bridge-reset`, `replay` (seeds 1 to 4) | 422 of 1,040 cases fail | 1,040 pass |
+| top bench, `rst_core_short` (20 phases) | 6 fail | pass |
+
+Its figures come from run 31: `make release` in a clean checkout of 3a7e632
+built both levels from the RTL, byte for byte as the work tree's build of run
+30, gave SIGNOFF PASS with the release bars at `trk_part` (27 passed) and
+`trk_top` (29 passed), passed every target script (0 of 8 and 0 of 7
+failed), and built the hand-off views and read each back (0 of 3 read-back
+checks failed). In the work tree, where the locked limits are compared, the
+same layouts gave SIGNOFF PASS with 28 and 30 passed. The partition's hold
+margin is +0.9 ps (was +4.5), on its `smp_data` inputs, and the top's
+pins moved along their edges (up to 8.6 um), so an integrator takes the new
+LEF. What changed, the figures, known limits and what was not run are in
+[doc/release.rst](doc/release.rst); what changed for the integrator is in
+[doc/integration.rst](doc/integration.rst) (Release 1.3).
 
 ## Release 1.2.1
 
@@ -30,7 +73,7 @@ wired into one spare NAND2 of the partition by the metal-only ECO stage. No
 cell was added, removed, moved or resized at either level, and the ports,
 scan chains, floorplans, outlines and locked limits are release 1.2's.
 
-`make` builds it from committed files: `make base` rebuilds release 1.2
+At dbdf69d, `make` builds it from committed files: `make base` rebuilds release 1.2
 (ee50959) from its own tree at 8 threads and checks 14 files against
 `eco/base.sha256`, and the release folders `build/release/trk_part` and
 `build/release/trk_top` are that base with the committed ECO list
@@ -167,22 +210,22 @@ same verdicts and figures.
 Release 1.0 is commit 320db06, signed off in run 17 from a clean checkout of
 487b0fb; its notes follow those of 1.0.1 in doc/release.rst.
 
-The targets below are release 1.2.1's.
+The targets below are release 1.3's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 350.0 ps over all 18,844 `clk` flops, the 256 spare flops included | run 29, 9b365cc |
-| Core clock skew over all flops of the block | at most 100 ps | 47.7 ps, spare flops included | run 29, 9b365cc |
-| SLVT share of cells | at most 35% | 6.8% over the block (trk_part 5.8%, trk_top 8.6%) | run 29, 9b365cc |
-| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.37% VDD, 2.40% VSS (top 1.79% and 1.81%, partition 0.58% and 0.60%), estimate | run 29, 9b365cc |
-| Hold buffers | under 10% of cell area | trk_part 2.2%, trk_top 0.7%, block 1.7% | run 29, 9b365cc |
-| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 29, 9b365cc |
-| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 29 |
-| Setup and hold, every mode and corner | not negative | trk_part +49.3 / +4.5 ps, trk_top +68.5 / +8.9 ps, flat +49.3 / +2.4 ps | run 29, 9b365cc |
-| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.06%), 0 mismatches shifting all 20 | run 29, 9b365cc |
-| Partition utilization | 52% | 52.0% at the floorplan | run 29, 9b365cc |
-| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 29, 9b365cc |
-| Cells a partition (plan) | about 24,000 (first estimate) | 13,097 after synthesis of release 1.2, 16,089 routed (506 of them spares, 1 in use) | run 29, 9b365cc |
+| Core clock insertion delay, any flop (flat, SS) | at most 590 ps | 350.8 ps over all 18,846 `clk` flops, the 256 spare flops included | run 31, 3a7e632 |
+| Core clock skew over all flops of the block | at most 100 ps | 47.1 ps, spare flops included | run 31, 3a7e632 |
+| SLVT share of cells | at most 35% | 5.8% over the block (trk_part 3.4%, trk_top 10.1%) | run 31, 3a7e632 |
+| Static IR drop, summed over the levels | at most 3% (2% top, 1% partition) | 2.37% VDD, 2.40% VSS (top 1.79% and 1.81%, partition 0.58% and 0.60%), estimate | run 31, 3a7e632 |
+| Hold buffers | under 10% of cell area | trk_part 1.6%, trk_top 0.6%, block 1.3% | run 31, 3a7e632 |
+| Wires on reserved tracks, padding violations, trunk segments off layers | zero at each routed level | 0, 0, 0 at both levels | run 31, 3a7e632 |
+| Pass length for 64 channels (`block_cycles`) | at most 16,896 cycles | 16,896 | sign-off bench, run 31 |
+| Setup and hold, every mode and corner | not negative | trk_part +49.6 / +0.9 ps, trk_top +72.9 / +6.0 ps, flat +49.6 / +6.0 ps | run 31, 3a7e632 |
+| Scan chains of one clock | within 5% of their mean | 18 `clk` chains of 1,032 to 1,033 flops (0.08%), 0 mismatches shifting all 20 | run 31, 3a7e632 |
+| Partition utilization | 52% | 52.0% at the floorplan | run 31, 3a7e632 |
+| Outline | about 1.6:1 | 1.63:1 (312.876 x 192.240 um, 60,147 um2 against at most 62,000) | run 31, 3a7e632 |
+| Cells a partition (plan) | about 24,000 (first estimate) | 13,072 after synthesis, 15,827 routed (506 of them spares, all free) | run 31, 3a7e632 |
 
 Power and IR figures rest on the typical-only SRAM views and are estimates.
 The tools that build the block are named, with their versions and the steps
@@ -215,29 +258,35 @@ of both levels, their check in `make targets`, and a metal-only ECO stage
 with its guard and one rehearsed fix (runs 24 to 26); in release 1.2.1 the
 overrun flag for a swap that replaces a waiting block, taken into release
 1.2's base layers as a metal-only ECO built from committed files, and the ECO
-stage rehearsed at the top (runs 27 to 29).
+stage rehearsed at the top (runs 27 to 29); in release 1.3 the register port
+under a core reset of the minimum length, the hold budget of `scan_en` in the
+partition's layout, the reasons of the reset pins' exceptions, and nine gaps
+and two false statements of the documents (runs 30 and 31).
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
 separate sample domain resets within one integration, which the top bench
 does not run, so the unit bench alone checks them. Three passages of the
 interface on overrun turns and register 17 stay open to more than one
-reading (run 18). One mutant survives at each level besides a control one,
-each with its argument (run 15), the top's now with a proof. The Liberty
-model is up to 6.2 ps pessimistic against flat timing at `reg_req` and
-`obs_ready` (runs 17 and 22), and the cause inside the model writer was not
-found. The shift cycles of release 1.1 are chain lengths: no test patterns
-were generated, so the block's test time was not measured. The spare flops
-are all on `clk` (none on `clk_adc` or `clk_reg`) and there is no spare clock
-gate; the cause of the skew's rise from 34.8 to 47.7 ps was not traced. Flat
-hold in the test mode is +2.4 ps at `scan_in[17]`, where the flat session
-takes the port's budget earlier than sign-off (+8.9 ps on the same path).
-Sign-off's `frozen` check refuses a level whose layout is unchanged, so the
-top's item stays open as a tool row in `signoff/pending`, the top fails the
-release bars on it alone, and `make frozen-top` stands in for it. No case
-reads `overrun` in the set cycle of a replacing swap. The top rehearsal's
-router moved wires of 13 other nets. What
-the release did not run is listed in [doc/release.rst](doc/release.rst).
+reading (run 18). The mutants that survive are listed with their arguments:
+at the partition one of all and one control (run 15), at the top the dump
+arbiter's retry arm, proved unreachable, and two control mutants of release
+1.3's draw, on the bridge's field load (argued) and on the measurement
+unit's band register (argued, with a proof of the arbiter's half), run 30. The Liberty model is up to 6.2 ps
+pessimistic against flat timing at `reg_req` and `obs_ready` (runs 17 and
+22), and the cause inside the model writer was not found. The shift cycles
+of release 1.1 are chain lengths: no test patterns were generated, so the
+block's test time was not measured. The spare flops are all on `clk` (none
+on `clk_adc` or `clk_reg`) and there is no spare clock gate; the cause of
+the skew's rise from 34.8 to 47.1 ps was not traced. The partition's hold
+margin is +0.9 ps, on its `smp_data` inputs, whose capture clock passes a
+clock gate. `reg_ack`'s bound after a core reset includes one edge for a
+late-resolving synchronizer, which simulation cannot show. The bridge bench
+meets only top-register accesses with resets, and the top bench checks
+`obs_valid` only from the ninth `clk` edge of a core reset, later than the
+interface's bound. No case reads `overrun` in the set cycle of a replacing
+swap. What the release did not run is listed in
+[doc/release.rst](doc/release.rst).
 
 ## Repository
 
@@ -266,21 +315,22 @@ is the project's sign-off.
     make release                  # make signoff with the release bars, then make handoff and handoff-check
     make handoff                  # GDS, LEF, Liberty, SPEF, netlists, SDC and scan chains of the block
     make handoff-check            # every hand-off view read back by the tool that uses it
-    make base                     # release 1.2 rebuilt from its commit and checked against eco/base.sha256
-    make release-views            # the release folders: the base with the committed ECO lists, GDS and views
-    make frozen-top               # the unchanged top's final DEF, netlist and database against release 1.2's
+    make release-views            # the release folders, GDS and views of both levels
+    make bridge-reset             # the register bridge under core resets, in the simulator (in CI)
     make metal-eco ECO_LEVEL=trk_part ECO_START=DB ECO_LIST=FILE   # a metal-only fix on a routed level
-    make eco-rehearsal            # the partition's rehearsed fix of tests/eco/ and its sign-off (not in CI)
-    make eco-rehearsal-top        # the top's rehearsed fix of tests/eco/ and its sign-off (not in CI)
 
-The release targets build `build/release` from release 1.2's base and the ECO
-lists in `eco/`; `RELEASE_FROM=respin` builds it from this tree's RTL instead
-(the `[frozen]` tables must then leave both sign-off configurations). The
-`part-*` and `top-*` stage targets always run this tree's full flow, in
-`build/trk_part` and `build/trk_top`.
+The release targets copy both levels from this tree's full flow
+(`build/trk_part`, `build/trk_top`) into `build/release`, write the GDS and
+the views, and sign off from there. Release 1.2.1's metal-only path (`make
+base`, `RELEASE_FROM=eco`, `make frozen-top`, `make eco-rehearsal` and `make
+eco-rehearsal-top`, with `eco/` and `tests/eco/`) stays in the tree outside
+the build and CI, and runs at its release commit dbdf69d, whose sign-off
+configurations hold the `[frozen]` tables that judge it
+(see [eco/README.rst](eco/README.rst)).
 
 `make ci` runs the sign-off lock, design and bench checks, coverage and the mutant check
-at both levels, the encoder's unit bench (`make sums-unit`), the partition's flow through
+at both levels, the encoder's unit bench (`make sums-unit`), the register bridge's
+reset bench (`make bridge-reset`), the partition's flow through
 global placement, the equivalence of its netlist with the RTL, the early sign-off runs of
 both levels, the floorplan check of the placed partition, the outline check of the top's
 floorplan (ratio 1.55 to 1.65, channels of at most 12 um) and the dump bus proof
