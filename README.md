@@ -19,7 +19,7 @@ dense M7 power straps over the partitions.
 
 ## Release 1.3
 
-Release 1.3 is built from 3a7e632; commits after 3a7e632 change documents
+Release 1.3 is commit 9ef9f98, built from 3a7e632; commits after 3a7e632 change documents
 and the dump bus proof only. It mends the register port under a core reset of the
 minimum length (review row R1). Such a reset, 8 `clk` cycles or 7.5 ns, can
 fall between two `clk_reg` edges, and the register side, which learned of it
