@@ -946,25 +946,34 @@ A record is taken in a ``clk`` cycle in which ``obs_valid`` and ``obs_ready``
 are both high. Once ``obs_valid`` is high, it stays high and ``obs_data`` stays
 stable until the record is taken, unless the core is reset. ``obs_ready`` may
 be held low for any time, and the measurement unit never waits for it. With
-``obs_ready`` held high, records leave one every four cycles. When
-``obs_ready`` rises after a stall, the waiting record and the next one leave in
-consecutive cycles, and the rest one every four cycles.
+``obs_ready`` held high, records leave one every four cycles. After a stall,
+with ``obs_ready`` then held high, the waiting record leaves at the first edge
+at which ``obs_ready`` is high. The next record of the same bank leaves at the
+fourth edge after the first edge that could have taken the waiting record, or
+at the edge after the waiting record leaves if that is later, and the rest
+leave one every four cycles after it. So a stall of one or two edges costs the
+next record nothing, and after a longer stall the waiting record and the next
+leave in consecutive cycles.
 
-A bank that becomes full while the other bank is not being read offers its
-first record from the fifth ``clk`` edge after the edge at which it becomes
-full (``BANK_STATES``). A bank that waits for the other offers its first record
-from the sixth edge after the edge that takes the other bank's last record.
+In this section an output that changes at ``clk`` edge n is first sampled with
+its new value at edge n + 1, as in the reset bounds (Resets). A bank that
+becomes full while the other bank is not being read raises ``obs_valid`` with
+its first record at the seventh ``clk`` edge after the edge that takes the
+block's word 255, so the first edge that can take the record is the eighth. A
+bank that waits for the other raises ``obs_valid`` with its first record at the
+sixth edge after the edge that takes the other bank's last record. ``OBS_STATE``
+(Signal processing, Top registers) shows the bank states.
 
-One record is written for each dump. Records of one epoch go into one bank,
-and each bank has a state held in flops (free, filling, full, reading). At each
-block boundary (position 255 to 0 of the top's word count) a filling bank
-becomes full. If the block that just ended held a kept epoch word, a free bank
-becomes filling, bank 0 first. A full bank with no records is free in the next
-cycle. Full banks are read out oldest first, and a bank is free again once its
-last record has been taken. Records therefore leave epoch by epoch in epoch
+One record is written for each dump. Records of one epoch go into one bank, and
+each bank has a state held in flops (free, filling, full, reading). At each
+block boundary (Signal processing, Observation banks, gives its edge) a filling
+bank becomes full. If the block that just ended held a kept epoch word, a free
+bank becomes filling, bank 0 first. A full bank with no records is free in the
+next cycle. Full banks are read out oldest first, and a bank is free again once
+its last record has been taken. Records therefore leave epoch by epoch in epoch
 order, and no epoch is sent in part. The order of records within an epoch
-follows the order in which the dumps reached the measurement unit, which is
-not fixed, so records of one epoch are compared as a set by their partition and
+follows the order in which the dumps reached the measurement unit, which is not
+fixed, so records of one epoch are compared as a set by their partition and
 channel fields. A record that finds no filling bank is dropped and counted.
 
 

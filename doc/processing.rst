@@ -477,8 +477,9 @@ Observation banks
 -----------------
 
 Each of the two banks is free, filling, full or reading, in flops, and all are
-free after core reset. At each block boundary (the top's word at position 255
-taken), in this order:
+free after core reset. At each block boundary, in this order, at the second
+``clk`` edge after the edge that takes the top's word at position 255 (the end
+of the block is registered once after the broadcast stage takes that word):
 
 1. A filling bank becomes full.
 2. If the block just ended holds a kept epoch word, a free bank becomes filling,
