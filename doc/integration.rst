@@ -443,6 +443,29 @@ chain by one flop. A fix inside a partition changes all four copies, and
 the top's abstract and timing views must then be written again.
 
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes documents only, and every view of release 1.3 stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Change for the integrator
+   * - Observation port
+     - The port behaves as in release 1.3; its description is corrected
+       (Interface of the tracking correlator, Observation port). A bank that
+       becomes full while the other is not being read raises ``obs_valid``
+       at the seventh ``clk`` edge after the edge that takes the block's
+       word 255, where release 1.3's text gave the fifth or sixth. After a
+       stall of one or two edges the next record still leaves four cycles
+       after the waiting one was first offered; only after a longer stall do
+       the two leave in consecutive cycles.
+   * - Masks, views, scan, pins
+     - Unchanged from release 1.3.
+
 Release 1.3
 -----------
 

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 corrects the documents of release 1.3 on the observation port.
+Its design is release 1.3's: the RTL, constraints, layout scripts, sign-off
+configurations and testbench are those of 3a7e632, so the layouts, the
+hand-off views and every figure of release 1.3 (run 31) stand unchanged. The
+README names the release commit; run 32 records what was run for it.
+
+Changes
+~~~~~~~
+
+* Interface of the tracking correlator, Observation port. A bank that
+  becomes full while the other bank is not being read raises ``obs_valid``
+  with its first record at the seventh ``clk`` edge after the edge that
+  takes the block's word 255, and the first edge that can take the record
+  is the eighth. Release 1.3 counted five edges from the edge at which the
+  bank becomes full, which no port shows, and named a register that does not
+  exist; the bank states are in ``OBS_STATE``.
+* Same section. After a stall, the next record of the bank leaves at the
+  fourth edge after the first edge that could have taken the waiting
+  record, or at the edge after the waiting record leaves if that is later,
+  and the rest one every four cycles. Release 1.3 said that the waiting
+  record and the next always leave in consecutive cycles, which holds only
+  after a stall of three edges or more.
+* Signal processing, Observation banks. The block boundary acts on the bank
+  states at the second ``clk`` edge after the edge that takes word 255, and
+  the interface's bank paragraph points there.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3. The corrected figures come from a trace of the RTL
+(run 32); no bench checks the first-record latency or the timing after a
+stall.
+
+Not run
+~~~~~~~
+
+No layout, sign-off, simulation or hand-off run was made for this release,
+since no input of the build changed (run 32). Everything release 1.3 did not
+run stays not run.
+
 Release 1.3
 -----------
 

@@ -340,3 +340,13 @@ runs they show.
      - 0
      - 0
      - as run 30 (layouts identical)
+   * - `32 <32-release-1.3.1.rst>`__
+     - d9ce048
+     - both
+     - release 1.3.1: documents only, no build input changed since 3a7e632
+     - as run 31
+     - as run 31
+     - as run 31
+     - not run
+     - not run
+     - as run 31

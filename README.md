@@ -17,6 +17,20 @@ The routed top of release 1.3 (run 30) without its M8/M9 mesh: partitions
 2x2 around the 72 um spine with its four SRAMs, east copies mirrored, and the
 dense M7 power straps over the partitions.
 
+## Release 1.3.1
+
+Release 1.3.1 corrects the documents of release 1.3 on the observation port;
+its design, layouts, hand-off views and figures are release 1.3's, since no
+input of the build changed (run 32). A bank that becomes full while the other
+is not being read raises `obs_valid` at the seventh `clk` edge after the edge
+that takes the block's word 255, and after a stall of one or two edges the
+next record still leaves four cycles after the waiting one was first offered
+(Interface of the tracking correlator, Observation port). The bank states
+change at the second edge after that take (Signal processing, Observation
+banks). The release notes are in [doc/release.rst](doc/release.rst) and the
+integrator's view in [doc/integration.rst](doc/integration.rst) (Release
+1.3.1).
+
 ## Release 1.3
 
 Release 1.3 is commit 9ef9f98, built from 3a7e632; commits after 3a7e632 change documents
@@ -261,7 +275,9 @@ overrun flag for a swap that replaces a waiting block, taken into release
 stage rehearsed at the top (runs 27 to 29); in release 1.3 the register port
 under a core reset of the minimum length, the hold budget of `scan_en` in the
 partition's layout, the reasons of the reset pins' exceptions, and nine gaps
-and two false statements of the documents (runs 30 and 31).
+and two false statements of the documents (runs 30 and 31); in release
+1.3.1 the observation port's first-record latency and its timing after a
+stall as the documents state them (run 32).
 
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
@@ -285,7 +301,8 @@ late-resolving synchronizer, which simulation cannot show. The bridge bench
 meets only top-register accesses with resets, and the top bench checks
 `obs_valid` only from the ninth `clk` edge of a core reset, later than the
 interface's bound. No case reads `overrun` in the set cycle of a replacing
-swap. What the release did not run is listed in
+swap. No bench checks the observation port's first-record latency or its
+timing after a stall; those figures come from a trace of the RTL (run 32). What the release did not run is listed in
 [doc/release.rst](doc/release.rst).
 
 ## Repository
