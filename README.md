@@ -19,8 +19,8 @@ dense M7 power straps over the partitions.
 
 ## Release 1.3.1
 
-Release 1.3.1 corrects the documents of release 1.3 on the observation port;
-its design, layouts, hand-off views and figures are release 1.3's, since no
+Release 1.3.1 is commit 5957bcf. It corrects the documents of release 1.3 on
+the observation port; its design, layouts, hand-off views and figures are release 1.3's, since no
 input of the build changed (run 32). A bank that becomes full while the other
 is not being read raises `obs_valid` at the seventh `clk` edge after the edge
 that takes the block's word 255, and after a stall of one or two edges the
