@@ -282,9 +282,9 @@ stall as the documents state them (run 32).
 Open: the top's spine is 72 um, wider than the plan's 50 um, so the die is
 1.63:1. Exponents 11 to 13 of the sums need two or more strobes lost in
 separate sample domain resets within one integration, which the top bench
-does not run, so the unit bench alone checks them. Three passages of the
-interface on overrun turns and register 17 stay open to more than one
-reading (run 18). The mutants that survive are listed with their arguments:
+does not run, so the unit bench alone checks them. Two passages of the
+interface on overrun turns stay open to more than one reading (run 18).
+The mutants that survive are listed with their arguments:
 at the partition one of all and one control (run 15), at the top the dump
 arbiter's retry arm, proved unreachable, and two control mutants of release
 1.3's draw, on the bridge's field load (argued) and on the measurement
